@@ -1,0 +1,567 @@
+Sugarbird-SRM interface
+=======================
+
+Sugarbird-SRM multiplies sparse activation rows by sparse weight rows held in its
+own banks and returns one merged, sorted output row for every activation row.
+This note gives what is seen at the ports of ``srm_top`` and ``srm_tile``, the
+beat formats, the configuration registers, the arithmetic, and the outcome
+wherever two requests meet on one address or resource. It is written so that a
+testbench can be built from it alone.
+
+All numbers are decimal unless written with ``0x``. Bit fields are given as
+``[msb:lsb]``; a field that is not listed is reserved, must be driven 0 and is
+ignored on input. ``RADIX`` is 8.
+
+Operation
+---------
+
+The weight store is eight banks of 1,024 words. A word holds two weight
+nonzeros. A weight row is a run of nonzeros that starts at a word boundary in
+one bank. Refill beats write the store one word at a time.
+
+An activation row is a list of nonzeros. Each activation nonzero carries a BF16
+value and selects one weight row by bank, start word and length. The result row
+holds, for every column that occurs in any selected weight row, the sum over the
+activation nonzeros of ``a * w``. Columns come out in ascending order. Every
+accepted activation row produces exactly one output beat with ``out_last`` set,
+and no beat after it.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``RADIX``
+     - 8
+     - merge inputs, queues, and weight rows in one pass
+   * - queue depth
+     - 8 words
+     - 64 words of the queue register file divided by ``RADIX``
+   * - descriptor queue
+     - 32 nonzeros
+     - ``4 * RADIX``, per tile
+   * - longest row
+     - 32 nonzeros
+     - longer rows are cut and flagged (see Errors)
+   * - partial-row buffer
+     - 512 entries
+     - two SRAMs of 256 entries
+
+Ports of srm_top
+----------------
+
+Every input is sampled on the rising edge of its clock. Every output is driven
+from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 937.5 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - configuration ring clock, 250 MHz, asynchronous to ``core_clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``act_valid``
+     - in
+     - 1
+     - core
+     - activation beat valid
+   * - ``act_data``
+     - in
+     - 128
+     - core
+     - activation beat
+   * - ``act_ready``
+     - out
+     - 1
+     - core
+     - activation beat accepted when ``act_valid`` and ``act_ready`` are both 1
+   * - ``refill_valid``
+     - in
+     - 1
+     - core
+     - refill beat valid
+   * - ``refill_data``
+     - in
+     - 128
+     - core
+     - refill beat
+   * - ``refill_ready``
+     - out
+     - 1
+     - core
+     - 1 whenever the engine is out of reset
+   * - ``out_valid``
+     - out
+     - 1
+     - core
+     - output beat valid; held with its data until accepted
+   * - ``out_data``
+     - out
+     - 256
+     - core
+     - eight output entries
+   * - ``out_tag``
+     - out
+     - 16
+     - core
+     - tag of the activation row
+   * - ``out_count``
+     - out
+     - 4
+     - core
+     - number of valid entries, 0 to 8
+   * - ``out_last``
+     - out
+     - 1
+     - core
+     - last beat of the row
+   * - ``out_error``
+     - out
+     - 1
+     - core
+     - row was cut (see Errors); meaningful only with ``out_last``
+   * - ``out_ready``
+     - in
+     - 1
+     - core
+     - output sink ready
+   * - ``ring_in_data``, ``ring_in_frame``
+     - in
+     - 8, 1
+     - ring
+     - configuration ring input
+   * - ``ring_out_data``, ``ring_out_frame``
+     - out
+     - 8, 1
+     - ring
+     - configuration ring output
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 34
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 34
+     -
+     - scan chain outputs
+
+Scan chains 0 to 31 run through the tiles (chains ``4t`` to ``4t+3`` in
+``u_tile_t``), chain 32 through the top's ``core_clk`` registers and chain 33
+through its ``ring_clk`` registers. ``scan_out`` is 0 in the RTL, before scan
+insertion.
+
+Activation beat
+~~~~~~~~~~~~~~~
+
+A row is one or more beats; the beat with ``last`` set ends it. A beat carries
+0, 1 or 2 nonzeros. ``tag`` and ``row_nnz`` are read from the first beat of a
+row only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[15:0]``
+     - ``value0``
+     - BF16 activation value of nonzero 0
+   * - ``[18:16]``
+     - ``bank0``
+     - bank of its weight row
+   * - ``[28:19]``
+     - ``start0``
+     - first word of its weight row
+   * - ``[40:29]``
+     - ``length0``
+     - nonzeros in its weight row, 0 to 2,048
+   * - ``[81:41]``
+     - nonzero 1
+     - same layout as ``[40:0]``
+   * - ``[97:82]``
+     - ``tag``
+     - row tag, returned on ``out_tag``
+   * - ``[99:98]``
+     - ``count``
+     - nonzeros in this beat: 0, 1 or 2 (3 reads as 2)
+   * - ``[100]``
+     - ``last``
+     - last beat of the row
+   * - ``[106:101]``
+     - ``row_nnz``
+     - nonzeros in the whole row, 0 to 63
+
+A weight row occupies words ``start`` to ``start + ceil(length / 2) - 1`` of its
+bank; the word address wraps at 1,024. Nonzero ``2k`` of the row is the low
+half of word ``start + k`` and nonzero ``2k + 1`` its high half. An odd length
+ignores the high half of the last word. The columns of a weight row must
+strictly ascend; a row that breaks this still merges deterministically, as the
+model defines, but its output is no longer sorted.
+
+``row_nnz`` lets the dispatcher start a row only in a tile that can hold all of
+it. If it understates the row, the row is still processed correctly, but the
+dispatcher may wait on that tile mid-row and hold the activation stream.
+
+Refill beat
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[31:0]``
+     - nonzero 0
+     - ``[15:0]`` column, ``[31:16]`` BF16 value
+   * - ``[63:32]``
+     - nonzero 1
+     - same layout
+   * - ``[73:64]``
+     - ``word``
+     - word address in the bank
+   * - ``[76:74]``
+     - ``bank``
+     - bank
+
+Output beat
+~~~~~~~~~~~
+
+Entry ``i`` (0 to 7) of ``out_data`` is ``[32i+15:32i]`` column and
+``[32i+31:32i+16]`` BF16 value. Entries ``0`` to ``out_count - 1`` are valid,
+the rest are 0. Every beat but the last of a row holds 8 entries. The last beat
+holds 0 to 8; a row with no result column (no nonzeros, or only empty weight
+rows) is one beat with ``out_count`` 0 and ``out_last`` 1.
+
+Beats of one row leave in column order. Beats of different rows interleave in
+any order; the order of rows at the output is free. ``out_tag`` tells them
+apart, so the sender must not have two rows with one tag in flight if it needs
+to match them.
+
+Configuration ring
+~~~~~~~~~~~~~~~~~~
+
+The ring carries packets of three bytes, each byte with ``ring_in_frame`` 1:
+``hop``, ``command`` and ``data``. Every byte passes to ``ring_out_*`` two
+``ring_clk`` cycles after it enters. A node whose packet arrives with ``hop`` 0
+is the target: it performs the command and sends the packet on with ``hop``
+``0xFF``. Any other node sends it on with ``hop - 1``. Bytes of a frame after
+the third pass unchanged. A frame shorter than three bytes does nothing.
+
+``command[7]`` is 1 for a read and 0 for a write, and ``command[6:0]`` the
+register address. A write stores ``data`` in the register. A read replaces
+``data`` with the register's value in the packet that it sends on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Access
+     - Reset
+     - Meaning
+   * - ``0x00``
+     - ``TILE_ENABLE``
+     - read, write
+     - ``0xFF``
+     - bit ``t`` lets the dispatcher start new rows in ``u_tile_t``
+   * - ``0x01``
+     - ``STATUS``
+     - read
+     - 0
+     - bit 0 is 1 while the last ``TILE_ENABLE`` value has not yet reached
+       the core domain
+   * - ``0x02``
+     - ``RADIX``
+     - read
+     - 8
+     - merge radix
+
+Other addresses read 0 and ignore writes. A tile whose bit is cleared finishes
+the rows that it holds. A new ``TILE_ENABLE`` value takes effect in the core
+domain at most 40 ns after the write's data byte enters the ring node. With
+``TILE_ENABLE`` 0, ``act_ready`` stays 0.
+
+Ports of srm_tile
+-----------------
+
+Every port is registered just inside the tile, in both directions. All run on
+``core_clk``. Credits are single-cycle pulses, one per freed entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - synchronous reset from the spine, active low
+   * - ``disp_valid``
+     - in
+     - 1
+     - dispatch beat for this tile
+   * - ``disp_data``
+     - in
+     - 102
+     - dispatch beat (below)
+   * - ``disp_credit``
+     - out
+     - 1
+     - one descriptor slot freed
+   * - ``req_valid``, ``req_data``
+     - out
+     - 1, 24
+     - fetch request (below)
+   * - ``req_credit``
+     - in
+     - 1
+     - one entry freed in this tile's crossbar request queue
+   * - ``rsp_valid``, ``rsp_data``
+     - in
+     - 1, 72
+     - fetch response (below)
+   * - ``bank_rd_valid``, ``bank_rd_data``
+     - in
+     - 1, 24
+     - read of this tile's bank (below)
+   * - ``bank_wr_valid``, ``bank_wr_addr``, ``bank_wr_data``
+     - in
+     - 1, 10, 64
+     - refill write of this tile's bank
+   * - ``bank_rsp_valid``, ``bank_rsp_data``
+     - out
+     - 1, 72
+     - read data of this tile's bank (below)
+   * - ``res_valid``, ``res_data``
+     - out
+     - 1, 67
+     - result entry (below)
+   * - ``res_credit``
+     - in
+     - 1
+     - one result entry freed in the collector
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - scan
+
+Credit counters start full when reset ends: 32 descriptor slots at the
+dispatcher, 4 request entries at the tile, 8 result entries at the tile.
+
+.. list-table:: Tile words
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Fields
+   * - ``disp_data``
+     - 102
+     - ``[81:0]`` nonzeros 0 and 1 as in the activation beat, ``[97:82]`` tag,
+       ``[99:98]`` count, ``[100]`` last, ``[101]`` error (row was cut; set only
+       with last). An empty row is one beat with count 0 and last 1, and takes
+       one descriptor slot.
+   * - ``req_data``
+     - 24
+     - ``[9:0]`` word, ``[13:10]`` queue, ``[16:14]`` bank
+   * - ``bank_rd_data``
+     - 24
+     - ``[9:0]`` word, ``[13:10]`` queue, ``[16:14]`` source tile
+   * - ``bank_rsp_data``
+     - 72
+     - ``[63:0]`` word, ``[67:64]`` queue, ``[70:68]`` source tile
+   * - ``rsp_data``
+     - 72
+     - ``[63:0]`` word, ``[67:64]`` queue
+   * - ``res_data``
+     - 67
+     - ``[15:0]`` column, ``[47:16]`` FP32 sum, ``[63:48]`` tag, ``[64]`` last,
+       ``[65]`` error, ``[66]`` entry valid. The last entry of a row has last 1;
+       an empty row sends one entry with entry valid 0 and last 1.
+
+A tile row uses ``max(1, n)`` descriptor slots for ``n`` nonzeros.
+
+Pipelines
+---------
+
+Fetch, counted in ``core_clk`` edges from the fetcher's request register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - 0
+     - request register in the source tile (``req_*``)
+   * - 1
+     - crossbar request queue head, spine middle (bypassed when empty)
+   * - 2
+     - bank read register in the bank tile, after arbitration
+   * - 3
+     - SRAM read
+   * - 4
+     - bank response register, after the 4:1 SRAM multiplexer
+   * - 5
+     - crossbar response register, steered by source
+   * - 6
+     - response input register in the source tile (``rsp_*``)
+   * - 7
+     - queue register file write
+
+A fetch that waits in no queue therefore takes 7 cycles from its request
+register to its queue write, for every tile and bank. The bound is 9.
+
+Refill: edge 0 is the west input register that accepts the beat, edge 1 the
+middle refill register, edge 2 the bank write register in the tile and edge 3
+the SRAM write. The bound from the west pins is 5.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Refill and fetch of one word
+     - A refill accepted at edge ``N`` is seen by every row whose first
+       activation beat is accepted at edge ``N`` or later. A row accepted
+       earlier sees the old or the new word; the order is free.
+   * - Refill and read of one SRAM in one cycle
+     - Cannot happen. The arbiter of the bank holds back, for one cycle, any
+       read that would reach the SRAM that the refill in the middle register
+       writes. Reads of the bank's other three SRAMs go ahead.
+   * - Two tiles read one bank in one cycle
+     - The bank's round-robin arbiter grants one; the other waits in its
+       request queue. Latency grows, results do not change.
+   * - Two refills of one word
+     - The later beat wins.
+   * - Queue write and read of one register-file word
+     - Cannot happen. A queue slot is read only after its word has been
+       written, and is written again only after it has been read and freed.
+   * - Two result rows at the east port
+     - Round robin between tiles by beat; rows interleave.
+   * - Equal columns in the merge
+     - Summed in the fixed order below; entries of equal column leave the tree
+       in ascending input order, with the partial row first.
+
+Arithmetic
+----------
+
+BF16 and FP32 are the IEEE 754 binary formats with 8 and 24 bits of
+significand. The engine flushes subnormals: a subnormal input reads as zero of
+its sign, and a result whose magnitude is below ``2^-126`` is zero of its sign.
+Every NaN result is the quiet NaN ``0x7FC00000`` (FP32) or ``0x7FC0`` (BF16).
+
+- Product ``p = a * w``: the exact product of two BF16 values, which has at
+  most 16 significant bits and so needs no rounding. It is ``inf`` with the
+  sign of the product when its magnitude is ``2^128`` or more, and zero of that
+  sign when below ``2^-126``. ``inf * 0`` is NaN. A NaN operand gives NaN.
+- Sum ``x + y``: FP32 addition with round to nearest even, then flushed as
+  above. Overflow gives ``inf``. ``inf + -inf`` is NaN. An exact zero sum of
+  operands of unlike sign is ``+0``; ``-0 + -0`` is ``-0``.
+- Reduction of a group of equal columns ``g0`` to ``g(m-1)``, in ascending
+  input order: for ``m`` 1 the sum is ``g0``. Otherwise ``E`` is
+  ``((g0 + g2) + g4) + ...`` over the even positions, ``O`` is
+  ``((g1 + g3) + g5) + ...`` over the odd positions, and the sum is ``E + O``.
+  The order lets a two-stage adder take one product a cycle.
+- Output: FP32 to BF16 with round to nearest even. A result that rounds to
+  ``2^128`` or more is ``inf``.
+
+In a later pass the partial row's entry is the first of its group.
+
+Passes and errors
+-----------------
+
+A row of at most ``RADIX`` nonzeros is one pass. A longer row is merged in
+passes. Pass 1 takes up to ``RADIX`` weight rows, every later pass up to
+``RADIX - 1`` new ones, with the partial row on input 0. The last pass sends
+its result to the output, so it needs no buffer. A pass before it writes the
+partial row to the buffer, and the next pass reads it back. Its capacity is 512
+entries for pass 1 of a row that then has at most ``RADIX - 1`` weight rows
+left (a two-pass row), and 256 entries otherwise.
+
+The tile plans each non-final pass from the lengths of the weight rows: it
+takes the most weight rows, in order, for which the entries of the partial row
+(the count written by the previous pass, 0 before pass 1) plus their lengths
+fit the capacity. Weight rows of length 0 take an input and add nothing.
+
+A row is cut, and its last beat has ``out_error`` 1, in two cases:
+
+- It has more than 32 nonzeros. Nonzeros after the 32nd are dropped.
+- A non-final pass cannot take even one weight row. That pass becomes the last
+  pass, and the weight rows after it are dropped.
+
+The output of a cut row is the exact result of the nonzeros that were kept.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous inputs, each synchronized in
+its own domain by two flip-flops. All registers have synchronous reset. Each
+tile is reset from a register in the spine, one cycle after the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it does
+   * - ``core_rst_n``
+     - 8 rising edges of ``core_clk``
+     - Clears every row, refill, request, result and credit in flight and the
+       core copy of ``TILE_ENABLE``. ``act_ready`` and ``refill_ready`` fall
+       within 2 edges of the assertion and return only when the tiles are out
+       of reset and, for ``act_ready``, ``TILE_ENABLE`` has crossed again from
+       the ring domain. ``out_valid`` is 0. The bank contents are kept, but a
+       refill caught in the pipeline may be lost. The ring domain is not
+       touched.
+   * - ``ring_rst_n``
+     - 8 rising edges of ``ring_clk``
+     - Returns the ring registers to their reset values and restarts the
+       crossing of ``TILE_ENABLE``, whose reset value then reaches the core
+       domain. ``ring_out_frame`` is 0. Rows in flight are not touched.
+   * - both
+     - both lengths
+     - As each alone.
+
+A beat offered while the logic behind its port is in reset is not accepted,
+because the ready output is 0. Beats accepted in the two edges after
+``core_rst_n`` falls are lost with the rest of the traffic.
