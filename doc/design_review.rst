@@ -1,0 +1,127 @@
+Sugarbird-SRM design review
+===========================
+
+The architecture plan was reviewed before any design work by reviewers who had
+no part in it and read only the Sugarbird-SRM specification and the plan. They
+worked concrete cases through it and reported only faults they could show. The
+plan was fixed, and the fixed plan was reviewed again in the same way. Every
+fault that held is listed below with its fix and the test or run that covers
+it. Ids O, L and B mark faults found in ordinary operation, in limits, errors
+and mode changes, and in the budgets. Ids P mark the second review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 32 24
+
+   * - Case
+     - Severity
+     - Fix, or the reason for none
+     - Test or run
+   * - O1, L1. The partial-row buffer was too small for ordinary multi-pass
+       rows. A 9-nonzero row of 64-nonzero weight rows merges 512 products
+       into about 485 columns in pass 1, and one 256x64 SRAM holds 256.
+     - serious
+     - A two-pass row uses both SRAMs as one 512-entry buffer, and longer
+       plans alternate 256-entry halves. Passes are planned from the weight
+       row lengths, and a row beyond the limit is cut and flagged on
+       ``out_error``.
+     - bench run ``multipass``
+   * - L2. A closed clock gate held back the synchronous reset. A credit
+       counter gated off during reset kept its stale value, so the tile had no
+       credits and never fetched, and gated units kept X at power-up.
+     - serious
+     - The synchronized reset forces every ``srm_clock_gate`` open, and the
+       minimum reset length covers the latch and one more edge.
+     - bench run ``reset`` (core reset while every tile's descriptor credits
+       are used up, then traffic to every tile), and the four-state
+       simulation in ``tests/xcheck``
+   * - O2. A refill blocked its whole bank and the request queues spread the
+       stall. Full-rate refills dropped a cycle model from 8.0 to about 4.9
+       products a cycle, and a bank reload to about 2.
+     - moderate
+     - A refill takes only the SRAM that it writes. The arbiter holds back
+       only reads of that SRAM, known from the word address in the middle
+       refill register.
+     - bench runs ``workload_refill`` (figure
+       ``refill_products_per_kcycle``) and ``refill_race``
+   * - L3. At ``RADIX`` 13 and above a queue cannot cover its fetch loop. At 16
+       a queue has 4 words (8 products) per 9-cycle loop, so a row of disjoint
+       column ranges runs at 0.89 products a cycle, or 0.73 with contention.
+     - moderate
+     - A queue needs at least 6 words, so fixed partitions cap ``RADIX`` at
+       10. A larger radix would need the queues to take their words from a
+       common free list.
+     - bench run ``disjoint`` at ``RADIX`` 8 (figure
+       ``disjoint_products_per_kcycle``)
+   * - B1. Gated macro clocks failed the clock slew bar. An ICGx1 with one
+       macro clock pin as its only sink gets no tree and drives 25 fF directly,
+       about 230 to 245 ps at TT and 370 to 400 ps at SS against 60 ps at TT.
+       The engine has 64 such pins.
+     - serious
+     - SRAM and register-file clock pins are not gated. Their chip and port
+       enables stop the access, and the pins hang on the register tree.
+     - sign-off clocks check and the project's own clock-pin slew report at
+       both levels. Not yet built, because the clock tree comes with the first
+       full layout.
+   * - B2. The spine was too narrow for the wires crossing its middle. About
+       1,290 signals (1,480 if the crossbar's west face takes all west tiles'
+       ports) met about 1,460 M4 and M6 tracks in a 40 um spine, or 1,100
+       after derating.
+     - moderate
+     - Spine of about 55 um (die about 510 x 290 um) and a band of M6 over
+       each row's spine-side rim kept free of power via stacks.
+     - top global route with its congestion map in the run records, and the
+       crossing count in Sugarbird-SRM plan, Floorplan
+   * - B3. The cell ceilings of twice each estimate (44,000 and 32,000) let
+       sign-off pass a tile of up to 66,000 cells.
+     - moderate
+     - None. The counts are estimates and the tile's size is set by
+       ``RADIX``. A ceiling of twice the estimate catches only a design grown
+       out of proportion, because synthesis settings alone move a count by
+       half. Each level's distance from its estimate is recorded instead.
+     - cell counts of both levels at each synthesis in the run records, and
+       Sugarbird-SRM plan, Cell counts and the choice of RADIX
+   * - O3, L4, B4. A BF16 product is not always exact in FP32.
+       0x6000 x 0x6000 and 0x5F80 x 0x5F80 must give infinity, 0x0080 x
+       0x3F00 is an FP32 subnormal, and 0x1C81 x 0x1C81 needs rounding below
+       2^-149.
+     - moderate
+     - The rules for overflow, subnormals, NaN and infinity in the multiply,
+       the accumulation and the rounding are fixed in Sugarbird-SRM
+       interface, Arithmetic, and the RTL and model follow them.
+     - bench run ``fp`` and the model's tests
+   * - P1. A long row held the dispatcher and left tiles idle. At ``RADIX`` 8
+       with 64-nonzero rows of 4-nonzero weight rows, the old 16-nonzero
+       descriptor queue filled mid-row and the dispatcher waited on that tile
+       while the other seven ran dry.
+     - moderate
+     - The descriptor queue holds 32 nonzeros, and ``row_nnz`` in the first
+       beat lets a row start only in a tile with room for all of it. Rows over
+       32 nonzeros are cut and flagged.
+     - bench run ``multipass`` with its sustained multi-pass figure
+       ``multipass_products_per_kcycle``
+   * - P2. A row with an empty result (no nonzeros, or only empty weight
+       rows) had no beat to carry its end to the output.
+     - serious
+     - Every accepted row ends in exactly one beat with ``out_last``, with
+       ``out_count`` 0 for an empty result. The tile's result entry has an
+       entry-valid bit to carry it.
+     - bench run ``boundary`` (empty single-pass and multi-pass rows)
+   * - P3. IR drop along the tile's M5 straps under the stack-free M6 band can
+       be missed by both levels. The tile's own analysis feeds every M5 pin,
+       and the top sees the tile only as an abstract.
+     - moderate
+     - The tile's IR analysis is fed only at the M5 points where the top's via
+       stacks land, and the placed top is checked to have its stacks there.
+     - not built yet. It comes with the power-grid sign-off of both levels.
+
+The reviewers checked the following and found it sound: the refill order (the
+earliest read at M+6 against the write at N+3), 7 fetch cycles against the
+bound of 9, at most one grant and one response per source a cycle, the stagger
+of the reset release, column 0xFFFF under the 17-bit merge key, the order of
+equal columns across passes, the tile area (about 118 um square) and the macro
+stack within its height, the 34 scan chains, the east port's load on the
+workload (95% of beats at ``RADIX`` 8), the timing of every pipeline leg at SS
+(the longest, the crossbar leg with arbitration, about 0.58 ns), the top port
+budgets, the 456 tile pins against the free M5 tracks, and the IR drop at the
+top (about 1% at 1.9 W/mm2 with 40 um bumps).

@@ -1,0 +1,435 @@
+Sugarbird-SRM plan
+==================
+
+Sugarbird-SRM is the sparse-row merge engine of the sparse inference
+accelerator. It multiplies sparse activation rows by sparse weight rows held in
+its own banks and returns one merged output row, sorted by column, for every
+activation row. The accelerator carries 16 engines, one for each LPDDR5X x16
+channel. Each engine runs at 937.5 MHz, which is the channel's 7,500 MT/s over
+eight, so a 128-bit beat a cycle matches the channel's data rate.
+
+The engine is built in ASAP7 in two levels. The tile (``srm_tile``) is one
+hardened partition with seven SRAM macros, placed eight times as ``u_tile_0``
+to ``u_tile_7``. The top (``srm_top``) is the spine between the two rows of
+tiles. It holds the dispatcher at the west end, the crossbar in the middle, the
+collector at the east end, and the refill pipeline, configuration ring and
+reset synchronizers along its length. What is seen at the ports is given in
+Sugarbird-SRM interface. Targets are those of the Sugarbird-SRM specification.
+
+Data flow
+---------
+
+An activation row enters at the west as beats of two nonzeros. Each nonzero
+carries a BF16 value and the bank, start and length of the weight row it
+selects. The dispatcher hands the whole row to one tile. The tile's fetcher
+reads the selected weight rows over the crossbar, one 64-bit word (two weight
+nonzeros) per request, into eight queues in one 64x64 register file. The merger
+merges the queues by column, multiplies every weight by its activation and sums
+equal columns in FP32. Rows longer than the merge radix go through the
+partial-row buffer in passes. The collector rounds the sums to BF16 and sends
+them east in 256-bit beats.
+
+Bank ``b`` is in tile ``b``, and every tile reads every bank, so the eight banks
+form one store of 16,384 weight nonzeros. Every tile retires one product a
+cycle at full rate, which gives a peak of 8 products a cycle for the engine.
+
+.. table:: Units
+
+   =====  ==================  ==========================================================
+   Level  Module              Job
+   =====  ==================  ==========================================================
+   top    ``srm_dispatcher``  starts each row in an enabled tile with room for all of it,
+                              in round-robin order, over one broadcast bus
+   top    ``srm_refill``      writes each refill word into its bank and tells the
+                              crossbar which SRAM it takes in each cycle
+   top    ``srm_xbar``        8x8 crossbar, a 4-entry request queue for each source, a
+                              round-robin arbiter and 8:1 multiplexer for each bank
+   top    ``srm_collector``   takes result entries under credit, rounds them to BF16 and
+                              packs up to eight entries of one row into an east beat
+   top    ``srm_ring``        configuration ring and registers on ``ring_clk``, and the
+                              handshake to ``core_clk``
+   top    ``srm_reset_sync``  reset synchronizers and the registered reset of each tile
+   tile   ``srm_sequencer``   descriptor queue, pass planning, hand-off of weight rows
+                              to the fetcher and of passes to the merger
+   tile   ``srm_fetcher``     streams up to ``RADIX`` weight rows under credit into the
+                              queues, at most one request a cycle
+   tile   ``srm_bank``        four 256x64 SRAMs (1,024 words), one read a cycle and a
+                              refill write to another SRAM in the same cycle
+   tile   ``srm_merger``      merge tree, BF16 multiply, FP32 accumulation and the
+                              partial-row buffer of two 256x64 SRAMs
+   =====  ==================  ==========================================================
+
+Sizing
+------
+
+Queues and RADIX
+~~~~~~~~~~~~~~~~
+
+``RADIX`` is the number of queues, tree inputs and weight rows in one pass. We
+plan 8, and the specification accepts 4 to 16. The queue depth is 64 words over
+``RADIX``, rounded down, which is 8 words at ``RADIX`` 8.
+
+A queue must cover its own fetch loop when the tree drains it alone, as it does
+when the weight rows of a row cover disjoint column ranges. A queue slot turns
+round in 9 cycles without contention (7 fetch cycles, the register-file read
+and the next request) and in about 11 with it. The tree takes one product a
+cycle and a word holds two, so 11 cycles need 5.5 words in flight and a queue
+needs at least 6 words. With fixed partitions of the 64 words this caps ``RADIX`` at
+10 (64 / 10 gives 6 words, 64 / 11 only 5). A larger radix would need the
+queues to share the words from a free list. At ``RADIX`` 16 a queue of 4 words
+carries 8 products per 9-cycle loop, so a disjoint row runs at 0.89 products a
+cycle, or 0.73 with contention.
+
+Descriptor queue
+~~~~~~~~~~~~~~~~
+
+Each tile holds ``4 * RADIX`` = 32 nonzeros of row descriptors. The first plan
+had ``2 * RADIX``, and that was too small. A row of up to 32 nonzeros is taken
+whole by one tile, and the dispatcher starts a row only in a tile with room for
+all of it. It learns the size from ``row_nnz`` in the first beat. A tile row
+takes ``max(1, n)`` slots, as given in Sugarbird-SRM interface, Ports of
+srm_tile. A long row therefore never holds the activation stream for longer
+than its own beats.
+
+As an example we take rows of 32 nonzeros, each selecting a weight row of 4
+nonzeros. Pass 1 takes 8 weight rows and each later pass 7, so a row needs 5
+passes (8 + 7 + 7 + 7 + 3). The tree sees 32, 60, 88, 116 and 128 entries in
+the five passes, 424 in all, and each pass waits for the previous one to finish
+writing and for its own fetches. The row keeps its tile for several hundred
+cycles. Its 16 beats enter the tile's descriptor queue in 16 cycles, and the
+dispatcher moves on to the other seven tiles. With 16 slots the dispatcher
+would stall after 8 beats until the row's first passes freed slots, and the
+other seven tiles would run dry behind it.
+
+Rows and passes
+~~~~~~~~~~~~~~~
+
+The longest row is 32 nonzeros. Longer rows are cut and flagged. The
+partial-row buffer holds 512 entries for pass 1 of a two-pass row, when the
+first pass only writes and the last only reads. A row of three or more passes
+alternates the two SRAMs, so each non-final pass writes at most 256 entries.
+The planning and cutting rules are in Sugarbird-SRM interface, Passes and
+errors. With 64-nonzero weight rows (the workload's size) they admit the
+following.
+
+.. table:: Rows with 64-nonzero weight rows
+
+   ================  ==========================  ===========================================================  ==========================
+   Row               Columns of the weight rows  Plan                                                         Outcome
+   ================  ==========================  ===========================================================  ==========================
+   1 to 8 nonzeros   any                         one pass, streamed to the output                             whole
+   9 to 15 nonzeros  any                         pass 1 takes 8 rows (up to 512 entries), pass 2 the rest     whole
+   16 to 32          all on the same 64 columns  pass 1 takes 4 rows (256 entries), each later non-final      whole, 9 passes at 32
+   nonzeros                                      pass 3 more on a 64-entry partial row, the last up to 7
+   16 to 32          uniform over 4,096          pass 1 takes 4 rows and writes about 248 entries, so pass    first 11 nonzeros kept,
+   nonzeros                                      2 can take none and becomes the last pass with 7 rows        flagged
+   ================  ==========================  ===========================================================  ==========================
+
+A 32-nonzero row completes in five passes whatever its columns when its first
+29 weight rows hold at most 256 nonzeros together (for example weight rows of 8
+nonzeros). The limit only binds on long rows of long weight rows, and the
+workload's single-pass rows never reach it.
+
+Cell counts and the choice of RADIX
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification estimates 22,000 cells and seven macros for the tile and
+16,000 cells for the top. We synthesize both levels at ``RADIX`` 8 and record
+the cell counts of both in the run records at every synthesis, with each
+level's distance from its estimate. ``RADIX`` stays at 8 unless the count calls
+for a change. A change stays within 4 to 10, moves to the value whose tile count
+is nearest 22,000, and goes through the interface and the same review.
+
+Arithmetic
+----------
+
+The engine flushes subnormals to zero and sums a group of equal columns in the
+even-odd order (``E + O``) given in Sugarbird-SRM interface, Arithmetic. The
+accumulation of equal columns is the binding recurrence of the merger. A
+single-cycle FP32 add in that loop does not fit 1,066.7 ps at the slow corner
+in ASAP7 with margin, and a stall on every equal column would break the
+throughput target. The loop therefore runs on a two-stage adder, with even and
+odd positions on separate chains and one combining add at the end of the group.
+Flushing subnormals keeps the alignment and normalization in the two stages
+without a subnormal path in the multiplier or the adder. The order is fixed so
+that the reference model and the RTL agree bit for bit.
+
+Pipelines
+---------
+
+Fetch
+~~~~~
+
+The fetch has the same latency for every tile-bank pair, 7 cycles from the
+request register to the queue write against the bound of 9. Each source gets at
+most one grant a cycle, so at most one response a cycle reaches a tile and the
+response side needs no arbitration.
+
+.. table:: Fetch registers by place
+
+   ====  ========================================  =======================  ===============================================
+   Edge  Register                                  Place                    Leg that ends here
+   ====  ========================================  =======================  ===============================================
+   0     request register (``req_*``)              source tile, north edge  fetcher logic
+   1     crossbar request queue head               spine middle             source tile to spine middle
+   2     bank read register (``bank_rd_*``)        bank tile, north edge    arbitration, 8:1 multiplexer, wire to the tile
+   3     SRAM read                                 bank tile                bank decode
+   4     bank response register (``bank_rsp_*``)   bank tile, north edge    4:1 SRAM multiplexer
+   5     crossbar response register                spine middle             bank tile to spine middle, steering by source
+   6     response input register (``rsp_*``)       source tile, north edge  spine middle to source tile
+   7     queue register-file write                 source tile              queue address
+   ====  ========================================  =======================  ===============================================
+
+Two cycles go to the request and two to the response, as the specification
+allows. The longest leg is edge 1 to edge 2 from the spine middle to the
+farthest bank tile, which takes about 0.58 ns at SS with arbitration.
+
+Refill
+~~~~~~
+
+A refill is accepted in the west input register (edge 0), passes the middle
+refill register (edge 1) and the bank write register in the tile (edge 2), and
+is written into its SRAM at edge 3. That is 3 cycles against the bound of 5.
+
+The dispatcher releases rows without waiting for refills, and this order makes
+that safe. The earliest SRAM read for a row accepted at edge M is at M+6 (the
+dispatch input register, the middle stage, the tile descriptor register, the
+fetcher request, the crossbar and the bank read register come first). A refill
+accepted at edge N is written at N+3. A row accepted in the same cycle as a
+refill or later therefore sees it, with three cycles to spare. Any change to
+either pipeline must keep this order.
+
+A refill write takes only the one 256x64 SRAM that it writes. The bank's
+arbiter holds back only a read that would reach that SRAM at the same edge. It
+knows this a cycle ahead from the word address in the middle refill register,
+and reads of the other three SRAMs go ahead. Blocking the whole bank instead
+would stall every source whose queue head waits on it, and in a cycle model of
+full-rate refills that dropped the engine from 8.0 to about 4.9 products a
+cycle.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile core is sized from the estimate:
+
+- 22,000 standard cells at about 0.13 um2 take about 2,900 um2.
+- Six 256x64 SRAMs of 16.72 x 42.0 um (4,213 um2) and one 64x64 register file
+  of 8.36 x 28.0 um (234 um2) take about 4,450 um2.
+- At 53% utilization the core is (2,900 + 4,450) / 0.53, about 13,800 um2, or
+  about 118 um square.
+
+The real outline follows the first synthesis.
+
+The bank SRAMs are placed in two columns of two along the west and east edges,
+starting at the north edge. Their pins (all on M4, on the macro's left side)
+face the middle, so the west column is mirrored. The register file is placed
+below the west column, which gives a stack of 42.0 + 42.0 + 28.0 = 112 um
+inside the 118 um height. The two partial-row SRAMs sit side by side at the
+south middle with their pins facing a common channel. Logic fills the middle.
+Every macro sits flush with the core edge, because rows shorter than about
+14 um beside a macro get no tap cell.
+
+All 456 signal pins are on the north edge in the tile's own orientation. The
+84.6 um between the bank columns holds about 1,760 M5 tracks at the 48 nm pitch,
+which leaves about four tracks for every pin. The tile routes on M1 to M5, with
+its power pins on M5.
+
+Top
+~~~
+
+The tiles are placed in four columns of pairs on either side of the spine. The
+south row (``u_tile_0``, 2, 4, 6 from west to east) is placed R0, and the north
+row (``u_tile_1``, 3, 5, 7) MX, so both rows face the spine with their pins in
+the same order from west to east. Channels between tiles in a row are at most
+10 um. The crossbar is placed at the middle of the spine, so that no request or
+response leg is longer than about half the die.
+
+The spine height comes from the signals that cross its middle from west to
+east.
+
+.. table:: Signals across the middle of the spine
+
+   ==============================================  ===========
+   Group                                           Count
+   ==============================================  ===========
+   requests and bank reads, 8 x 25                 200
+   bank responses and responses, 8 x 73            584
+   refill to the east banks                        about 80
+   dispatch to the east tiles                      about 110
+   results of the west tiles                       about 270
+   scan chains of the east tiles and ring          about 50
+   total                                           about 1,300
+   ==============================================  ===========
+
+The total grows to about 1,500 if the crossbar's west face takes all the west
+tiles' ports.
+
+The crossing wires use M4 and M6, the horizontal layers above the cell rows.
+The technology LEF (``$FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef``)
+gives M4 a pitch of 48 nm and M6 a pitch of 64 nm. A 40 um spine therefore
+holds 833 + 625 = 1,458 tracks, or about 1,100 at the router's 75% derating,
+which is short of the count. A spine of 55 um holds 1,146 + 859 = 2,005 tracks,
+about 1,500 after derating, so we plan a spine of about 55 um. The die is then
+4 x 118 + 3 x 10 = 502 um wide plus margins, or about 510 um, and
+2 x 118 + 55 = 291 um high. That gives about 510 x 290 um (1.76:1, against the
+specification's about 1.8:1). A band of M6 over each row's spine-side rim is
+kept free of power via stacks for the overflow, and its width follows the first
+global route.
+
+Top signals route on M2 to M7. M8 and M9 carry the power mesh, which is joined
+down to the tiles' M5 pins by via stacks.
+
+Power
+~~~~~
+
+Each rail is fed from its own array of bumps at a 40 um pitch with 16 um pads.
+Sign-off takes them as source points on the M9 straps under each pad. The
+IR-drop limit of 3% per rail is divided into 2% for the top and 1% inside the
+tile, because the drops of the two levels add. Macro power for the analysis is
+3 mW for each 256x64 SRAM and 2 mW for each 64x64 register file, 20 mW a tile.
+
+Under the stack-free M6 band, a tile's M5 straps carry current along their
+length from the nearest stack. The tile's own analysis would miss that drop if
+it were fed at every M5 pin, and the top's analysis sees the tile only as an
+abstract, so both levels could pass. We therefore feed the tile's IR analysis
+only at the M5 points where the top's via stacks land, with none in the band,
+and check that the placed top has its stacks at exactly those points. Neither
+step is built yet. Both come with the power-grid sign-off of the two levels.
+
+Clocking and resets
+-------------------
+
+.. table:: Clocks
+
+   ============  =====================  =========  ==================================  ========================
+   Clock         ``func``               ``shift``  Source                              Domain
+   ============  =====================  =========  ==================================  ========================
+   ``core_clk``  1,066.7 ps             10 ns      top port, west edge at the spine    everything but the ring
+   ``ring_clk``  4.0 ns, asynchronous   10 ns      top port, west edge                 ``srm_ring``
+   ============  =====================  =========  ==================================  ========================
+
+In ``shift`` mode ``scan_en`` is 1 by case analysis. Both modes use an
+uncertainty of 28 ps for setup and 8 ps for hold, with 5% OCV. Setup is signed
+off at SS (0.63 V, 100 C) and hold at SS and FF. At most 35% of the cells of
+each level may be SLVT.
+
+The two clocks are asynchronous. The only path between them is the
+``TILE_ENABLE`` handshake through ``srm_sync``, whose data is held stable while
+it crosses. The constraints bound the delay of that path instead of cutting it,
+with the reason written beside them.
+
+Every register group with a load enable is clocked through
+``srm_clock_gate``, and whole idle units are gated as well. The synchronized
+reset of the domain forces every gate open, because a synchronous reset behind
+a closed gate is never taken. The SRAM and register-file clock pins are not
+gated. A gate with one macro pin as its only sink gets no tree and drives about
+230 ps of slew at TT against the 60 ps clock slew bar. The pins hang on the
+register tree instead, and the macros' chip and port enables stop the access.
+
+``core_rst_n`` and ``ring_rst_n`` are synchronized in their own domains by two
+flip-flops, and every register has a synchronous reset, because ASAP7's scan
+flip-flops have no asynchronous reset. Each tile takes its reset from its own
+register in the spine, one cycle after the top. The minimum lengths cover the
+synchronizer, the tile register, the gate latch and one more edge. They, and
+what each reset does alone, are given in Sugarbird-SRM interface, Resets.
+
+Scan chains stay within a level. Each tile has four chains and the top two,
+one for each clock domain, which gives the 34 chains of the top's scan ports.
+
+Port budgets
+------------
+
+The top's budgets are those of the specification, counted from the mean clock
+arrival.
+
+.. table:: Top port budgets
+
+   ==================================================  ========  ========
+   Group                                               Input     Output
+   ==================================================  ========  ========
+   activations (``act_*``)                             375 ps    470 ps
+   refills (``refill_*``)                              420 ps    470 ps
+   results (``out_*``, with ``out_ready`` as input)    375 ps    470 ps
+   ring (``ring_*``, on ``ring_clk``)                  1.8 ns    1.8 ns
+   ==================================================  ========  ========
+
+``out_ready`` gets the activation budget, because its sender sits as close as
+the activation source.
+
+Every tile port is registered just inside the tile edge, in both directions.
+The tile therefore keeps a fixed share of the cycle at each port, and that share
+holds in all eight placements and in both orientations. From the pin to its
+first register the tile needs its input buffer, the wire to the register, setup
+and the difference in clock insertion. We give the tile 35% of the period at
+every port and the top the other 65%. These are the plan's budgets.
+
+.. table:: Tile port budgets
+
+   =========  ========================  ====================  ==============================================
+   Direction  Tile share                Top share             Ports
+   =========  ========================  ====================  ==============================================
+   input      373 ps, pin to register   693 ps, input delay   ``disp_*``, ``req_credit``, ``rsp_*``,
+                                                              ``bank_rd_*``, ``bank_wr_*``, ``res_credit``,
+                                                              ``core_rst_n``
+   output     373 ps, clock to pin      693 ps, output delay  ``disp_credit``, ``req_*``, ``bank_rsp_*``,
+                                                              ``res_*``
+   scan       ``shift`` only            ``shift`` only        ``scan_*``
+   =========  ========================  ====================  ==============================================
+
+The longest top leg is the crossbar leg from the spine middle to the farthest
+bank tile. The top's share less the 28 ps setup uncertainty leaves 665 ps. The
+leg takes about 0.58 ns at SS with arbitration, or about 0.61 ns with 5% OCV,
+which leaves about 55 ps.
+
+Verification plan
+-----------------
+
+The reference model (Python) is written from Sugarbird-SRM interface and
+defines every result bit for bit, including the merge order and the cut rows.
+The self-checking top-level testbench is written from the same note, not from
+the RTL, and checks every output beat against the model. Its runs are selected
+by ``+test=``.
+
+.. table:: Testbench runs
+
+   ===================  ====================================================================  ==================================
+   Run                  Content                                                               Figure
+   ===================  ====================================================================  ==================================
+   ``workload``         sustained single-pass rows of ``RADIX`` nonzeros, each selecting a     ``products_per_kcycle``
+                        64-nonzero weight row in a random bank, columns uniform over 4,096,
+                        which also gives the activity for power
+   ``workload_refill``  the workload with refills at one beat a cycle to other rows' words     ``refill_products_per_kcycle``
+   ``multipass``        sustained rows of 2, 3 and the most passes with 64-nonzero and         ``multipass_products_per_kcycle``
+                        4-nonzero weight rows, and rows just beyond the limits
+   ``disjoint``         rows whose weight rows cover disjoint, ascending column ranges         ``disjoint_products_per_kcycle``
+   ``random``           random rows, lengths, banks and back-pressure
+   ``boundary``         empty rows and empty weight rows in single-pass and multi-pass
+                        rows, column 0xFFFF, word wrap at 1,024, rows of 32 and 33 nonzeros
+   ``fp``               both ends of the exponent range, subnormals, NaN and infinity
+   ``refill_race``      a refill and a read of one SRAM in one cycle, and refills of words
+                        read by rows accepted in the same cycle
+   ``reset``            each reset alone and together at its minimum length, in
+                        mid-traffic, with every tile's descriptor credits used up, then
+                        traffic to every tile
+   ``ring``             ring reads and writes, ``TILE_ENABLE`` changes during traffic
+   ===================  ====================================================================  ==================================
+
+The project's own scripts cover what the ``signoff`` command does not measure:
+
+- ``tests/latency`` measures the fetch latency of all 64 tile-bank pairs and
+  the refill latency to every bank against the bounds of 9 and 5 cycles
+- ``tests/xcheck`` is a short four-state Icarus simulation that fails when any
+  control output is unknown after reset
+- a scan shift simulation through every chain, once scan is inserted
+- flat timing across both levels with extracted parasitics, once both levels
+  are routed
+- ``scripts/check_floorplan.py`` holds the placed design and the flow settings
+  to the floorplan and scan targets (utilization, keep-outs, pin sides, macro
+  orientation, chains and routing layers), in CI
+
+Sign-off is the ``signoff`` command, configured in ``signoff/`` for the tile and
+for the top. Until a full run passes at both levels, every miss stays in
+``signoff/pending`` with its figure. None of the above has run yet.
