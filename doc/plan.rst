@@ -114,16 +114,16 @@ following.
 
 .. table:: Rows with 64-nonzero weight rows
 
-   ================  ==========================  ===========================================================  ==========================
-   Row               Columns of the weight rows  Plan                                                         Outcome
-   ================  ==========================  ===========================================================  ==========================
-   1 to 8 nonzeros   any                         one pass, streamed to the output                             whole
-   9 to 15 nonzeros  any                         pass 1 takes 8 rows (up to 512 entries), pass 2 the rest     whole
-   16 to 32          all on the same 64 columns  pass 1 takes 4 rows (256 entries), each later non-final      whole, 9 passes at 32
-   nonzeros                                      pass 3 more on a 64-entry partial row, the last up to 7
-   16 to 32          uniform over 4,096          pass 1 takes 4 rows and writes about 248 entries, so pass    first 11 nonzeros kept,
-   nonzeros                                      2 can take none and becomes the last pass with 7 rows        flagged
-   ================  ==========================  ===========================================================  ==========================
+   =================  ==========================  ==========================================================  =========================
+   Row                Columns of the weight rows  Plan                                                        Outcome
+   =================  ==========================  ==========================================================  =========================
+   1 to 8 nonzeros    any                         one pass, streamed to the output                            whole
+   9 to 15 nonzeros   any                         pass 1 takes 8 rows (up to 512 entries), pass 2 the rest    whole
+   16 to 32 nonzeros  all on the same 64 columns  pass 1 takes 4 rows (256 entries), each later non-final     whole, 9 passes at 32
+                                                  pass 3 more on a 64-entry partial row, the last up to 7
+   16 to 32 nonzeros  uniform over 4,096          pass 1 takes 4 rows and writes about 248 entries, so pass   first 11 nonzeros kept,
+                                                  2 can take none and becomes the last pass with 7 rows       flagged
+   =================  ==========================  ==========================================================  =========================
 
 A 32-nonzero row completes in five passes whatever its columns when its first
 29 weight rows hold at most 256 nonzeros together (for example weight rows of 8
