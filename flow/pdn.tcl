@@ -1,0 +1,71 @@
+source flow/common.tcl
+source flow/$::env(LEVEL).cfg.tcl
+
+set level $::env(LEVEL)
+set build $::env(BUILD)
+read_db $build/2_floorplan.odb
+read_sdc constraints/$level.func.sdc
+
+# TAPS
+tapcell -distance $tap_distance \
+  -tapcell_master $tap_cell \
+  -endcap_master $tap_cell \
+  -halo_width_x $row_halo \
+  -halo_width_y $row_halo
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# STANDARD CELL GRID
+define_pdn_grid -name core -pins $power_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_connect -grid core -layers {M1 M2}
+
+if {$level eq "srm_tile"} {
+  add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing \
+    -pitch $strap_pitch -offset $strap_offset
+  add_pdn_connect -grid core -layers {M2 M5}
+
+  # The SRAMs and the register file have their supply stripes on M4 under the M5 straps.
+  define_pdn_grid -macro -name memories -cells {fakeram_256x64 fakeregfile_64x64} \
+    -halo [lrepeat 4 $macro_halo]
+  add_pdn_connect -grid memories -layers {M4 M5}
+} else {
+  add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing \
+    -pitch $strap_pitch -offset $strap_offset
+  add_pdn_connect -grid core -layers {M2 M5}
+
+  # M8 straps keep out of the routing band over each tile row's spine-side rim, so that no
+  # via stack lands there. The spine is centred between the bands, so one pitch and offset
+  # chosen about the die's middle serve both rows.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set middle [expr {[[$block getDieArea] yCenter] / double($dbu)}]
+  set offset [expr {fmod($middle - $mesh_pitch / 2 - $mesh_width / 2, $mesh_pitch)}]
+  add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing \
+    -pitch $mesh_pitch -offset $offset
+  add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \
+    -pitch $mesh_pitch -offset $mesh_offset
+  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $mesh_cut_pitch
+
+  # Each tile's M5 power pins join the M8 straps above them.
+  define_pdn_grid -macro -name tiles -cells $tile_master -halo [lrepeat 4 $macro_halo]
+  add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch $stack_cut_pitch
+}
+
+pdngen
+
+# CHECKS
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $build/3_pdn.odb
+
+# REPORTS
+set reports $build/reports
+report_design_area > $reports/3_pdn_area.rpt

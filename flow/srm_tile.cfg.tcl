@@ -1,0 +1,37 @@
+# FLOORPLAN
+set core_utilization 0.53
+set core_margin 1.08
+set site asap7sc7p5t
+set macro_grid {0.054 0.048}
+set macro_halo 1.0
+set macro_pin_halo 2.0
+set macro_channel 12.0
+set hold_strip 4.0
+
+# PINS
+set pin_side N
+set pin_layers {M5}
+set pin_depth 0.5
+
+# ROUTING LAYERS
+set min_routing_layer M2
+set max_routing_layer M5
+
+# TAPS
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set row_halo 1.0
+
+# POWER GRID
+set power_pin_layer M5
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 2.976
+set strap_offset 1.5
+
+# SCAN
+set scan_chains 4
+
+# PLACEMENT
+set place_density 0.62
+set utilization_band {0.50 0.66}
