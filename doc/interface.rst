@@ -55,7 +55,9 @@ Ports of srm_top
 ----------------
 
 Every input is sampled on the rising edge of its clock. Every output is driven
-from a register.
+from a register, except that ``act_ready`` and ``refill_ready`` also pass an AND
+gate with the synchronized core reset, so that they fall within two edges of
+its assertion.
 
 .. list-table::
    :header-rows: 1
@@ -277,7 +279,8 @@ The ring carries packets of three bytes, each byte with ``ring_in_frame`` 1:
 ``ring_clk`` cycles after it enters. A node whose packet arrives with ``hop`` 0
 is the target: it performs the command and sends the packet on with ``hop``
 ``0xFF``. Any other node sends it on with ``hop - 1``. Bytes of a frame after
-the third pass unchanged. A frame shorter than three bytes does nothing.
+the third pass unchanged. A frame shorter than three bytes changes no register,
+but its hop byte is still sent on as above.
 
 ``command[7]`` is 1 for a read and 0 for a write, and ``command[6:0]`` the
 register address. A write stores ``data`` in the register. A read replaces
@@ -310,8 +313,9 @@ register address. A write stores ``data`` in the register. A read replaces
 
 Other addresses read 0 and ignore writes. A tile whose bit is cleared finishes
 the rows that it holds. A new ``TILE_ENABLE`` value takes effect in the core
-domain at most 40 ns after the write's data byte enters the ring node. With
-``TILE_ENABLE`` 0, ``act_ready`` stays 0.
+domain at most 40 ns after the write's data byte enters the ring node. While
+``TILE_ENABLE`` is 0, ``act_ready`` is 0, also in the middle of a row; the rest
+of that row is accepted once a tile is enabled again.
 
 Ports of srm_tile
 -----------------
