@@ -159,7 +159,8 @@ module srm_merge_reduce (
   assign combine = wait_valid[1] & ~wait_end[1];
   assign combine_b = wait_single[1] ? 32'h8000_0000 : chain[wait_bank[1]][1];
 
-  srm_fp32_add u_combine (
+  // The combine is outside the chain loop, so it takes one more register.
+  srm_fp32_add #(.MIDDLE_STAGE(1'b1)) u_combine (
     .clk      (clk),
     .reset    (reset),
     .scan_en  (scan_en),
@@ -169,29 +170,38 @@ module srm_merge_reduce (
     .out_sum  (combine_sum)
   );
 
-  logic        sum_valid;
-  logic        sum_end;
-  logic        sum_empty;
-  logic        sum_pass_last;
-  logic [15:0] sum_column;
+  logic [1:0]  sum_valid;
+  logic        sum_end [2];
+  logic        sum_empty [2];
+  logic        sum_pass_last [2];
+  logic [15:0] sum_column [2];
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      sum_valid <= 1'b0;
+      sum_valid <= 2'b00;
       out_valid <= 1'b0;
     end else begin
-      sum_valid <= wait_valid[1];
-      out_valid <= sum_valid;
+      sum_valid <= {sum_valid[0], wait_valid[1]};
+      out_valid <= sum_valid[1];
     end
   end
 
-  srm_merge_reg #(.WIDTH(3 + 16)) u_sum (
+  srm_merge_reg #(.WIDTH(3 + 16)) u_sum_0 (
     .clk     (clk),
     .reset   (reset),
     .scan_en (scan_en),
     .enable  (wait_valid[1]),
     .d       ({wait_end[1], wait_empty[1], wait_pass_last[1], wait_column[1]}),
-    .q       ({sum_end, sum_empty, sum_pass_last, sum_column})
+    .q       ({sum_end[0], sum_empty[0], sum_pass_last[0], sum_column[0]})
+  );
+
+  srm_merge_reg #(.WIDTH(3 + 16)) u_sum_1 (
+    .clk     (clk),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .enable  (sum_valid[0]),
+    .d       ({sum_end[0], sum_empty[0], sum_pass_last[0], sum_column[0]}),
+    .q       ({sum_end[1], sum_empty[1], sum_pass_last[1], sum_column[1]})
   );
 
   // RESULT REGISTER
@@ -199,8 +209,8 @@ module srm_merge_reduce (
     .clk     (clk),
     .reset   (reset),
     .scan_en (scan_en),
-    .enable  (sum_valid),
-    .d       ({sum_end, sum_empty, sum_pass_last, sum_column, combine_sum}),
+    .enable  (sum_valid[1]),
+    .d       ({sum_end[1], sum_empty[1], sum_pass_last[1], sum_column[1], combine_sum}),
     .q       ({out_end, out_empty, out_pass_last, out_column, out_sum})
   );
 

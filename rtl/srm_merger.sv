@@ -29,7 +29,7 @@ module srm_merger
 
   localparam int PASS_DEPTH = 4;
   localparam int LEAF_DEPTH = 2;     // queue words held by each input
-  localparam int RESULT_DEPTH = 8;   // covers the pipeline from the front register to the result buffer
+  localparam int RESULT_DEPTH = 10;  // covers the pipeline from the front register to the result buffer
   localparam int ROOT_LEVEL = $clog2(RADIX);
 
   function automatic int level_width(int level);
@@ -279,7 +279,7 @@ module srm_merger
   logic        front_last;
   logic        front_pass_last;
   logic        credit_ok;
-  logic [3:0]  credits_used;
+  logic [3:0]  credits_used;     // result entries buffered or on their way
 
   assign front_end = front_key[16];
   assign front_advance = front_valid & (front_end | stream_valid[ROOT]) & credit_ok;

@@ -281,6 +281,49 @@ def build(seed, mode):
     return builder
 
 
+def random_fp32(rng):
+    sign = rng.getrandbits(1) << 31
+    pick = rng.random()
+    if pick < 0.03:
+        return sign
+    if pick < 0.05:
+        return sign | rng.randrange(1, 1 << 23)
+    if pick < 0.07:
+        return sign | 0x7F800000
+    if pick < 0.08:
+        return sign | 0x7F800000 | rng.randrange(1, 1 << 23)
+    if pick < 0.12:
+        return sign | (rng.choice([1, 2, 3, 252, 253, 254]) << 23) | rng.getrandbits(23)
+    if pick < 0.16:
+        return sign | (rng.randrange(1, 255) << 23) | rng.choice([0, 0x7FFFFF, 0x7FFFFE, 1])
+    return sign | (rng.randrange(100, 156) << 23) | rng.getrandbits(23)
+
+
+def adder_pairs(seed, count):
+    """Operand pairs for the adder alone, many of them within a few exponents of each other."""
+    rng = random.Random(seed)
+    pairs = []
+    for _ in range(count):
+        x = random_fp32(rng)
+        pick = rng.random()
+        if pick < 0.4:
+            y = random_fp32(rng)
+        elif pick < 0.8:
+            exponent = ((x >> 23) & 0xFF) + rng.randrange(-2, 3)
+            exponent = min(max(exponent, 1), 254)
+            fraction = x & 0x7FFFFF
+            if rng.random() < 0.5:
+                fraction = (fraction + rng.randrange(-4, 5)) & 0x7FFFFF
+            else:
+                fraction = rng.getrandbits(23)
+            y = (rng.getrandbits(1) << 31) | (exponent << 23) | fraction
+        else:
+            exponent = ((x >> 23) & 0xFF) - rng.randrange(20, 30)
+            y = (rng.getrandbits(1) << 31) | (max(exponent, 1) << 23) | rng.getrandbits(23)
+        pairs.append((x, y, add(x, y)))
+    return pairs
+
+
 def write_hex(path, lines, digits):
     with open(path, "w") as handle:
         for value in lines:
@@ -290,9 +333,15 @@ def write_hex(path, lines, digits):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--mode", choices=["random", "special", "stream"], default="random")
+    parser.add_argument("--mode", choices=["random", "special", "stream", "adder"], default="random")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
+    if arguments.mode == "adder":
+        os.makedirs(arguments.out, exist_ok=True)
+        pairs = adder_pairs(arguments.seed, 100000)
+        write_hex(os.path.join(arguments.out, "adds.hex"),
+                  [(x << 64) | (y << 32) | total for x, y, total in pairs], 24)
+        return
     builder = build(arguments.seed, arguments.mode)
     os.makedirs(arguments.out, exist_ok=True)
     write_hex(os.path.join(arguments.out, "meta.hex"),
