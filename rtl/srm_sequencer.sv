@@ -91,11 +91,11 @@ module srm_sequencer
   logic [SLOT_BITS-1:0]  tail;
   logic [SLOT_BITS-1:0]  tail_next;
   logic [SLOT_BITS-1:0]  tail_previous;
-  logic [15:0]           slot_value [DESC_DEPTH];
-  logic [2:0]            slot_bank [DESC_DEPTH];
-  logic [9:0]            slot_start [DESC_DEPTH];
-  logic [LENGTH_W-1:0]   slot_length [DESC_DEPTH];
-  logic [15:0]           slot_tag [DESC_DEPTH];
+  logic [DESC_DEPTH-1:0][15:0]         slot_value;
+  logic [DESC_DEPTH-1:0][2:0]          slot_bank;
+  logic [DESC_DEPTH-1:0][9:0]          slot_start;
+  logic [DESC_DEPTH-1:0][LENGTH_W-1:0] slot_length;
+  logic [DESC_DEPTH-1:0][15:0]         slot_tag;
   logic [DESC_DEPTH-1:0] slot_empty;
   logic [DESC_DEPTH-1:0] slot_last;
   logic [DESC_DEPTH-1:0] slot_error;
@@ -179,13 +179,19 @@ module srm_sequencer
 
   // COMPLETE ROWS WAITING
   logic [SLOT_BITS:0] rows_complete;
+  logic               row_added;
   logic               row_retired;
+
+  // Both neighbours are formed ahead, because the retire decision comes late in the cycle.
+  assign row_added = beat_valid && beat_last;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       rows_complete <= '0;
-    end else begin
-      rows_complete <= rows_complete + (SLOT_BITS + 1)'(beat_valid && beat_last) - (SLOT_BITS + 1)'(row_retired);
+    end else if (row_added && !row_retired) begin
+      rows_complete <= rows_complete + 1'b1;
+    end else if (!row_added && row_retired) begin
+      rows_complete <= rows_complete - 1'b1;
     end
   end
 
@@ -228,11 +234,11 @@ module srm_sequencer
 
   plan_state_t          state;
   logic [INPUT_BITS-1:0] scan_position;
-  logic [9:0]           scan_sum;
+  logic [9:0]           scan_room;
   logic [INPUT_BITS-1:0] scan_taken;
   logic                 scan_open;
   logic [INPUT_BITS-1:0] input_count;
-  logic [9:0]           pass_sum;
+  logic [9:0]           pass_room;
   logic                 pass_final;
   logic                 pass_cut;
   logic                 pass_later;
@@ -245,33 +251,36 @@ module srm_sequencer
   logic                  fetch_free;
   logic [INPUT_BITS-1:0] input_index;
   logic [INPUT_BITS-1:0] input_limit;
-  logic [LENGTH_W:0]     pass_total;
   logic                  row_fits;
   logic                  take;
   logic                  stop;
   logic                  issue;
   logic                  issue_final;
-  logic [LENGTH_W:0]     scan_total;
   logic                  scan_fits;
   logic                  scan_end;
+  logic                  two_pass;
 
   assign fetch_free = !fetch_valid || fetch_ready;
   assign input_index = input_count + INPUT_BITS'(pass_later);
   assign input_limit = pass_later ? INPUT_BITS'(RADIX - 1) : INPUT_BITS'(RADIX);
-  assign pass_total = (LENGTH_W + 1)'(pass_sum) + (LENGTH_W + 1)'(read_length);
-  assign row_fits = pass_total <= (LENGTH_W + 1)'(pass_wide ? WIDE_CAPACITY : PARTIAL_HALF);
-  assign scan_total = (LENGTH_W + 1)'(scan_sum) + (LENGTH_W + 1)'(read_length);
-  assign scan_fits = scan_open && scan_total <= (LENGTH_W + 1)'(WIDE_CAPACITY);
+  // The planner keeps the room left in the buffer, so that the fit test after the slot multiplexer is one compare.
+  assign row_fits = read_length <= LENGTH_W'(pass_room);
+  assign scan_fits = scan_open && read_length <= LENGTH_W'(scan_room);
   assign scan_end = read_last || int'(scan_position) == SCAN_LIMIT;
+  assign two_pass = read_last && int'(scan_position) + 1 <= int'(scan_taken) + RADIX - 1;
 
   // A slot is taken in a final pass, or in a non-final pass while the rows taken still fit the buffer.
   assign take = state == PLAN_WALK && fetch_free && (pass_final || row_fits);
   assign stop = state == PLAN_WALK && !pass_final && !row_fits && input_count != '0;
 
+  logic empty_issue;
+
+  assign empty_issue = state == PLAN_IDLE && rows_complete != '0 && !pass_valid && read_empty;
+
   always_comb begin
     issue = 1'b0;
     issue_final = 1'b0;
-    if (state == PLAN_IDLE && rows_complete != '0 && !pass_valid && read_empty) begin
+    if (empty_issue) begin
       issue = 1'b1;
       issue_final = 1'b1;
     end else if (take && read_last) begin
@@ -287,7 +296,7 @@ module srm_sequencer
     end
   end
 
-  assign slot_freed = take || (state == PLAN_DROP) || (issue && state == PLAN_IDLE);
+  assign slot_freed = take || state == PLAN_DROP || empty_issue;
   assign row_retired = slot_freed && read_last;
 
   always_ff @(posedge clk) begin
@@ -360,11 +369,11 @@ module srm_sequencer
   always_ff @(posedge clk) begin
     if (reset) begin
       scan_position <= '0;
-      scan_sum <= '0;
+      scan_room <= '0;
       scan_taken <= '0;
       scan_open <= 1'b0;
       input_count <= '0;
-      pass_sum <= '0;
+      pass_room <= '0;
       pass_final <= 1'b0;
       pass_cut <= 1'b0;
       pass_later <= 1'b0;
@@ -373,11 +382,11 @@ module srm_sequencer
       case (state)
         PLAN_IDLE: begin
           scan_position <= '0;
-          scan_sum <= '0;
+          scan_room <= 10'(WIDE_CAPACITY);
           scan_taken <= '0;
           scan_open <= 1'b1;
           input_count <= '0;
-          pass_sum <= '0;
+          pass_room <= 10'(PARTIAL_HALF);
           pass_final <= |last_ahead;
           pass_cut <= 1'b0;
           pass_later <= 1'b0;
@@ -389,14 +398,15 @@ module srm_sequencer
           scan_position <= scan_position + 1'b1;
           if (int'(scan_position) < RADIX) begin
             if (scan_fits) begin
-              scan_sum <= scan_total[9:0];
+              scan_room <= scan_room - 10'(read_length);
               scan_taken <= scan_taken + 1'b1;
             end else begin
               scan_open <= 1'b0;
             end
           end
           if (scan_end) begin
-            pass_wide <= read_last && int'(scan_position) + 1 <= int'(scan_taken) + RADIX - 1;
+            pass_wide <= two_pass;
+            pass_room <= two_pass ? 10'(WIDE_CAPACITY) : 10'(PARTIAL_HALF);
           end
         end
 
@@ -404,7 +414,7 @@ module srm_sequencer
           if (take) begin
             input_count <= input_count + 1'b1;
             if (!pass_final) begin
-              pass_sum <= pass_total[9:0];
+              pass_room <= pass_room - 10'(read_length);
             end
           end else if (!pass_final && !row_fits && input_count == '0) begin
             pass_final <= 1'b1;
@@ -414,7 +424,7 @@ module srm_sequencer
 
         PLAN_WAIT: begin
           input_count <= '0;
-          pass_sum <= partial_count;
+          pass_room <= partial_count[9:8] != 2'd0 ? '0 : 10'(PARTIAL_HALF) - partial_count;
           pass_final <= |last_ahead[RADIX-2:0];
           pass_cut <= 1'b0;
           pass_later <= 1'b1;
@@ -495,7 +505,7 @@ module srm_sequencer
 
   // PASS RECORD
   logic [RADIX-1:0] record_present;
-  logic [15:0]      record_act [RADIX];
+  logic [RADIX-1:0][15:0] record_act;
   logic             record_read_partial;
   logic             record_read_both;
   logic             record_read_half;

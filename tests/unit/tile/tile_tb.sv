@@ -267,7 +267,7 @@ module tile_tb;
         position += count;
         // only the first beat carries the row's tag
         if (position == row.size() && style == 1 && $urandom_range(3) == 0) begin
-          send_beat(items, beat_tag(tag, position), 1'b0, 1'b0);
+          send_beat(items, beat_tag(tag, position - count), 1'b0, 1'b0);
           items.delete();
           send_beat(items, beat_tag(tag, position), 1'b1, error);
         end else begin
