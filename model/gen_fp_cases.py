@@ -11,6 +11,7 @@ REPOSITORY = Path(__file__).resolve().parent.parent
 DEFAULT_OUTPUT = REPOSITORY / "tests" / "cases" / "fp_rows.hex"
 SEED = 0x5B16
 MAX_GROUP = 8
+SEARCH_LIMIT = 20000
 
 ONE = 0x3F80
 MINUS_ONE = 0xBF80
@@ -290,7 +291,9 @@ def addition_ties(rng, wanted):
         second = product_pair(1, ulp_exponent(value) - 1, value >> 31)
         cases.append([first, second])
 
-    while len(cases) < wanted:
+    for _ in range(SEARCH_LIMIT):
+        if len(cases) == wanted:
+            break
         first = (random_normal(rng), random_normal(rng))
         first_value = model.bf16_mul(*first)
         third = product_pair(4 * rng.randint(0, 7) + 1, ulp_exponent(first_value) - 1, first_value >> 31)
@@ -307,6 +310,8 @@ def addition_ties(rng, wanted):
             if tie_sensitive(group):
                 cases.append(group)
                 break
+    if len(cases) < wanted:
+        raise RuntimeError(f"found {len(cases)} of {wanted} FP32 tie cases")
     return cases
 
 
@@ -314,9 +319,9 @@ def order_sensitive(rng, wanted_per_size):
     cases = []
     for size in range(3, MAX_GROUP + 1):
         kept = 0
-        tries = 0
-        while kept < wanted_per_size and tries < 200000:
-            tries += 1
+        for _ in range(SEARCH_LIMIT):
+            if kept == wanted_per_size:
+                break
             group = []
             while len(group) < size:
                 if group and rng.random() < 0.3:
@@ -327,6 +332,8 @@ def order_sensitive(rng, wanted_per_size):
             if expected(group) != left_to_right(group):
                 cases.append(group)
                 kept += 1
+        if kept < wanted_per_size:
+            raise RuntimeError(f"found {kept} of {wanted_per_size} order cases of {size} products")
     return cases
 
 

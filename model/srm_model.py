@@ -1,8 +1,15 @@
 #!/usr/bin/env python3
 import argparse
 import sys
+from dataclasses import dataclass, field
 
 RADIX = 8
+BANKS = 8
+BANK_WORDS = 1024
+MAX_ROW_NONZEROS = 32
+TWO_PASS_CAPACITY = 512
+PASS_CAPACITY = 256
+BEAT_ENTRIES = 8
 
 FP32_QNAN = 0x7FC00000
 FP32_INF = 0x7F800000
@@ -150,3 +157,319 @@ def reduce_group(values, add=fp32_add):
     for value in values[3::2]:
         odd = add(odd, value)
     return add(even, odd)
+
+
+# WEIGHT STORE
+
+class WeightStore:
+    def __init__(self):
+        self.words = [[0] * BANK_WORDS for _ in range(BANKS)]
+
+    def write(self, bank, word, data):
+        self.words[bank % BANKS][word % BANK_WORDS] = data & ((1 << 64) - 1)
+
+    def refill(self, beat):
+        self.write((beat >> 74) & 0x7, (beat >> 64) & 0x3FF, beat)
+
+    def weight_row(self, bank, start, length):
+        """Nonzeros of a weight row as (column, BF16 value)."""
+        nonzeros = []
+        for index in range(length):
+            word = self.words[bank][(start + index // 2) % BANK_WORDS]
+            half = (word >> (32 * (index % 2))) & 0xFFFFFFFF
+            nonzeros.append((half & 0xFFFF, half >> 16))
+        return nonzeros
+
+
+def refill_beat(bank, word, nonzeros):
+    """Refill beat for one word from up to two (column, BF16 value) pairs."""
+    data = 0
+    for index, (column, value) in enumerate(nonzeros):
+        data |= ((value << 16) | column) << (32 * index)
+    return data | (word << 64) | (bank << 74)
+
+
+# ACTIVATION ROWS
+
+@dataclass(frozen=True)
+class Nonzero:
+    value: int   # BF16
+    bank: int
+    start: int
+    length: int
+
+    def encode(self):
+        return self.value | (self.bank << 16) | (self.start << 19) | (self.length << 29)
+
+    @classmethod
+    def decode(cls, bits):
+        return cls(bits & 0xFFFF, (bits >> 16) & 0x7, (bits >> 19) & 0x3FF, (bits >> 29) & 0xFFF)
+
+
+@dataclass
+class ActivationRow:
+    tag: int
+    nonzeros: list
+    row_nnz: int = None
+
+    def beats(self):
+        row_nnz = len(self.nonzeros) if self.row_nnz is None else self.row_nnz
+        header = (self.tag << 82) | ((row_nnz & 0x3F) << 101)
+        pieces = [self.nonzeros[index:index + 2] for index in range(0, len(self.nonzeros), 2)] or [[]]
+        beats = []
+        for number, piece in enumerate(pieces):
+            beat = header | (len(piece) << 98)
+            for index, nonzero in enumerate(piece):
+                beat |= nonzero.encode() << (41 * index)
+            if number == len(pieces) - 1:
+                beat |= 1 << 100
+            beats.append(beat)
+        return beats
+
+
+class ActivationParser:
+    def __init__(self):
+        self.row = None
+
+    def push(self, beat):
+        """Take one activation beat and return the row that it ends, if any."""
+        if self.row is None:
+            self.row = ActivationRow((beat >> 82) & 0xFFFF, [], (beat >> 101) & 0x3F)
+        count = min((beat >> 98) & 0x3, 2)
+        for index in range(count):
+            self.row.nonzeros.append(Nonzero.decode(beat >> (41 * index)))
+        if (beat >> 100) & 1:
+            row, self.row = self.row, None
+            return row
+        return None
+
+
+# MERGE TREE
+#
+# An entry is (column, weight, activation) from a queue or (column, None, sum)
+# from the partial row.
+
+def merge_two(left, right):
+    merged = []
+    i = j = 0
+    while i < len(left) and j < len(right):
+        if right[j][0] < left[i][0]:
+            merged.append(right[j])
+            j += 1
+        else:
+            merged.append(left[i])
+            i += 1
+    return merged + left[i:] + right[j:]
+
+
+def merge_tree(streams):
+    level = list(streams)
+    while len(level) > 1:
+        paired = [merge_two(level[index], level[index + 1]) for index in range(0, len(level) - 1, 2)]
+        if len(level) % 2:
+            paired.append(level[-1])
+        level = paired
+    return level[0] if level else []
+
+
+def accumulate(stream):
+    """Multiply and sum runs of equal column into (column, FP32) entries."""
+    entries = []
+    index = 0
+    while index < len(stream):
+        column = stream[index][0]
+        values = []
+        while index < len(stream) and stream[index][0] == column:
+            _, weight, payload = stream[index]
+            values.append(payload if weight is None else bf16_mul(payload, weight))
+            index += 1
+        entries.append((column, reduce_group(values)))
+    return entries
+
+
+# PASSES
+
+@dataclass
+class Pass:
+    weight_rows: list        # indices of the row's nonzeros
+    partial_in: int          # entries read from the buffer, None in pass 1
+    capacity: int            # buffer entries, None for the final pass
+    entries: int = 0         # entries written or sent
+
+    @property
+    def final(self):
+        return self.capacity is None
+
+
+@dataclass
+class RowResult:
+    tag: int
+    entries: list            # (column, FP32 sum)
+    error: bool
+    passes: list = field(default_factory=list)
+
+
+def pass_intake(lengths, partial_entries, capacity):
+    """Most leading weight rows whose lengths fit beside the partial row."""
+    total = partial_entries
+    taken = 0
+    for length in lengths:
+        total += length
+        if total > capacity:
+            break
+        taken += 1
+    return taken
+
+
+def merge_row(store, row):
+    kept = row.nonzeros[:MAX_ROW_NONZEROS]
+    error = len(row.nonzeros) > MAX_ROW_NONZEROS
+    pending = list(range(len(kept)))
+    partial = None
+    passes = []
+
+    while True:
+        inputs = RADIX if partial is None else RADIX - 1
+        partial_entries = 0 if partial is None else len(partial)
+        capacity = None
+        taken = len(pending)
+        if len(pending) > inputs:
+            lengths = [kept[index].length for index in pending[:inputs]]
+            capacity = PASS_CAPACITY
+            taken = pass_intake(lengths, partial_entries, TWO_PASS_CAPACITY)
+            if partial is None and len(pending) - taken <= RADIX - 1:
+                capacity = TWO_PASS_CAPACITY
+            else:
+                taken = pass_intake(lengths, partial_entries, PASS_CAPACITY)
+
+            # A pass that can take no weight row turns final and the rest of the row is dropped.
+            if taken == 0:
+                capacity = None
+                taken = inputs
+                error = True
+
+        streams = [] if partial is None else [[(column, None, value) for column, value in partial]]
+        for index in pending[:taken]:
+            nonzero = kept[index]
+            weights = store.weight_row(nonzero.bank, nonzero.start, nonzero.length)
+            streams.append([(column, weight, nonzero.value) for column, weight in weights])
+        streams += [[]] * (RADIX - len(streams))
+        partial = accumulate(merge_tree(streams))
+
+        passes.append(Pass(pending[:taken], None if not passes else partial_entries, capacity, len(partial)))
+        pending = pending[taken:]
+        if capacity is None:
+            return RowResult(row.tag, partial, error, passes)
+
+
+# OUTPUT BEATS
+
+@dataclass
+class Beat:
+    tag: int
+    entries: list            # (column, BF16 value)
+    last: bool
+    error: bool
+
+    @property
+    def count(self):
+        return len(self.entries)
+
+    @property
+    def data(self):
+        data = 0
+        for index, (column, value) in enumerate(self.entries):
+            data |= ((value << 16) | column) << (32 * index)
+        return data
+
+
+def output_beats(result):
+    rounded = [(column, fp32_to_bf16(value)) for column, value in result.entries]
+    pieces = [rounded[index:index + BEAT_ENTRIES] for index in range(0, len(rounded), BEAT_ENTRIES)] or [[]]
+    beats = [Beat(result.tag, piece, False, False) for piece in pieces]
+    beats[-1].last = True
+    beats[-1].error = result.error
+    return beats
+
+
+def result_words(result):
+    """Tile result entries (res_data) of one row."""
+    header = result.tag << 48
+    if not result.entries:
+        return [header | (1 << 64) | (int(result.error) << 65)]
+    words = []
+    for index, (column, value) in enumerate(result.entries):
+        word = header | column | (value << 16) | (1 << 66)
+        if index == len(result.entries) - 1:
+            word |= (1 << 64) | (int(result.error) << 65)
+        words.append(word)
+    return words
+
+
+# ENGINE
+
+class Engine:
+    def __init__(self):
+        self.store = WeightStore()
+        self.parser = ActivationParser()
+
+    def refill(self, beat):
+        self.store.refill(beat)
+
+    def activation(self, beat):
+        """Take one activation beat and return the result of the row that it ends."""
+        row = self.parser.push(beat)
+        if row is None:
+            return None
+        return merge_row(self.store, row)
+
+
+# COMMAND LINE
+
+def run_stimulus(lines, output, tile_results=False):
+    engine = Engine()
+    for number, line in enumerate(lines, 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if len(words) != 2 or words[0] not in ("act", "refill"):
+            raise ValueError(f"line {number}: expected 'act HEX' or 'refill HEX'")
+        beat = int(words[1], 16)
+        if words[0] == "refill":
+            engine.refill(beat)
+            continue
+        result = engine.activation(beat)
+        if result is None:
+            continue
+        if tile_results:
+            for word in result_words(result):
+                output.write(f"{word:017x}\n")
+        else:
+            for beat in output_beats(result):
+                output.write(f"{beat.tag:04x} {beat.count:x} {int(beat.last)} {int(beat.error)} {beat.data:064x}\n")
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(
+        description="Sugarbird-SRM reference model. Reads 'act HEX' and 'refill HEX' lines in arrival order "
+                    "and writes one line per output beat: tag, count, last, error and out_data in hex.")
+    parser.add_argument("stimulus", help="stimulus file, or - for standard input")
+    parser.add_argument("-o", "--output", help="output file (default standard output)")
+    parser.add_argument("--tile-results", action="store_true",
+                        help="write the tile result words (res_data, FP32 sums) instead of output beats")
+    arguments = parser.parse_args(argv)
+
+    if arguments.stimulus == "-":
+        lines = sys.stdin.readlines()
+    else:
+        with open(arguments.stimulus) as source:
+            lines = source.readlines()
+    if arguments.output is None:
+        run_stimulus(lines, sys.stdout, arguments.tile_results)
+    else:
+        with open(arguments.output, "w") as sink:
+            run_stimulus(lines, sink, arguments.tile_results)
+
+
+if __name__ == "__main__":
+    main()
