@@ -316,28 +316,43 @@ module srm_fp32_add #(
     end
   end
 
-  logic [1:0]  far_case;
-  logic        far_up;
-  logic        far_over;
-  logic [22:0] far_fraction;
-  logic [1:0]  far_pick;
+  // Each normalization gets its own finished value, and the top bits of the sum pick one at the end.
+  logic [31:0] far_candidate [3];
+
+  for (genvar index = 0; index < 3; index++) begin : g_far_value
+    localparam int BASE = 2 - index;   // exponent candidate: +1 for a right shift, -1 for a left shift
+    logic        over;
+    logic        huge;
+    logic        zero;
+    logic [7:0]  exponent;
+    logic [22:0] fraction;
+
+    assign over = far_round[index] & far_carry[index];
+    assign huge = over ? late_huge[BASE + 1] : late_huge[BASE];
+    assign zero = over ? late_zero[BASE + 1] : late_zero[BASE];
+    assign exponent = over ? late_candidate[BASE + 1] : late_candidate[BASE];
+    assign fraction = far_round[index] ? far_increment[index][22:0] : far_mantissa[index][22:0];
+
+    always_comb begin
+      if (huge) begin
+        far_candidate[index] = {late_sign, 8'hFF, 23'd0};
+      end else if (zero) begin
+        far_candidate[index] = {late_sign, 31'd0};
+      end else begin
+        far_candidate[index] = {late_sign, exponent, fraction};
+      end
+    end
+  end
+
   logic [31:0] far_value;
 
-  assign far_case = late_sum[27] ? 2'd0 : (late_sum[26] ? 2'd1 : 2'd2);
-  assign far_up = far_round[far_case];
-  assign far_over = far_up & far_carry[far_case];
-  assign far_fraction = far_up ? far_increment[far_case][22:0] : far_mantissa[far_case][22:0];
-
-  // exponent candidate: -1 for a left shift, +1 for a right shift, one more on a rounding carry
-  assign far_pick = 2'd2 - far_case + {1'b0, far_over};
-
   always_comb begin
-    if (late_huge[far_pick]) begin
-      far_value = {late_sign, 8'hFF, 23'd0};
-    end else if (late_zero[far_pick]) begin
-      far_value = {late_sign, 31'd0};
+    if (late_sum[27]) begin
+      far_value = far_candidate[0];
+    end else if (late_sum[26]) begin
+      far_value = far_candidate[1];
     end else begin
-      far_value = {late_sign, late_candidate[far_pick], far_fraction};
+      far_value = far_candidate[2];
     end
   end
 
