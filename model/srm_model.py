@@ -330,17 +330,18 @@ def merge_row(store, row):
 
     while True:
         inputs = RADIX if partial is None else RADIX - 1
-        partial_entries = 0 if partial is None else len(partial)
+        partial_in = None if partial is None else len(partial)
         capacity = None
         taken = len(pending)
         if len(pending) > inputs:
             lengths = [kept[index].length for index in pending[:inputs]]
-            capacity = PASS_CAPACITY
-            taken = pass_intake(lengths, partial_entries, TWO_PASS_CAPACITY)
-            if partial is None and len(pending) - taken <= RADIX - 1:
-                capacity = TWO_PASS_CAPACITY
-            else:
-                taken = pass_intake(lengths, partial_entries, PASS_CAPACITY)
+            capacity = TWO_PASS_CAPACITY
+            taken = pass_intake(lengths, partial_in or 0, capacity)
+
+            # Both SRAMs serve pass 1 only when pass 2 is then the last pass.
+            if partial is not None or len(pending) - taken > RADIX - 1:
+                capacity = PASS_CAPACITY
+                taken = pass_intake(lengths, partial_in or 0, capacity)
 
             # A pass that can take no weight row turns final and the rest of the row is dropped.
             if taken == 0:
@@ -356,9 +357,9 @@ def merge_row(store, row):
         streams += [[]] * (RADIX - len(streams))
         partial = accumulate(merge_tree(streams))
 
-        passes.append(Pass(pending[:taken], None if not passes else partial_entries, capacity, len(partial)))
+        passes.append(Pass(pending[:taken], partial_in, capacity, len(partial)))
         pending = pending[taken:]
-        if capacity is None:
+        if passes[-1].final:
             return RowResult(row.tag, partial, error, passes)
 
 
