@@ -10,17 +10,25 @@ import argparse
 import os
 import random
 
-RADIX = 8
-PASS_ACT_LSB = RADIX
-PASS_READ_PARTIAL = PASS_ACT_LSB + 16 * RADIX
-PASS_READ_BOTH = PASS_READ_PARTIAL + 1
-PASS_READ_HALF = PASS_READ_PARTIAL + 2
-PASS_FINAL = PASS_READ_PARTIAL + 3
-PASS_WRITE_BOTH = PASS_READ_PARTIAL + 4
-PASS_WRITE_HALF = PASS_READ_PARTIAL + 5
-PASS_TAG_LSB = PASS_READ_PARTIAL + 6
-PASS_ERROR = PASS_TAG_LSB + 16
-PASS_W = PASS_ERROR + 1
+
+def set_radix(radix):
+    """Pass record layout of srm_pkg for a merge radix."""
+    global RADIX, PASS_ACT_LSB, PASS_READ_PARTIAL, PASS_READ_BOTH, PASS_READ_HALF, PASS_FINAL
+    global PASS_WRITE_BOTH, PASS_WRITE_HALF, PASS_TAG_LSB, PASS_ERROR, PASS_W
+    RADIX = radix
+    PASS_ACT_LSB = RADIX
+    PASS_READ_PARTIAL = PASS_ACT_LSB + 16 * RADIX
+    PASS_READ_BOTH = PASS_READ_PARTIAL + 1
+    PASS_READ_HALF = PASS_READ_PARTIAL + 2
+    PASS_FINAL = PASS_READ_PARTIAL + 3
+    PASS_WRITE_BOTH = PASS_READ_PARTIAL + 4
+    PASS_WRITE_HALF = PASS_READ_PARTIAL + 5
+    PASS_TAG_LSB = PASS_READ_PARTIAL + 6
+    PASS_ERROR = PASS_TAG_LSB + 16
+    PASS_W = PASS_ERROR + 1
+
+
+set_radix(8)
 
 NAN32 = 0x7FC00000
 
@@ -268,14 +276,14 @@ def build(seed, mode):
             if rng.random() < 0.1:
                 rows.append(None)
                 continue
-            longest = 8 if count > 2 * RADIX - 1 else 24
+            longest = 256 // (4 * RADIX) if count > 2 * RADIX - 1 else 24
             length = rng.randrange(1, longest + 1)
             length = min(length, span + 20)
             rows.append((random_bf16(rng, special), random_row(rng, length, span, special)))
         builder.add_row(rows, tag, int(rng.random() < 0.2))
         tag = rng.getrandbits(16)
     # A two-pass row whose partial row spans both SRAMs.
-    rows = [(random_bf16(rng, 0.0), random_row(rng, 60, 4096, special)) for _ in range(RADIX)]
+    rows = [(random_bf16(rng, 0.0), random_row(rng, 480 // RADIX, 4096, special)) for _ in range(RADIX)]
     rows += [(random_bf16(rng, 0.0), random_row(rng, 8, 4096, special)) for _ in range(3)]
     builder.add_row(rows, tag, 0)
     return builder
@@ -334,8 +342,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--mode", choices=["random", "special", "stream", "adder"], default="random")
+    parser.add_argument("--radix", type=int, default=8)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
+    set_radix(arguments.radix)
     if arguments.mode == "adder":
         os.makedirs(arguments.out, exist_ok=True)
         pairs = adder_pairs(arguments.seed, 100000)
@@ -347,7 +357,7 @@ def main():
     write_hex(os.path.join(arguments.out, "meta.hex"),
               [len(builder.passes), len(builder.words), len(builder.results), builder.entries], 8)
     write_hex(os.path.join(arguments.out, "passes.hex"),
-              [(wait << PASS_W) | record for wait, record in builder.passes], 48)
+              [(wait << PASS_W) | record for wait, record in builder.passes], 64)
     write_hex(os.path.join(arguments.out, "words.hex"),
               [(queue << 82) | (index << 66) | (pair << 65) | (last << 64) | data
                for queue, index, pair, last, data in builder.words], 22)

@@ -54,7 +54,7 @@ module tb_merger;
 
   // VECTORS
   logic [31:0]  meta [4];
-  logic [191:0] pass_vector [MAX_PASSES];
+  logic [255:0] pass_vector [MAX_PASSES];
   logic [87:0]  word_vector [MAX_WORDS];
   logic [67:0]  result_vector [MAX_RESULTS];
   logic [11:0]  count_vector [MAX_PASSES];
@@ -63,7 +63,7 @@ module tb_merger;
   int word_total;
   int result_total;
   int entry_total;
-  int queue_words [RADIX][$];
+  int queue_words [16][$];   // indexed by queue, sized for any radix
 
   // SETTINGS
   int gap_percent;     // chance that a queue word or a pass record is held back in a cycle
@@ -120,7 +120,12 @@ module tb_merger;
     $readmemh({directory, "/results.hex"}, result_vector, 0, result_total - 1);
     $readmemh({directory, "/counts.hex"}, count_vector, 0, pass_total - 1);
     for (int index = 0; index < word_total; index++) begin
-      queue_words[int'(word_vector[index][85:82])].push_back(index);
+      int queue;
+      queue = int'(word_vector[index][85:82]);
+      if (queue >= RADIX) begin
+        $fatal(1, "word %0d names queue %0d", index, queue);
+      end
+      queue_words[queue].push_back(index);
     end
     $display("vectors %s: %0d passes, %0d words, %0d results, %0d entries",
              directory, pass_total, word_total, result_total, entry_total);
@@ -326,7 +331,7 @@ module tb_merger;
     // waits for pass_done of the one before
     if (!(seen_pass_valid && !seen_pass_ready)) begin
       if (passes_sent < pass_total
-          && passes_done >= int'(pass_vector[passes_sent][175:PASS_W])
+          && passes_done >= int'(pass_vector[passes_sent][PASS_W+15:PASS_W])
           && !chance(gap_percent)) begin
         pass_valid <= 1'b1;
         pass_data <= pass_vector[passes_sent][PASS_W-1:0];
