@@ -1,7 +1,35 @@
 {
   "top": "srm_top",
   "files": [
-    "rtl/srm_pkg.sv"
+    "rtl/srm_pkg.sv",
+    "rtl/srm_clock_gate.sv",
+    "rtl/srm_sram_256x64.sv",
+    "rtl/srm_regfile_64x64.sv",
+    "rtl/srm_bf16_mul.sv",
+    "rtl/srm_fp32_add.sv",
+    "rtl/srm_merge_fifo.sv",
+    "rtl/srm_merge_reg.sv",
+    "rtl/srm_merge_leaf.sv",
+    "rtl/srm_merge_node.sv",
+    "rtl/srm_merge_partial.sv",
+    "rtl/srm_merge_reduce.sv",
+    "rtl/srm_merger.sv",
+    "rtl/srm_sequencer.sv",
+    "rtl/srm_fetcher.sv",
+    "rtl/srm_bank.sv",
+    "rtl/srm_tile.sv",
+    "rtl/srm_sync.sv",
+    "rtl/srm_bf16_round.sv",
+    "rtl/srm_reset_sync.sv",
+    "rtl/srm_ring.sv",
+    "rtl/srm_dispatcher.sv",
+    "rtl/srm_refill.sv",
+    "rtl/srm_xbar_queue.sv",
+    "rtl/srm_xbar_arbiter.sv",
+    "rtl/srm_xbar.sv",
+    "rtl/srm_collector_lane.sv",
+    "rtl/srm_collector.sv",
+    "rtl/srm_top.sv"
   ],
   "inc": [],
   "clocks": [

@@ -1,0 +1,126 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+LEVEL ?= srm_tile
+THREADS ?= 4
+
+PLATFORM = $(FLOW_HOME)/platforms/asap7
+KIT_LIBS = $(PLATFORM)/lib/NLDM
+BUILD = build/$(LEVEL)
+STAMPS = $(BUILD)/stamps
+TILE_VIEWS = build/srm_tile/abstract
+VIEWS = $(TILE_VIEWS)/srm_tile.lef $(TILE_VIEWS)/srm_tile_ss.lib $(TILE_VIEWS)/srm_tile_ff.lib
+
+include flow/$(LEVEL).mk
+
+DESIGN_srm_tile = designs/srm_tile.json
+DESIGN_srm_top = design.json
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_$(LEVEL)))
+
+export LEVEL BUILD THREADS DONT_USE
+
+.PHONY: all synth floorplan pdn scan gpl place abstract ci FORCE
+all: place
+
+# STAMPS
+# A stamp holds the hashes of a stage's inputs and the values of its settings.
+# It is rewritten only when they change, so a stage reruns on a change of
+# content and never on a date alone.
+stamp = mkdir -p $(@D) && { sha256sum $(1); echo '$(2)'; } > $@.new && \
+	{ cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
+# RUN-TIME LIBERTY
+# Yosys reads no compressed Liberty, so the cell libraries are unpacked once.
+LIB_CORNERS = SS FF
+LIB_NAMES = $(foreach vt,LVT RVT SLVT,$(foreach corner,$(LIB_CORNERS), \
+	AO_$(vt)_$(corner)_nldm_211120 INVBUF_$(vt)_$(corner)_nldm_220122 \
+	OA_$(vt)_$(corner)_nldm_211120 SIMPLE_$(vt)_$(corner)_nldm_211120))
+LIBERTY = $(LIB_NAMES:%=build/lib/asap7sc7p5t_%.lib)
+
+build/lib/%.lib: $(KIT_LIBS)/%.lib.gz
+	mkdir -p $(@D)
+	gunzip -c $< > $@
+
+# SYNTHESIS
+SYNTH_SETTINGS = $(SYNTH_PERIOD) / $(SYNTH_VT) / $(SYNTH_MACROS) / $(SYNTH_BLACKBOXES) / \
+	$(SYNTH_KEEP_MODULES) / $(SYNTH_ADDERS) / $(DONT_USE)
+
+$(STAMPS)/synth: FORCE
+	@$(call stamp,$(RTL_FILES) flow/synth.tcl,$(SYNTH_SETTINGS))
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth | $(LIBERTY)
+	mkdir -p $(BUILD)
+	RTL_FILES='$(RTL_FILES)' SYNTH_PERIOD='$(SYNTH_PERIOD)' SYNTH_VT='$(SYNTH_VT)' \
+	SYNTH_MACROS='$(SYNTH_MACROS)' SYNTH_BLACKBOXES='$(SYNTH_BLACKBOXES)' \
+	SYNTH_KEEP_MODULES='$(SYNTH_KEEP_MODULES)' SYNTH_ADDERS='$(SYNTH_ADDERS)' \
+	yosys -q -l $(BUILD)/1_synth.log -c flow/synth.tcl
+	cat $(BUILD)/reports/synth_stat.txt
+
+synth: $(BUILD)/1_synth.v
+
+# PHYSICAL STAGES
+# Every stage reads the result of the one before it, the shared platform
+# script, the functional constraints and the level's placement settings.
+STAGE_INPUTS = flow/common.tcl constraints/$(LEVEL).func.sdc $(wildcard flow/$(LEVEL).cfg.tcl) \
+	$(wildcard flow/*.py)
+ifeq ($(LEVEL),srm_top)
+STAGE_INPUTS += $(VIEWS)
+endif
+
+# stage(result, script, input)
+define stage
+$(STAMPS)/$(2): $(3) $(STAGE_INPUTS) FORCE
+	@$$(call stamp,$(3) flow/$(2).tcl $(STAGE_INPUTS),$(DONT_USE))
+
+$(BUILD)/$(1): $(STAMPS)/$(2) | $(LIBERTY)
+	mkdir -p $(BUILD)/reports
+	openroad -threads $(THREADS) -exit -no_init flow/$(2).tcl 2>&1 | tee $(BUILD)/$(basename $(1)).log
+
+$(2): $(BUILD)/$(1)
+endef
+
+$(eval $(call stage,2_floorplan.odb,floorplan,$(BUILD)/1_synth.v))
+$(eval $(call stage,3_pdn.odb,pdn,$(BUILD)/2_floorplan.odb))
+$(eval $(call stage,4_scan.odb,scan,$(BUILD)/3_pdn.odb))
+$(eval $(call stage,5_gpl.odb,gpl,$(BUILD)/4_scan.odb))
+$(eval $(call stage,6_place.odb,place,$(BUILD)/5_gpl.odb))
+
+# TILE VIEWS
+# The top is placed against the tile's LEF and Liberty, written from the placed
+# tile. The top asks the tile's own rules for them, so they follow its changes.
+ifeq ($(LEVEL),srm_tile)
+$(STAMPS)/abstract: $(BUILD)/6_place.odb $(STAGE_INPUTS) FORCE
+	@$(call stamp,$(BUILD)/6_place.odb flow/abstract.tcl $(STAGE_INPUTS),$(DONT_USE))
+
+$(VIEWS) &: $(STAMPS)/abstract | $(LIBERTY)
+	mkdir -p $(TILE_VIEWS) $(BUILD)/reports
+	openroad -threads $(THREADS) -exit -no_init flow/abstract.tcl 2>&1 | tee $(BUILD)/abstract.log
+
+abstract: $(VIEWS)
+else
+$(VIEWS) &: FORCE
+	$(MAKE) LEVEL=srm_tile abstract
+endif
+
+# LEVEL TARGETS
+tile-%: FORCE
+	$(MAKE) LEVEL=srm_tile $*
+
+top-%: FORCE
+	$(MAKE) LEVEL=srm_top $*
+
+# CONTINUOUS INTEGRATION
+# Bench and design checks of both levels, the tile through global placement,
+# and the early constraint and tap checks on the placed tile and the
+# synthesized top.
+ci:
+	signoff run signoff/srm_tile.toml --only lock,design,bench --out build/signoff/ci_srm_tile
+	signoff run signoff/srm_top.toml --only lock,design,bench --out build/signoff/ci_srm_top
+	$(MAKE) LEVEL=srm_tile gpl
+	signoff run signoff/srm_tile.toml --early build/srm_tile/5_gpl.odb --out build/signoff/ci_srm_tile_early
+	$(MAKE) LEVEL=srm_top synth
+	signoff run signoff/srm_top.toml --early build/srm_top/1_synth.v --out build/signoff/ci_srm_top_early
+
+FORCE:
