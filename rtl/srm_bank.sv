@@ -124,7 +124,11 @@ module srm_bank
     .read_data    (sram_data[3])
   );
 
-  assert property (@(posedge clk) disable iff (reset) !(|(read_hit & write_hit)));
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(|(read_hit & write_hit)));
+    end
+  end
 
   // READ ACCESS REGISTER (EDGE 3)
   logic       access_valid;

@@ -232,21 +232,21 @@ module srm_sequencer
     PLAN_WAIT
   } plan_state_t;
 
-  plan_state_t          state;
+  plan_state_t           state;
   logic [INPUT_BITS-1:0] scan_position;
-  logic [9:0]           scan_room;
+  logic [9:0]            scan_room;
   logic [INPUT_BITS-1:0] scan_taken;
-  logic                 scan_open;
+  logic                  scan_open;
   logic [INPUT_BITS-1:0] input_count;
-  logic [9:0]           pass_room;
-  logic                 pass_final;
-  logic                 pass_cut;
-  logic                 pass_later;
-  logic                 pass_wide;
-  logic                 partial_both;
-  logic                 partial_half;
-  logic [9:0]           partial_count;
-  logic [7:0]           passes_outstanding;
+  logic [9:0]            pass_room;
+  logic                  pass_final;
+  logic                  pass_cut;
+  logic                  pass_later;
+  logic                  pass_wide;
+  logic                  partial_both;
+  logic                  partial_half;
+  logic [9:0]            partial_count;
+  logic [7:0]            passes_outstanding;
 
   logic                  fetch_free;
   logic [INPUT_BITS-1:0] input_index;
@@ -273,7 +273,7 @@ module srm_sequencer
   assign take = state == PLAN_WALK && fetch_free && (pass_final || row_fits);
   assign stop = state == PLAN_WALK && !pass_final && !row_fits && input_count != '0;
 
-  logic empty_issue;
+  logic                  empty_issue;
 
   assign empty_issue = state == PLAN_IDLE && rows_complete != '0 && !pass_valid && read_empty;
 
@@ -505,7 +505,7 @@ module srm_sequencer
 
   // PASS RECORD
   logic [RADIX-1:0] record_present;
-  logic [RADIX-1:0][15:0] record_act;
+  logic [15:0]      record_act [RADIX];
   logic             record_read_partial;
   logic             record_read_both;
   logic             record_read_half;
@@ -534,13 +534,16 @@ module srm_sequencer
     end
   end
 
-  for (genvar i = 0; i < RADIX; i++) begin : g_act
+  for (genvar input_number = 0; input_number < RADIX; input_number++) begin : g_act
+    logic        act_load;
     logic        act_clk;
     logic [15:0] value;
 
+    assign act_load = fetch_load && int'(input_index) == input_number;
+
     srm_clock_gate u_act_gate (
       .clk       (clk),
-      .enable    (fetch_load && int'(input_index) == i),
+      .enable    (act_load),
       .reset     (reset),
       .scan_en   (scan_en),
       .gated_clk (act_clk)
@@ -550,7 +553,7 @@ module srm_sequencer
       value <= read_value;
     end
 
-    assign record_act[i] = value;
+    assign record_act[input_number] = value;
   end
 
   srm_clock_gate u_record_gate (

@@ -571,8 +571,8 @@ module tile_tb;
     if (test == "all" || test == "reset") begin
       random_rows(12);
       repeat (300) @(negedge core_clk);
+      $display("reset: %0d rows in flight when the reset starts", expected_rows.size());
       apply_reset(8);
-      repeat (2) @(negedge core_clk);
       random_rows(20);
       wait_idle(100000);
       $display("reset: %0d rows checked", rows_done);
