@@ -46,6 +46,24 @@ if {$level eq "srm_tile"} {
   set dbu [$block getDbUnitsPerMicron]
   set middle [expr {[[$block getDieArea] yCenter] / double($dbu)}]
   set offset [expr {fmod($middle - $mesh_pitch / 2 - $mesh_width / 2, $mesh_pitch)}]
+  set south 0
+  set north [expr {[[$block getDieArea] yMax] / double($dbu)}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tile_master} { continue }
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+      set south [expr {max($south, [$box yMax] / double($dbu))}]
+    } else {
+      set north [expr {min($north, [$box yMin] / double($dbu))}]
+    }
+  }
+  set pair [expr {2 * $mesh_width + $mesh_spacing}]
+  for {set y $offset} {$y < $north + $spine_band} {set y [expr {$y + $mesh_pitch}]} {
+    if {($y < $south && $y + $pair > $south - $spine_band) || ($y < $north + $spine_band && $y + $pair > $north)} {
+      error "M8 straps at $y um fall in a spine band ($south - $spine_band to $south or $north to $north + $spine_band um)"
+    }
+  }
+  puts [format "PDN spine %.2f to %.2f um, M8 straps from %.2f um every %.1f um" $south $north $offset $mesh_pitch]
   add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing \
     -pitch $mesh_pitch -offset $offset
   add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \

@@ -33,5 +33,8 @@ set strap_offset 1.5
 set scan_chains 4
 
 # PLACEMENT
-set place_density 0.62
+set place_density 0.60
 set utilization_band {0.50 0.66}
+set place_threads 4
+set layer_adjustment 0.25
+set setup_margin 0.0

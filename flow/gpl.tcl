@@ -1,0 +1,32 @@
+source flow/common.tcl
+source flow/$::env(LEVEL).cfg.tcl
+
+set level $::env(LEVEL)
+set build $::env(BUILD)
+set reports $build/reports
+read_db $build/4_scan.odb
+read_sdc constraints/$level.func.sdc
+
+# ROUTING LAYERS
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+
+# GLOBAL PLACEMENT
+# The thread count is fixed here because Nesterov placement gives a different result with each.
+set_thread_count $place_threads
+global_placement -timing_driven -routability_driven -density $place_density
+write_db $build/5_gpl.odb
+
+# REPORTS
+estimate_parasitics -placement
+report_checks -path_delay max -scenes ss -format full_clock_expanded -fields {slew cap fanout} \
+  -group_path_count 10 > $reports/5_gpl_timing.rpt
+report_wns -max > $reports/5_gpl_wns.rpt
+report_tns -max > $reports/5_gpl_tns.rpt
+report_design_area > $reports/5_gpl_area.rpt
+
+# PICTURE
+write_def $build/5_gpl.def
+set lefs {}
+if {$level ne "srm_tile"} { set lefs [list build/srm_tile/abstract/srm_tile.lef] }
+puts [exec $::env(PYTHON_EXE) flow/picture.py $build/5_gpl.def $reports/5_gpl.png {*}$lefs]

@@ -1,0 +1,49 @@
+source flow/common.tcl
+source flow/$::env(LEVEL).cfg.tcl
+
+set level $::env(LEVEL)
+set build $::env(BUILD)
+set reports $build/reports
+read_db $build/5_gpl.odb
+read_sdc constraints/$level.func.sdc
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+estimate_parasitics -placement
+
+# REPAIR
+# Setup is repaired against the slow corner. Hold waits for the clock tree.
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+write_db $build/6_place.odb
+
+# REPORTS
+estimate_parasitics -placement
+report_checks -path_delay max -scenes ss -format full_clock_expanded -fields {slew cap fanout} \
+  -group_path_count 10 > $reports/6_place_timing.rpt
+report_checks -path_delay min -scenes ff -format full_clock_expanded -group_path_count 5 > $reports/6_place_hold.rpt
+report_wns -max > $reports/6_place_wns.rpt
+report_tns -max > $reports/6_place_tns.rpt
+report_wns -min > $reports/6_place_hold_wns.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_place_drv.rpt
+report_design_area > $reports/6_place_area.rpt
+
+# WORST PATHS
+# One line a path: slack, start and end, and the units that they sit in.
+set worst [open $reports/6_place_worst_paths.rpt w]
+foreach path [find_timing_paths -path_delay max -scenes ss -group_path_count 20 -sort_by_slack] {
+  set start [get_full_name [[[$path path] start_path] pin]]
+  set end [get_full_name [$path pin]]
+  set units [lmap pin [list $start $end] { lindex [split $pin ./] 0 }]
+  puts $worst [format "%9s  %-22s %s -> %s" [sta::format_time [$path slack] 1] [join [lsort -unique $units] ,] $start $end]
+}
+close $worst
+
+# PICTURE
+write_def $build/6_place.def
+set lefs {}
+if {$level ne "srm_tile"} { set lefs [list build/srm_tile/abstract/srm_tile.lef] }
+puts [exec $::env(PYTHON_EXE) flow/picture.py $build/6_place.def $reports/6_place.png {*}$lefs]

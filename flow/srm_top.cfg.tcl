@@ -1,0 +1,43 @@
+# FLOORPLAN
+set core_margin 2.16
+set site asap7sc7p5t
+set tiles 8
+set tile_master srm_tile
+set tile_channel 10.0
+set spine_height 55.0
+set spine_band 10.0
+set macro_grid {0.048 0.27}
+set macro_halo 1.0
+
+# PINS
+set pin_layers {M4 M6}
+set pin_depth 0.5
+
+# ROUTING LAYERS
+set min_routing_layer M2
+set max_routing_layer M7
+
+# TAPS
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set row_halo 1.0
+
+# POWER GRID
+set power_pin_layer M9
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.952
+set strap_offset 1.5
+set mesh_width 1.6
+set mesh_spacing 2.0
+set mesh_pitch 40.0
+set mesh_offset 20.0
+set stack_cut_pitch {0.078 0.078}
+set mesh_cut_pitch {0.114 0.114}
+
+# PLACEMENT
+set place_density 0.60
+set place_threads 4
+set layer_adjustment 0.25
+set setup_margin 0.0
+set utilization_band {0.70 0.85}
