@@ -19,9 +19,12 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fake
 set_case_analysis 0 [get_ports scan_en]
 
 # PORT DRIVERS AND LOADS
-# The clock port is left undriven, because the tile's timing views would
-# otherwise count the driver's delay into every arc.
+# The tile's timing views are written with writing_views set, and without the
+# clock's driver, whose delay write_timing_model would count into every arc.
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+if {![info exists writing_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports core_clk]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -30,25 +33,20 @@ set core [at_mean_arrival core_clk]
 # SPINE PORTS
 # Every port is registered just inside the tile. The top takes 693 ps of the
 # cycle for its leg and the tile keeps 373 ps, which holds for all eight
-# placements and both orientations.
+# placements and both orientations. The chains enter and leave on the same
+# edge, and their ports take the same budget.
 set top_share 693
 
 set spine_inputs [get_ports {core_rst_n \
   disp_valid disp_data[*] \
   req_credit rsp_valid rsp_data[*] \
   bank_rd_valid bank_rd_data[*] bank_wr_valid bank_wr_addr[*] bank_wr_data[*] \
-  res_credit}]
+  res_credit scan_in[*]}]
 set spine_outputs [get_ports {disp_credit \
   req_valid req_data[*] \
   bank_rsp_valid bank_rsp_data[*] \
-  res_valid res_data[*]}]
+  res_valid res_data[*] scan_out[*]}]
 set_input_delay {*}$core -max $top_share $spine_inputs
 set_input_delay {*}$core -min 0 $spine_inputs
 set_output_delay {*}$core -max $top_share $spine_outputs
 set_output_delay {*}$core -min 0 $spine_outputs
-
-# SCAN PORTS
-# The chains carry no data in functional operation. Their ports get no outside
-# delay here, and the shift mode holds them to the spine budget.
-set_input_delay {*}$core 0 [get_ports scan_in[*]]
-set_output_delay {*}$core 0 [get_ports scan_out[*]]

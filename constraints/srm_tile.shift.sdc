@@ -1,0 +1,50 @@
+# CLOCK
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 28 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The kit has only a typical view of its memories, so their cells are derated by
+# 10% instead of 5% to stand in for the missing slow and fast views.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
+
+# MODE
+# Scan shift, with the enable held high.
+set_case_analysis 1 [get_ports scan_en]
+
+# PORT DRIVERS AND LOADS
+# The tile's timing views are written with writing_views set, and without the
+# clock's driver, whose delay write_timing_model would count into every arc.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+if {![info exists writing_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports core_clk]
+}
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+
+# SPINE PORTS
+# The top's legs are the same wires as in functional operation, so the ports
+# keep their functional budgets.
+set top_share 693
+
+set spine_inputs [get_ports {core_rst_n \
+  disp_valid disp_data[*] \
+  req_credit rsp_valid rsp_data[*] \
+  bank_rd_valid bank_rd_data[*] bank_wr_valid bank_wr_addr[*] bank_wr_data[*] \
+  res_credit scan_in[*]}]
+set spine_outputs [get_ports {disp_credit \
+  req_valid req_data[*] \
+  bank_rsp_valid bank_rsp_data[*] \
+  res_valid res_data[*] scan_out[*]}]
+set_input_delay {*}$core -max $top_share $spine_inputs
+set_input_delay {*}$core -min 0 $spine_inputs
+set_output_delay {*}$core -max $top_share $spine_outputs
+set_output_delay {*}$core -min 0 $spine_outputs

@@ -1,0 +1,44 @@
+include = "signoff/srm_tile.limits.toml"
+design = "designs/srm_tile.json"
+
+[files]
+synth = "build/srm_tile/1_synth.v"
+odb = "build/srm_tile/6_place.odb"
+gds = "build/srm_tile/srm_tile.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/srm_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/srm_tile.shift.sdc"]
+
+# The kit ships only a typical view of its memories, and its register-file model
+# has ports unlike its LEF and Liberty.
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan stage swaps the flops for scan flops and stitches the four chains after synthesis"
+
+# Every port is registered just inside the tile, and the top takes 65% of the
+# functional cycle for its leg in all eight placements.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.693]
+output_ns = [0.0, 0.693]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5

@@ -1,0 +1,126 @@
+include = "signoff/srm_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/srm_top/1_synth.v"
+odb = "build/srm_top/6_place.odb"
+gds = "build/srm_top/srm_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/srm_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/srm_top.shift.sdc"]
+
+# Budgets that the specification leaves to the project: the scan ports, the
+# clock and reset pins, and every port in shift, where the outside wires are
+# those of functional operation.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.1]
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "act_*"
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "refill_*"
+modes = ["shift"]
+input_ns = [0.0, 0.42]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 1.8]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 1.8]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# The tile's views are written from its own layout, one corner a session.
+[[macro]]
+name = "srm_tile"
+lef = "build/srm_tile/abstract/srm_tile.lef"
+gds = "build/srm_tile/srm_tile.gds"
+lib = { slow = "build/srm_tile/abstract/srm_tile_ss.lib", typical = "build/srm_tile/abstract/srm_tile_tt.lib", fast = "build/srm_tile/abstract/srm_tile_ff.lib" }
+
+# The memories inside the tile, as at the tile's own level.
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["models/fakeregfile_64x64.v"]
+
+# TILE_ENABLE handshake: the request and the acknowledge each enter a two-flop
+# synchronizer in the other domain.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring/request_reg", "u_ring/acknowledge_reg"]
+reason = "single-bit request and acknowledge of the four-phase TILE_ENABLE handshake"
+
+# The core copy of TILE_ENABLE loads through a clock gate enabled by the
+# synchronized request, while the ring side holds the data until the
+# acknowledge returns.
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring/request_data*"]
+reason = "held while the request is up, and taken only behind the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized by two flip-flops in its own domain"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan stage swaps the flops for scan flops and stitches the two top chains after synthesis"
