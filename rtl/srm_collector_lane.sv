@@ -1,4 +1,4 @@
-// Result buffer and beat packing for one tile.
+// Packing of one tile's result entries into output beats.
 module srm_collector_lane
   import srm_pkg::*;
 #(
@@ -19,7 +19,14 @@ module srm_collector_lane
   input  logic             beat_taken
 );
 
-  localparam int DEPTH = RES_CREDITS;
+  // A beat that closes on a short row leaves its other slots empty, so two beats
+  // cannot absorb every credit the tile holds, and the hold takes the rest.
+  // RES_CREDITS must be at least 4. A west tile needs 5 to send an entry every
+  // cycle, because its credit loop is 4 cycles and one credit is kept back.
+  localparam int HOLD_DEPTH = RES_CREDITS - 2;
+  localparam int HOLD_INDEX_W = $clog2(HOLD_DEPTH);
+  localparam int HOLD_COUNT_W = $clog2(HOLD_DEPTH + 1);
+  localparam int CREDIT_W = $clog2(RES_CREDITS + 1);
   localparam int ENTRY_W = 51;
 
   // ARRIVAL
@@ -66,78 +73,95 @@ module srm_collector_lane
   assign arrive_entry = {arrive_data[RES_ERROR], arrive_data[RES_LAST], arrive_data[RES_VALID],
                          arrive_data[RES_TAG_LSB +: 16], rounded, arrive_data[15:0]};
 
-  // INPUT BUFFER
-  // Eight entries, one for each credit of the tile, and a credit goes back as each entry leaves.
-  logic [2:0]         write_pointer;
-  logic [2:0]         read_pointer;
-  logic [3:0]         used;
-  logic               pop;
-  logic [ENTRY_W-1:0] entry [DEPTH];
-  logic [ENTRY_W-1:0] head;
+  // PLACEMENT
+  logic [1:0]         complete;
+  logic               fill_select;
+  logic               open;
+  logic               hold_empty;
+  logic [ENTRY_W-1:0] hold_head;
+  logic               place;
+  logic [ENTRY_W-1:0] place_entry;
+  logic               place_error;
+  logic               place_last;
+  logic               place_valid;
+  logic [15:0]        place_tag;
+  logic [31:0]        place_slot;
+
+  assign open = ~complete[fill_select];
+  assign place = open & (arrive_valid | ~hold_empty);
+  assign place_entry = hold_empty ? arrive_entry : hold_head;
+  assign {place_error, place_last, place_valid, place_tag, place_slot} = place_entry;
+
+  // HOLD
+  // Entries queue here only while both beats are closed, and later arrivals
+  // follow them in order until the hold is empty again.
+  logic                    push;
+  logic                    pop;
+  logic [HOLD_INDEX_W-1:0] hold_write;
+  logic [HOLD_INDEX_W-1:0] hold_read;
+  logic [HOLD_COUNT_W-1:0] hold_used;
+
+  assign push = arrive_valid & ~(open & hold_empty);
+  assign pop = open & ~hold_empty;
+  assign hold_empty = hold_used == '0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_pointer <= 3'd0;
-      read_pointer <= 3'd0;
-      used <= 4'd0;
-      res_credit <= 1'b0;
+      hold_write <= '0;
+      hold_read <= '0;
+      hold_used <= '0;
     end else begin
-      write_pointer <= write_pointer + {2'd0, arrive_valid};
-      read_pointer <= read_pointer + {2'd0, pop};
-      used <= used + {3'd0, arrive_valid} - {3'd0, pop};
-      res_credit <= pop;
+      if (push) begin
+        hold_write <= (hold_write == HOLD_INDEX_W'(HOLD_DEPTH - 1)) ? '0 : hold_write + 1'b1;
+      end
+      if (pop) begin
+        hold_read <= (hold_read == HOLD_INDEX_W'(HOLD_DEPTH - 1)) ? '0 : hold_read + 1'b1;
+      end
+      hold_used <= hold_used + HOLD_COUNT_W'(push) - HOLD_COUNT_W'(pop);
     end
   end
 
-  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
-    logic entry_clk;
+  logic [HOLD_DEPTH-1:0][ENTRY_W-1:0] hold_entry;
 
-    srm_clock_gate u_entry_gate (
-      .clk       (clk),
-      .enable    (arrive_valid && write_pointer == 3'(slot)),
-      .reset     (reset),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
-
+  for (genvar index = 0; index < HOLD_DEPTH; index++) begin : g_hold
+    logic               hold_clk;
     logic [ENTRY_W-1:0] value;
 
-    always_ff @(posedge entry_clk) begin
+    srm_clock_gate u_hold_gate (
+      .clk       (clk),
+      .enable    (push && hold_write == HOLD_INDEX_W'(index)),
+      .reset     (reset),
+      .scan_en   (scan_en),
+      .gated_clk (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
       value <= arrive_entry;
     end
 
-    assign entry[slot] = value;
+    assign hold_entry[index] = value;
   end
 
-  assign head = entry[read_pointer];
+  assign hold_head = hold_entry[hold_read];
 
-  // PACKING
+  // BEATS
   // Two beats in turn, so that one fills while the other waits for the east port.
-  logic              fill_select;
-  logic              read_select;
-  logic [1:0]        complete;
-  logic [1:0][3:0]   filled;
-  logic [1:0]        half_last;
-  logic [1:0]        half_error;
-  logic [1:0][15:0]  half_tag;
-  logic [1:0][7:0][31:0] half_slot;
-  logic              head_error;
-  logic              head_last;
-  logic              head_valid;
-  logic              close;
+  logic                  read_select;
+  logic                  close;
+  logic [1:0][3:0]       filled;
+  logic [1:0]            beat_last_flag;
+  logic [1:0]            beat_error_flag;
+  logic [1:0][15:0]      beat_tag_value;
+  logic [1:0][7:0][31:0] beat_slot;
 
-  assign head_error = head[50];
-  assign head_last = head[49];
-  assign head_valid = head[48];
-  assign pop = (used != 4'd0) & ~complete[fill_select];
-  assign close = head_last | (head_valid & filled[fill_select] == 4'd7);
+  assign close = place_last | (place_valid & filled[fill_select] == 4'd7);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       fill_select <= 1'b0;
       read_select <= 1'b0;
     end else begin
-      fill_select <= fill_select ^ (pop & close);
+      fill_select <= fill_select ^ (place & close);
       read_select <= read_select ^ beat_taken;
     end
   end
@@ -152,7 +176,7 @@ module srm_collector_lane
     logic        error;
     logic [15:0] tag;
 
-    assign fill_here = pop & (fill_select == 1'(half));
+    assign fill_here = place & (fill_select == 1'(half));
     assign take_here = beat_taken & (read_select == 1'(half));
 
     srm_clock_gate u_meta_gate (
@@ -169,18 +193,18 @@ module srm_collector_lane
         count <= 4'd0;
       end else begin
         done <= close;
-        count <= count + {3'd0, head_valid};
+        count <= count + 4'(place_valid);
       end
-      last <= head_last;
-      error <= head_error;
-      tag <= head[47:32];
+      last <= place_last;
+      error <= place_error;
+      tag <= place_tag;
     end
 
     assign complete[half] = done;
     assign filled[half] = count;
-    assign half_last[half] = last;
-    assign half_error[half] = error;
-    assign half_tag[half] = tag;
+    assign beat_last_flag[half] = last;
+    assign beat_error_flag[half] = error;
+    assign beat_tag_value[half] = tag;
 
     for (genvar slot = 0; slot < 8; slot++) begin : g_slot
       logic        slot_clk;
@@ -188,26 +212,48 @@ module srm_collector_lane
 
       srm_clock_gate u_slot_gate (
         .clk       (clk),
-        .enable    (fill_here && head_valid && count == 4'(slot)),
+        .enable    (fill_here && place_valid && count == 4'(slot)),
         .reset     (reset),
         .scan_en   (scan_en),
         .gated_clk (slot_clk)
       );
 
       always_ff @(posedge slot_clk) begin
-        value <= head[31:0];
+        value <= place_slot;
       end
 
-      assign half_slot[half][slot] = value;
+      assign beat_slot[half][slot] = value;
     end
   end
 
-  // BEAT
   assign beat_ready = complete[read_select];
-  assign beat_data = half_slot[read_select];
-  assign beat_tag = half_tag[read_select];
+  assign beat_data = beat_slot[read_select];
+  assign beat_tag = beat_tag_value[read_select];
   assign beat_count = filled[read_select];
-  assign beat_last = half_last[read_select];
-  assign beat_error = half_error[read_select];
+  assign beat_last = beat_last_flag[read_select];
+  assign beat_error = beat_error_flag[read_select];
+
+  // CREDITS
+  // A credit goes back once its entry is placed, except that one is kept back
+  // for every closed beat. The tile then never holds more credits than the open
+  // beats and the hold can take if every entry ends a row.
+  logic [CREDIT_W-1:0] owed;        // placed entries whose credit has not gone back
+  logic [CREDIT_W-1:0] owed_placed;
+  logic [1:0]          closed_next;
+  logic                credit_next;
+
+  assign owed_placed = owed + CREDIT_W'(place);
+  assign closed_next = 2'(complete[0]) + 2'(complete[1]) + 2'(place & close) - 2'(beat_taken);
+  assign credit_next = owed_placed > CREDIT_W'(closed_next);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      owed <= '0;
+      res_credit <= 1'b0;
+    end else begin
+      owed <= owed_placed - CREDIT_W'(credit_next);
+      res_credit <= credit_next;
+    end
+  end
 
 endmodule

@@ -402,6 +402,19 @@ module srm_top_smoke_tb;
     wait_rows(20000);
     $display("rows end to end: %0d", rows_done);
 
+    // EAST BACKPRESSURE: short rows pile up in the collector while out_ready is 0
+    out_ready_percent = 0;
+    for (int i = 0; i < 128; i++) begin
+      row = {};
+      if (i % 4 != 3) row.push_back(make_nonzero(1 + i % 2, i % 8, i % 12, 1 + (i % 3 == 2)));
+      push_row(next_tag++, row, row.size());
+    end
+    repeat (1500) @(posedge core_clk);
+    if (rows_done != rows_expected - 128) fail("rows left while out_ready was 0");
+    out_ready_percent = 70;
+    wait_rows(20000);
+    $display("rows after east backpressure: %0d", rows_done);
+
     // RING: TILE_ENABLE crossing at several phases of the handshake
     // the last value written is 0x0F, which the rows below rely on
     for (int i = 0; i < 11; i++) begin
