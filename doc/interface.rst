@@ -381,14 +381,17 @@ Every port is registered just inside the tile, in both directions. All run on
    * - ``res_credit``
      - in
      - 1
-     - one result entry freed in the collector
+     - one result entry placed in the collector
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 4, 4
      - scan
 
 Credit counters start full when reset ends: 32 descriptor slots at the
-dispatcher, 4 request entries at the tile, 8 result entries at the tile.
+dispatcher, 4 request entries at the tile, 5 result entries at the tile. The
+collector returns a result credit when it has placed the entry in a packing
+beat, and keeps one credit back for each closed beat that waits for the east
+port, so even a run of one-entry rows finds room.
 
 .. list-table:: Tile words
    :header-rows: 1

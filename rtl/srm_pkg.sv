@@ -8,7 +8,7 @@ package srm_pkg;
   localparam int DESC_DEPTH = 4 * RADIX;
   localparam int MAX_ROW_NNZ = DESC_DEPTH;
   localparam int REQ_QUEUE_DEPTH = 4;
-  localparam int RES_CREDITS = 8;
+  localparam int RES_CREDITS = 5;
   localparam int PARTIAL_HALF = 256;
 
   // NONZERO DESCRIPTOR (activation beat and dispatch beat)
