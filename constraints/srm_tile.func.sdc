@@ -19,12 +19,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fake
 set_case_analysis 0 [get_ports scan_en]
 
 # PORT DRIVERS AND LOADS
-# The tile's timing views are written with writing_views set, and without the
-# clock's driver, whose delay write_timing_model would count into every arc.
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-if {![info exists writing_views]} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports core_clk]
-}
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl

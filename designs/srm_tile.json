@@ -6,6 +6,7 @@
     "rtl/srm_sram_256x64.sv",
     "rtl/srm_regfile_64x64.sv",
     "rtl/srm_bf16_mul.sv",
+    "rtl/srm_fp_prefix_add.sv",
     "rtl/srm_fp32_add.sv",
     "rtl/srm_merge_fifo.sv",
     "rtl/srm_merge_reg.sv",

@@ -83,7 +83,7 @@ load_ff = 5
 name = "srm_tile"
 lef = "build/srm_tile/abstract/srm_tile.lef"
 gds = "build/srm_tile/srm_tile.gds"
-lib = { slow = "build/srm_tile/abstract/srm_tile_ss.lib", typical = "build/srm_tile/abstract/srm_tile_tt.lib", fast = "build/srm_tile/abstract/srm_tile_ff.lib" }
+lib = { slow = "build/srm_tile/abstract/srm_tile_ss.lib", fast = "build/srm_tile/abstract/srm_tile_ff.lib" }
 
 # The memories inside the tile, as at the tile's own level.
 [[macro]]
