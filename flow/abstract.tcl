@@ -7,14 +7,14 @@ file mkdir $views
 # at the top. Each view is therefore written in a session of its own, and common.tcl is
 # made to define and read only that corner.
 if {[info exists ::env(ABSTRACT_CORNER)]} {
-  set corner $::env(ABSTRACT_CORNER)
   rename define_corners define_all_corners
-  proc define_corners {args} { define_all_corners $::corner }
+  proc define_corners {args} { define_all_corners $::env(ABSTRACT_CORNER) }
   rename read_liberty read_any_liberty
   proc read_liberty {option library_corner file} {
-    if {$library_corner eq $::corner} { read_any_liberty $option $library_corner $file }
+    if {$library_corner eq $::env(ABSTRACT_CORNER)} { read_any_liberty $option $library_corner $file }
   }
   source flow/common.tcl
+  set corner $::env(ABSTRACT_CORNER)
   read_db $build/6_place.odb
 
   # The views are written without driving cells, because the model counts a port's

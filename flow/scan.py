@@ -222,12 +222,14 @@ if level == "srm_top":
             drive_port(f"scan_out[{4 * tile + chain}]", pin_net(inst, f"scan_out[{chain}]"))
 
 # CHAIN LIST
-# One block for each chain, its flops in shift order from scan_in to scan_out.
+# One block for each chain, its flops in shift order from scan_in to scan_out, named as in
+# the netlist without the escapes of the database.
 with open(sys.argv[3], "w") as listing:
     for scan_in, scan_out, order in chains:
         listing.write(f"chain {scan_in} {scan_out} {len(order)} inverting\n")
         for flop in order:
-            listing.write(f"  {flop.getName()} {flop.getMaster().getName()}\n")
+            name = flop.getName().replace("\\", "")
+            listing.write(f"  {name} {flop.getMaster().getName()}\n")
     for tile, inst in sorted(tiles):
         for chain in range(4):
             listing.write(f"chain scan_in[{4 * tile + chain}] scan_out[{4 * tile + chain}] "

@@ -127,6 +127,28 @@ def port(name):
     return block.findBTerm(name) or block.findBTerm(name.replace("[", "\\[").replace("]", "\\]"))
 
 
+def passes(inst):
+    return re.match(r"(BUF|INV|HB)", inst.getMaster().getName()) is not None
+
+
+def next_stage(net):
+    """What a chain net feeds, past any buffers that repair put in: an SI pin, a tile's scan
+    input or a scan_out port. None when it feeds none of them, a list when it feeds several."""
+    found = []
+    nets = [net]
+    for net in nets:
+        found += [("port", bterm) for bterm in net.getBTerms() if bterm.getName().startswith("scan_out")]
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            if iterm.getMTerm().getName() == "SI" or (inst.getMaster().isBlock() and "scan_in" in iterm.getMTerm().getName()):
+                found.append(("pin", iterm))
+            elif passes(inst) and len(nets) < 64:
+                nets += [out.getNet() for out in inst.getITerms() if out.isOutputSignal() and out.getNet()]
+    return found
+
+
 scan_flops = {inst.getName() for inst in insts if inst.getMaster().getName().startswith("SDF")}
 plain_flops = [inst.getName() for inst in insts if re.match(r"DFF", inst.getMaster().getName())]
 on_chain = set()
@@ -135,34 +157,32 @@ scan_ins = sorted((bterm for bterm in block.getBTerms() if re.match(r"scan_in\\?
                   key=lambda bterm: int(re.findall(r"\d+", bterm.getName())[0]))
 for bterm in scan_ins:
     index = int(re.findall(r"\d+", bterm.getName())[0])
+    expected = f"scan_out[{index}]"
     net = bterm.getNet()
-    length = 0
     last = None
+    ended = False
     while net is not None:
-        outputs = [other.getName() for other in net.getBTerms() if other.getIoType() == "OUTPUT"]
-        sinks = [iterm for iterm in net.getITerms()
-                 if iterm.getMTerm().getName() == "SI" or iterm.getInst().getMaster().isBlock()]
-        if outputs or not sinks:
+        found = next_stage(net)
+        if len(found) != 1:
+            miss(f"chain {index} feeds {len(found)} scan inputs or ports at net {net.getName()}")
             break
-        if len(sinks) > 1:
-            miss(f"chain {index} forks at net {net.getName()}")
-        sink = sinks[0]
+        kind, sink = found[0]
+        if kind == "port":
+            ended = sink.getName() in (expected, expected.replace("[", "\\[").replace("]", "\\]"))
+            break
         inst = sink.getInst()
         if inst.getMaster().isBlock():
             # A tile: its chain k continues from the tile's scan_out[k].
             chain = re.findall(r"\d+", sink.getMTerm().getName())[0]
             net = inst.findITerm(f"scan_out[{chain}]").getNet()
-            length += 1
             continue
         if inst.getName() in on_chain:
             miss(f"{inst.getName()} is on two chains")
             break
         on_chain.add(inst.getName())
         last = inst
-        length += 1
         net = inst.findITerm("QN").getNet()
-    expected = f"scan_out[{index}]"
-    if net is None or not any(other.getName() in (expected, f"scan_out\\[{index}\\]") for other in net.getBTerms()):
+    if not ended:
         miss(f"chain from scan_in[{index}] does not end at {expected}")
         continue
     if last is not None and re.search(r"sync\w*[./]stage1", last.getName()):
@@ -177,7 +197,7 @@ if on_chain != scan_flops:
 if plain_flops:
     miss(f"{len(plain_flops)} flops are not scan flops, for example {plain_flops[0]}")
 
-if misses:
-    print(f"FAIL {len(misses)} misses")
-    sys.exit(1)
-print("PASS")
+# OpenROAD's Python prints a traceback for sys.exit, so the result leaves by os._exit.
+print(f"FAIL {len(misses)} misses" if misses else "PASS")
+sys.stdout.flush()
+os._exit(1 if misses else 0)
