@@ -122,16 +122,19 @@ module srm_collector
   always_ff @(posedge out_clk) begin
     if (reset) begin
       first <= TILES'(1);
+      out_count <= 4'd0;
+      out_last <= 1'b0;
+      out_error <= 1'b0;
     end else begin
       first <= {grant[TILES-2:0], grant[TILES-1]};
+      out_count <= select_count;
+      out_last <= select_last;
+      out_error <= select_last & select_error;
     end
     for (int slot = 0; slot < 8; slot++) begin
       out_data[32*slot +: 32] <= (select_count > 4'(slot)) ? select_data[32*slot +: 32] : 32'd0;
     end
     out_tag <= select_tag;
-    out_count <= select_count;
-    out_last <= select_last;
-    out_error <= select_last & select_error;
   end
 
 endmodule

@@ -191,12 +191,14 @@ module srm_collector_lane
       if (reset || take_here) begin
         done <= 1'b0;
         count <= 4'd0;
+        last <= 1'b0;
+        error <= 1'b0;
       end else begin
         done <= close;
         count <= count + 4'(place_valid);
+        last <= place_last;
+        error <= place_error;
       end
-      last <= place_last;
-      error <= place_error;
       tag <= place_tag;
     end
 

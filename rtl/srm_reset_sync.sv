@@ -8,6 +8,7 @@ module srm_reset_sync
   input  logic             ring_rst_n,
   output logic             core_reset,
   output logic             ring_reset,
+  output logic             ring_reset_core, // ring reset pin as seen on core_clk
   output logic [TILES-1:0] tile_rst_n,
   output logic             tiles_running    // every tile reset released on the previous edge
 );
@@ -38,5 +39,17 @@ module srm_reset_sync
   );
 
   assign ring_reset = ~ring_run;
+
+  // RING RESET ON CORE_CLK
+  // The core side of the TILE_ENABLE crossing must not capture while the ring registers are still unreset.
+  logic ring_run_core;
+
+  srm_sync u_ring_to_core_sync (
+    .clk (core_clk),
+    .d   (ring_rst_n),
+    .q   (ring_run_core)
+  );
+
+  assign ring_reset_core = ~ring_run_core;
 
 endmodule

@@ -6,6 +6,7 @@ module srm_ring
   input  logic             ring_reset,
   input  logic             core_clk,
   input  logic             core_reset,
+  input  logic             ring_reset_core,
   input  logic             scan_en,
   input  logic [7:0]       ring_in_data,
   input  logic             ring_in_frame,
@@ -231,7 +232,7 @@ module srm_ring
     end
   end
 
-  assign capture = request_sync && !acknowledge;
+  assign capture = request_sync && !acknowledge && !ring_reset_core;
 
   srm_clock_gate u_capture_gate (
     .clk       (core_clk),

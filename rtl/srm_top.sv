@@ -31,34 +31,37 @@ module srm_top
   // RESETS
   logic             core_reset;
   logic             ring_reset;
+  logic             ring_reset_core;
   logic [TILES-1:0] tile_rst_n;
   logic             tiles_running;
 
   srm_reset_sync u_reset_sync (
-    .core_clk      (core_clk),
-    .core_rst_n    (core_rst_n),
-    .ring_clk      (ring_clk),
-    .ring_rst_n    (ring_rst_n),
-    .core_reset    (core_reset),
-    .ring_reset    (ring_reset),
-    .tile_rst_n    (tile_rst_n),
-    .tiles_running (tiles_running)
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_rst_n),
+    .core_reset      (core_reset),
+    .ring_reset      (ring_reset),
+    .ring_reset_core (ring_reset_core),
+    .tile_rst_n      (tile_rst_n),
+    .tiles_running   (tiles_running)
   );
 
   // CONFIGURATION RING
   logic [TILES-1:0] tile_enable;
 
   srm_ring u_ring (
-    .ring_clk       (ring_clk),
-    .ring_reset     (ring_reset),
-    .core_clk       (core_clk),
-    .core_reset     (core_reset),
-    .scan_en        (scan_en),
-    .ring_in_data   (ring_in_data),
-    .ring_in_frame  (ring_in_frame),
-    .ring_out_data  (ring_out_data),
-    .ring_out_frame (ring_out_frame),
-    .tile_enable    (tile_enable)
+    .ring_clk        (ring_clk),
+    .ring_reset      (ring_reset),
+    .core_clk        (core_clk),
+    .core_reset      (core_reset),
+    .ring_reset_core (ring_reset_core),
+    .scan_en         (scan_en),
+    .ring_in_data    (ring_in_data),
+    .ring_in_frame   (ring_in_frame),
+    .ring_out_data   (ring_out_data),
+    .ring_out_frame  (ring_out_frame),
+    .tile_enable     (tile_enable)
   );
 
   // DISPATCH

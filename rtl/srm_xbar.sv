@@ -63,22 +63,29 @@ module srm_xbar
     assign bank_rd_valid[bank] = |request[bank];
   end
 
+  // Rows of the grant matrix are copied out before a bit is picked, which Icarus needs for a packed 2-D select.
+  logic [TILES-1:0] pop_grant;
+
   always_comb begin
-    for (int source = 0; source < TILES; source++) begin
-      pop[source] = 1'b0;
-      for (int bank = 0; bank < TILES; bank++) begin
-        pop[source] = pop[source] | grant[bank][source];
-      end
+    pop = '0;
+    for (int bank = 0; bank < TILES; bank++) begin
+      pop_grant = grant[bank];
+      pop = pop | pop_grant;
     end
   end
 
   // REQUEST MULTIPLEXERS
+  logic [TILES-1:0] mux_grant;
+  logic [REQ_W-1:0] mux_data;
+
   always_comb begin
     for (int bank = 0; bank < TILES; bank++) begin
-      bank_rd_data[bank] = '0;
+      mux_grant = grant[bank];
+      mux_data = '0;
       for (int source = 0; source < TILES; source++) begin
-        bank_rd_data[bank] = bank_rd_data[bank] | ({REQ_W{grant[bank][source]}} & {7'd0, 3'(source), head_payload[source]});
+        mux_data = mux_data | ({REQ_W{mux_grant[source]}} & {7'd0, 3'(source), head_payload[source]});
       end
+      bank_rd_data[bank] = mux_data;
     end
   end
 
@@ -87,14 +94,16 @@ module srm_xbar
   for (genvar source = 0; source < TILES; source++) begin : g_response
     logic [TILES-1:0] select;
     logic [67:0]      steered;
+    logic [RSP_W-1:0] answer;
     logic             response_clk;
     logic [67:0]      response;
 
     always_comb begin
       steered = '0;
       for (int bank = 0; bank < TILES; bank++) begin
-        select[bank] = bank_rsp_valid[bank] & (bank_rsp_data[bank][70:68] == 3'(source));
-        steered = steered | ({68{select[bank]}} & bank_rsp_data[bank][67:0]);
+        answer = bank_rsp_data[bank];
+        select[bank] = bank_rsp_valid[bank] & (answer[70:68] == 3'(source));
+        steered = steered | ({68{select[bank]}} & answer[67:0]);
       end
     end
 
