@@ -564,7 +564,8 @@ tile is reset from a register in the spine, one cycle after the top.
      - 8 rising edges of ``ring_clk``
      - Returns the ring registers to their reset values and restarts the
        crossing of ``TILE_ENABLE``, whose reset value then reaches the core
-       domain. ``ring_out_frame`` is 0. Rows in flight are not touched.
+       domain. While ``ring_rst_n`` is asserted the core domain takes no new
+       value. ``ring_out_frame`` is 0. Rows in flight are not touched.
    * - both
      - both lengths
      - As each alone.
