@@ -60,6 +60,7 @@
   "bench": {
     "top": "srm_tb",
     "files": [
+      "tb/srm_tb_model.sv",
       "tb/srm_tb.sv"
     ],
     "inc": [],
@@ -68,7 +69,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=workload_refill",
+      "+test=multipass",
+      "+test=disjoint",
+      "+test=random",
+      "+test=boundary",
+      "+test=fp",
+      "+test=refill_race",
+      "+test=reset",
+      "+test=ring"
     ]
   },
   "spec": "doc/interface.rst",

@@ -36,6 +36,19 @@
   "bench": {
     "top": "srm_tb",
     "files": [
+      "rtl/srm_sync.sv",
+      "rtl/srm_bf16_round.sv",
+      "rtl/srm_reset_sync.sv",
+      "rtl/srm_ring.sv",
+      "rtl/srm_dispatcher.sv",
+      "rtl/srm_refill.sv",
+      "rtl/srm_xbar_queue.sv",
+      "rtl/srm_xbar_arbiter.sv",
+      "rtl/srm_xbar.sv",
+      "rtl/srm_collector_lane.sv",
+      "rtl/srm_collector.sv",
+      "rtl/srm_top.sv",
+      "tb/srm_tb_model.sv",
       "tb/srm_tb.sv"
     ],
     "inc": [],
@@ -45,7 +58,16 @@
     "seconds": 40,
     "instance": "dut.u_tile_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=workload_refill",
+      "+test=multipass",
+      "+test=disjoint",
+      "+test=random",
+      "+test=boundary",
+      "+test=fp",
+      "+test=refill_race",
+      "+test=reset",
+      "+test=ring"
     ]
   },
   "spec": "doc/interface.rst",
