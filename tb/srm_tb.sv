@@ -491,6 +491,7 @@ module srm_tb;
   localparam int RING_LATENCY = 2;
 
   bit [7:0] ring_enable = 8'hFF;          // TILE_ENABLE in the ring domain
+  real ring_reset_start = 0.0;
   longint ring_edge = 0;
   int ring_reset_edges = 0;
   int ring_skip = 0;
@@ -526,7 +527,9 @@ module srm_tb;
       if (ring_reset_edges >= 3 && ring_out_frame)
         fail($sformatf("ring_out_frame 1 at edge %0d of ring reset", ring_reset_edges));
       ring_enable = 8'hFF;
-      enable_zero_from = -1.0;
+      // a zero already in force stays until the release, one still crossing may be lost
+      if (ring_reset_edges == 1 && ring_reset_start < enable_zero_from)
+        enable_zero_from = -1.0;
       ring_index = 0;
       for (int i = 0; i < 4; i++)
         expect_valid[i] = 0;
@@ -534,6 +537,7 @@ module srm_tb;
     else begin
       if (ring_reset_edges > 0) begin
         ring_reset_edges = 0;
+        enable_zero_from = -1.0;
         ring_skip = 2;
         ring_started = 1;
       end
@@ -823,6 +827,7 @@ module srm_tb;
     else
       #(delay);
     ring_rst_n = 1'b0;
+    ring_reset_start = $realtime;
     repeat (8) @(posedge ring_clk);
     #(ring_period * 0.25);
     ring_rst_n = 1'b1;
@@ -1985,6 +1990,14 @@ module srm_tb;
     ring_read(7'h01, status);
     if (status[0])
       fail("STATUS bit 0 still 1 long after the last ring reset");
+
+    // a zero in force holds through a ring reset, then 0xFF returns
+    ring_write(7'h00, 8'h00);
+    wait_cycles(60);
+    small_rows(1);
+    ring_reset_pulse();
+    wait_act_ready(200, "after a ring reset over TILE_ENABLE 0");
+    wait_idle("after a ring reset over TILE_ENABLE 0");
   endtask
 
   // RUN
@@ -1997,6 +2010,12 @@ module srm_tb;
     void'($value$plusargs("period_ns=%f", core_period));
     void'($urandom(seed));
     ring_phase = ring_period * real'(pick(1, 99)) / 100.0;
+    for (int b = 0; b < BANKS; b++)
+      for (int w = 0; w < BANK_WORDS; w++) begin
+        readers[b][w] = 0;
+        loaded[b][w] = 0;
+        word_columns[b][w] = 0;
+      end
     note($sformatf("test %s, seed %0d, core_clk %0.4f ns, ring_clk %0.1f ns", test_name, seed, core_period, ring_period));
 
     fork
