@@ -21,7 +21,7 @@ RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 
 export LEVEL BUILD THREADS DONT_USE
 
-.PHONY: all synth floorplan pdn scan gpl place abstract ci FORCE
+.PHONY: all synth floorplan pdn scan gpl place grt abstract ci FORCE
 all: place
 
 # STAMPS
@@ -86,6 +86,7 @@ $(eval $(call stage,3_pdn.odb,pdn,$(BUILD)/2_floorplan.odb))
 $(eval $(call stage,4_scan.odb,scan,$(BUILD)/3_pdn.odb))
 $(eval $(call stage,5_gpl.odb,gpl,$(BUILD)/4_scan.odb))
 $(eval $(call stage,6_place.odb,place,$(BUILD)/5_gpl.odb))
+$(eval $(call stage,7_grt.odb,grt,$(BUILD)/6_place.odb))
 
 # TILE VIEWS
 # The top is placed against the tile's LEF and Liberty, written from the placed

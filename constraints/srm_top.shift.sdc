@@ -69,14 +69,13 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[33]}]
 
 # RESETS
 # The bounds are those of functional operation, since the wires are the same.
-# core_rst_n and ring_rst_n are asynchronous and reach only the first stage of
-# the two-flop synchronizer of their own domain. The path is bounded to one
-# period of that clock, so that an edge of the reset is seen by the second
-# clock edge after it, and it has no hold check because its arrival is free.
-set_max_delay -ignore_clock_latency 1066.7 -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
-set_max_delay -ignore_clock_latency 4000 -from [get_ports ring_rst_n]
-set_false_path -hold -from [get_ports ring_rst_n]
+# core_rst_n and ring_rst_n are asynchronous and reach only the first stages of
+# two-flop synchronizers, core_rst_n one on core_clk and ring_rst_n one on each
+# clock. Both are bounded to one core_clk period, so that an edge of either
+# reset is seen by the second clock edge after it, and they have no hold check
+# because their arrival is free.
+set_max_delay -ignore_clock_latency 1066.7 -from [get_ports {core_rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # CLOCK CROSSINGS
 # The bounds are those of functional operation, since the wires are the same.
