@@ -128,6 +128,7 @@ module srm_tb;
   int rows_started = 0;
   int rows_finished = 0;
   int nonzeros_accepted = 0;
+  int rows_lost = 0;
   bit [15:0] next_tag = 16'd0;
 
   longint cycle = 0;
@@ -280,6 +281,7 @@ module srm_tb;
     foreach (refill_log[i])
       if (refill_log[i].cycle >= core_assert_edge - 8)
         uncertain_words.push_back(refill_log[i].key);
+    rows_lost = live.size();
     live.delete();
     incoming = null;
     act_queue.delete();
@@ -1784,20 +1786,29 @@ module srm_tb;
     act_gap_percent = 10;
     act_gap_longest = 3;
 
-    // core reset alone: every row in flight is lost and nothing of them leaves afterwards
+    // core reset alone
+    // Rows in flight are dropped from the scoreboard, so any later beat of
+    // theirs fails as an unknown tag. The readies must fall within two edges,
+    // and a refill and a row offered from the release go through at once.
     start_traffic();
     wait_cycles(1500);
     stop_traffic();
     core_reset_pulse();
     first_access("core reset");
+    if (rows_lost == 0)
+      fail("the core reset met no row in flight");
     rewrite_uncertain();
     wait_refills();
 
-    // ring reset alone: the rows in flight finish and TILE_ENABLE reads 0xFF again
+    // ring reset alone
+    // Rows in flight must still complete, and the first ring read after the
+    // release must see TILE_ENABLE back at 0xFF.
     start_traffic();
     wait_cycles(600);
     set_tile_enable(8'h0F);
     wait_cycles(400);
+    if (live.size() == 0)
+      fail("the ring reset met no row in flight");
     ring_reset_pulse();
     repeat (2) @(posedge ring_clk);
     ring_read(7'h00, value);
@@ -1805,7 +1816,7 @@ module srm_tb;
       fail($sformatf("TILE_ENABLE reads %h in the first access after the ring reset", value));
     wait_cycles(800);
 
-    // both resets together
+    // both resets, the core one inside the ring one
     stop_traffic();
     fork
       begin
@@ -1821,6 +1832,8 @@ module srm_tb;
           fail($sformatf("TILE_ENABLE reads %h in the first access after the ring reset", value));
       end
     join
+    if (rows_lost == 0)
+      fail("the core reset within the ring reset met no row in flight");
     rewrite_uncertain();
     wait_refills();
     start_traffic();
@@ -1828,7 +1841,10 @@ module srm_tb;
     stop_traffic();
     wait_idle("after the resets");
 
-    // core reset with every descriptor slot in use, then all slots must be free again
+    // core reset with every descriptor slot taken
+    // With out_ready 0 the engine must take at least every tile's 32 slots,
+    // before and after a core reset that finds them all in use. Fewer after
+    // the reset would mean that some tile lost its credits.
     flood("before the core reset");
     core_reset_pulse();
     out_manual = 0;
@@ -1839,7 +1855,7 @@ module srm_tb;
     out_manual = 0;
     wait_idle("draining the flood");
 
-    // every tile alone
+    // every tile alone, each must take and finish rows after the resets
     /* verilator unroll_disable */
     for (int t = 0; t < BANKS; t++) begin
       set_tile_enable(8'd1 << t);
