@@ -30,15 +30,13 @@ if {[info exists ::env(ABSTRACT_CORNER)]} {
 
   estimate_parasitics -placement
   write_timing_model -library_name srm_tile_$corner -cell_name srm_tile $views/srm_tile_$corner.lib
-  return
-}
 
-# LEF
-source flow/common.tcl
-read_db $build/6_place.odb
-write_abstract_lef -bloat_occupied_layers $views/srm_tile.lef
-
-# LIBERTY
-foreach corner {ss ff} {
-  puts [exec env ABSTRACT_CORNER=$corner openroad -threads $::env(THREADS) -exit -no_init flow/abstract.tcl 2>@1]
+# LEF AND ONE SESSION A CORNER
+} else {
+  source flow/common.tcl
+  read_db $build/6_place.odb
+  write_abstract_lef -bloat_occupied_layers $views/srm_tile.lef
+  foreach corner {ss ff} {
+    puts [exec env ABSTRACT_CORNER=$corner openroad -threads $::env(THREADS) -exit -no_init flow/abstract.tcl 2>@1]
+  }
 }

@@ -132,14 +132,14 @@ else:
     tile_width = tiles[0].getMaster().getWidth()
     tile_height = tiles[0].getMaster().getHeight()
     pitch = tile_width + dbu_of(number("tile_channel"))
+    halo = dbu_of(number("macro_halo"))
     for inst in tiles:
         column, north = divmod(index_of(inst), 2)
-        x = snap(core.xMin() + column * pitch, 0, True)
+        x = snap(core.xMin() + column * pitch, 0, False)
         if north:
             place(inst, x, snap(core.yMax() - tile_height, 1, False), "MX")
         else:
             place(inst, x, snap(core.yMin(), 1, True), "R0")
-        halo = dbu_of(number("macro_halo"))
         inst.setHalo(halo, halo, halo, halo, False)
 
 total = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in macros) / dbu / dbu

@@ -7,11 +7,28 @@ set reports $build/reports
 read_db $build/5_gpl.odb
 read_sdc constraints/$level.func.sdc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-estimate_parasitics -placement
+
+# TIE CELLS
+# Synthesis leaves one tie cell for each constant of a unit, with dozens of loads. Each load
+# gets a tie cell of its own beside it.
+set ties {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match TIE* $master]} { dict set ties $master [expr {[string match TIEHI* $master] ? "H" : "L"}] }
+}
+dict for {master pin} $ties {
+  repair_tie_fanout -separation 0.5 $master/$pin
+}
 
 # REPAIR
-# Setup is repaired against the slow corner. Hold waits for the clock tree.
+estimate_parasitics -placement
+
+# The functional SDC holds scan_en at 0, and repair leaves a constant net alone. The case
+# analysis is lifted for repair_design, so that the enable of every scan flop gets its
+# buffer tree. Setup is repaired against the slow corner, and hold waits for the clock tree.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 # DETAILED PLACEMENT

@@ -120,11 +120,21 @@ def first_stage(inst):
     return re.search(r"sync\w*[./]stage1", inst.getName()) is not None
 
 
+flop_names = {flop.getName() for flop in flops}
+
+
 def second_stage(inst):
-    prefix = re.split(r"[./]stage1", inst.getName())[0]
-    partners = [flop for flop in flops
-                if re.match(re.escape(prefix) + r"[./]", flop.getName()) and not first_stage(flop)]
-    return partners[0] if partners else None
+    """The flop whose D the first stage drives, past at most one buffer or inverter."""
+    nets = [inst.findITerm("QN").getNet()]
+    stages = []
+    for net in nets:
+        for iterm in net.getITerms() if net else []:
+            sink = iterm.getInst()
+            if iterm.getMTerm().getName() == "D" and sink.getName() in flop_names:
+                stages.append(sink)
+            elif re.match(r"(BUF|INV)", sink.getMaster().getName()) and iterm.isInputSignal() and len(nets) < 2:
+                nets += [out.getNet() for out in sink.getITerms() if out.isOutputSignal()]
+    return stages[0] if len(stages) == 1 else None
 
 
 # ORDER
@@ -150,17 +160,19 @@ def serpentine(members, west_to_east):
 
 
 def chain_order(members, west_to_east):
-    partners = {}
+    names = {flop.getName() for flop in members}
+    first_stages = {}
     for flop in members:
         if first_stage(flop):
             partner = second_stage(flop)
-            if partner in members:
-                partners[partner.getName()] = flop
-    placed = [flop for flop in members if not first_stage(flop) or flop not in partners.values()]
+            if partner is not None and partner.getName() in names:
+                first_stages[partner.getName()] = flop
+    paired = {flop.getName() for flop in first_stages.values()}
+    print(f"SCAN {len(paired)} synchronizer first stages shift straight into their second stage")
     order = []
-    for flop in serpentine(placed, west_to_east):
-        if flop.getName() in partners:
-            order.append(partners[flop.getName()])
+    for flop in serpentine([flop for flop in members if flop.getName() not in paired], west_to_east):
+        if flop.getName() in first_stages:
+            order.append(first_stages[flop.getName()])
         order.append(flop)
     return order
 
