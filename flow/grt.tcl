@@ -13,36 +13,40 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer
 global_route -allow_congestion -verbose -congestion_report_file $reports/7_grt_congestion.rpt
 write_db $build/7_grt.odb
 
-# SPINE OVERFLOW
-# Each congested gcell of the report is counted where it lies: in the spine between the tile
-# rows or elsewhere.
+# OVERFLOW
+# Each congested gcell of the report is counted where it lies. At the top that is in the
+# spine between the tile rows or elsewhere.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set south 0
-set north [expr {[[$block getDieArea] yMax] / double($dbu)}]
+set north 0
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} { continue }
+  if {[[$inst getMaster] getName] ne "srm_tile"} { continue }
   set box [$inst getBBox]
   if {[$inst getOrient] eq "R0"} {
     set south [expr {max($south, [$box yMax] / double($dbu))}]
-  } else {
-    set north [expr {min($north, [$box yMin] / double($dbu))}]
+  } elseif {$north == 0 || [$box yMin] / double($dbu) < $north} {
+    set north [expr {[$box yMin] / double($dbu)}]
   }
 }
 set spine 0
 set elsewhere 0
+set congestion ""
 if {[file exists $reports/7_grt_congestion.rpt]} {
   set report [open $reports/7_grt_congestion.rpt]
-  foreach {all x1 y1 x2 y2} [regexp -all -inline {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\) - \(\s*([-\d.]+),\s*([-\d.]+)\)} [read $report]] {
-    set y [expr {($y1 + $y2) / 2}]
-    if {$y > $south && $y < $north} { incr spine } else { incr elsewhere }
-  }
+  set congestion [read $report]
   close $report
 }
-set summary [open $reports/7_grt_overflow.rpt w]
-puts $summary [format "spine %.2f to %.2f um: %d congested gcells, elsewhere %d" $south $north $spine $elsewhere]
-close $summary
-puts [format "GRT spine %.2f to %.2f um: %d congested gcells, elsewhere %d" $south $north $spine $elsewhere]
+set number {\s*([-\d.]+)}
+foreach {all x1 y1 x2 y2} [regexp -all -inline "bbox = \\($number,$number\\) - \\($number,$number\\)" $congestion] {
+  set y [expr {($y1 + $y2) / 2}]
+  if {$y > $south && $y < $north} { incr spine } else { incr elsewhere }
+}
+set summary [format "congested gcells: %d in the spine (%.2f to %.2f um), %d elsewhere" $spine $south $north $elsewhere]
+puts "GRT $summary"
+set out [open $reports/7_grt_overflow.rpt w]
+puts $out $summary
+close $out
 
 # REPORTS
 estimate_parasitics -global_routing

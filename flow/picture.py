@@ -23,7 +23,8 @@ STYLE = {
 }
 
 def_file, png_file = sys.argv[1], sys.argv[2]
-extra_lefs = [name for name in sys.argv[3:] if name.endswith(".lef")]
+# KLayout resolves relative LEF paths from the DEF's folder, so every path is made absolute.
+extra_lefs = [os.path.abspath(name) for name in sys.argv[3:] if name.endswith(".lef")]
 reports = [name for name in sys.argv[3:] if name.endswith(".rpt")]
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
 tech_lef = os.path.join(platform, "asap7_tech_1x_201209.lef")
