@@ -24,9 +24,11 @@ dict for {master pin} $ties {
 estimate_parasitics -placement
 
 # The functional SDC holds scan_en at 0, and repair leaves a constant net alone. The case
-# analysis is lifted for repair_design, so that the enable of every scan flop gets its
-# buffer tree. Setup is repaired against the slow corner, and hold waits for the clock tree.
+# analysis is lifted for port buffering and repair_design, so that the enable of every scan
+# flop gets its buffer tree. Setup is repaired against the slow corner, and hold waits for
+# the clock tree.
 unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
