@@ -67,7 +67,7 @@
       "+test=fp",
       "+test=refill_race",
       "+test=reset",
-      "+test=ring"
+      "+test=ring +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

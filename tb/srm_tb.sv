@@ -410,7 +410,8 @@ module srm_tb;
 
     // tile enable of zero
     if (enable_zero_from >= 0.0 && $realtime > enable_zero_from + 2.0 * core_period && act_ready)
-      fail("act_ready 1 while TILE_ENABLE is 0");
+      fail($sformatf("act_ready 1 while TILE_ENABLE is 0, %0.1f ns after the data byte of its write entered the ring node",
+                     $realtime - enable_zero_from + 40.0));
   end
 
   // ACTIVATION DRIVER
@@ -1976,21 +1977,35 @@ module srm_tb;
     set_tile_enable(8'hFF);
 
     // a reset in each core cycle of one TILE_ENABLE crossing
+    // The ring edge that takes the data byte is also stepped through the four
+    // phases that it can have against core_clk, since 4 ns is 3.75 core
+    // cycles. The written 0 must be in force after a core reset, and 0xFF
+    // after a ring reset.
     /* verilator unroll_disable */
-    for (int d = 0; d < 40; d++) begin
+    for (int step = 0; step < 160; step++) begin
+      int d;
+      d = step / 4;
+      /* verilator unroll_disable */
+      while (ring_edge % 4 != step % 4)
+        @(posedge ring_clk);
       fork
         ring_write(7'h00, 8'h00);
       join_none
       @(enable_written);
       core_reset_pulse(real'(d) * core_period + 0.3);
-      wait_cycles(150);
-      set_tile_enable(8'hFF);
+      wait_cycles(60);
+      ring_write(7'h00, 8'hFF);
       wait_act_ready(100, $sformatf("after a core reset %0d cycles into a crossing", d));
       small_rows(1);
       wait_idle($sformatf("after a core reset %0d cycles into a crossing", d));
     end
     /* verilator unroll_disable */
-    for (int d = 0; d < 40; d++) begin
+    for (int step = 0; step < 80; step++) begin
+      int d;
+      d = step / 2;
+      /* verilator unroll_disable */
+      while (ring_edge % 4 != 2 * (step % 2))
+        @(posedge ring_clk);
       fork
         ring_write(7'h00, 8'h00);
       join_none
