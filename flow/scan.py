@@ -200,15 +200,17 @@ else:
 
 # STITCH
 def drive_port(port, net):
+    """Drive an output port from the net, dropping the tie cell that held it at 0."""
     bterm = find_port(port)
     old = bterm.getNet()
+    if old is not None and old.getId() == net.getId():
+        return
     if old is not None:
         bterm.disconnect()
-        if not old.getBTerms() and all(iterm.isOutputSignal() for iterm in old.getITerms()):
-            for iterm in old.getITerms():
-                tie = iterm.getInst()
-                if tie.getMaster().getName().startswith("TIE"):
-                    odb.dbInst_destroy(tie)
+        drivers = [iterm.getInst() for iterm in old.getITerms()]
+        if not old.getBTerms() and drivers and all(inst.getMaster().getName().startswith("TIE") for inst in drivers):
+            for inst in drivers:
+                odb.dbInst_destroy(inst)
             odb.dbNet_destroy(old)
     bterm.connect(net)
 
