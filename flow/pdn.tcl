@@ -24,21 +24,16 @@ define_pdn_grid -name core -pins $power_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing \
+  -pitch $strap_pitch -offset $strap_offset
+add_pdn_connect -grid core -layers {M2 M5}
 
 if {$level eq "srm_tile"} {
-  add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing \
-    -pitch $strap_pitch -offset $strap_offset
-  add_pdn_connect -grid core -layers {M2 M5}
-
   # The SRAMs and the register file have their supply stripes on M4 under the M5 straps.
   define_pdn_grid -macro -name memories -cells {fakeram_256x64 fakeregfile_64x64} \
     -halo [lrepeat 4 $macro_halo]
   add_pdn_connect -grid memories -layers {M4 M5}
 } else {
-  add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing \
-    -pitch $strap_pitch -offset $strap_offset
-  add_pdn_connect -grid core -layers {M2 M5}
-
   # M8 straps keep out of the routing band over each tile row's spine-side rim, so that no
   # via stack lands there. The spine is centred between the bands, so one pitch and offset
   # chosen about the die's middle serve both rows.
