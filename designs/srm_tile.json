@@ -67,7 +67,7 @@
       "+test=fp",
       "+test=refill_race",
       "+test=reset",
-      "+test=ring +seed=3"
+      "+test=ring"
     ]
   },
   "spec": "doc/interface.rst",

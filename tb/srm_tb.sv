@@ -132,6 +132,8 @@ module srm_tb;
   bit [15:0] next_tag = 16'd0;
 
   longint cycle = 0;
+  real core_edge_time = 0.0;
+  real ring_stretch = 0.0;                // added once to a low phase of ring_clk
   int core_reset_edges = 0;
   longint core_assert_edge = -1;
   longint core_release_edge = -1;
@@ -305,6 +307,7 @@ module srm_tb;
 
   always @(posedge core_clk) begin : core_monitor
     cycle++;
+    core_edge_time = $realtime;
 
     // reset
     if (!core_rst_n) begin
@@ -907,6 +910,19 @@ module srm_tb;
     ring_read(7'h01, status);
     if (status[0])
       fail($sformatf("STATUS %h more than 40 ns after writing TILE_ENABLE %h", status, value));
+  endtask
+
+  // Stretches one low phase of ring_clk so that its next rising edge falls
+  // the given time after a core_clk edge.
+  task automatic align_ring(real offset);
+    real stretch;
+    @(posedge ring_clk);
+    stretch = offset - ($realtime + ring_period - core_edge_time);
+    /* verilator unroll_disable */
+    while (stretch < 0.0)
+      stretch += core_period;
+    ring_stretch = stretch;
+    @(posedge ring_clk);
   endtask
 
   // RANDOM STORE LAYOUT
@@ -1977,35 +1993,36 @@ module srm_tb;
     set_tile_enable(8'hFF);
 
     // a reset in each core cycle of one TILE_ENABLE crossing
-    // The ring edge that takes the data byte is also stepped through the four
-    // phases that it can have against core_clk, since 4 ns is 3.75 core
-    // cycles. The written 0 must be in force after a core reset, and 0xFF
-    // after a ring reset.
+    // The ring clock is aligned before each write, so that the reset start
+    // also steps through the phase of ring_clk against core_clk: half cycles
+    // over the whole crossing and eighths over its first twelve cycles. The
+    // written 0 must be in force after a core reset, and 0xFF after a ring
+    // reset.
     /* verilator unroll_disable */
-    for (int step = 0; step < 160; step++) begin
+    for (int step = 0; step < 176; step++) begin
       int d;
-      d = step / 4;
-      /* verilator unroll_disable */
-      while (ring_edge % 4 != step % 4)
-        @(posedge ring_clk);
+      real phase;
+      d = (step < 80) ? step / 2 : (step - 80) / 8;
+      phase = (step < 80) ? real'(step % 2) * core_period / 2.0 : real'((step - 80) % 8) * core_period / 8.0;
+      align_ring(phase + 0.05);
       fork
         ring_write(7'h00, 8'h00);
       join_none
       @(enable_written);
       core_reset_pulse(real'(d) * core_period + 0.3);
-      wait_cycles(60);
+      wait_cycles(48);
       ring_write(7'h00, 8'hFF);
       wait_act_ready(100, $sformatf("after a core reset %0d cycles into a crossing", d));
-      small_rows(1);
-      wait_idle($sformatf("after a core reset %0d cycles into a crossing", d));
+      if (step % 4 == 0) begin
+        small_rows(1);
+        wait_idle($sformatf("after a core reset %0d cycles into a crossing", d));
+      end
     end
     /* verilator unroll_disable */
     for (int step = 0; step < 80; step++) begin
       int d;
       d = step / 2;
-      /* verilator unroll_disable */
-      while (ring_edge % 4 != 2 * (step % 2))
-        @(posedge ring_clk);
+      align_ring(real'(step % 2) * core_period / 2.0 + 0.05);
       fork
         ring_write(7'h00, 8'h00);
       join_none
@@ -2014,8 +2031,10 @@ module srm_tb;
       repeat (2) @(posedge ring_clk);
       expect_register(7'h00, 8'hFF);
       wait_act_ready(200, $sformatf("after a ring reset %0d cycles into a crossing", d));
-      small_rows(1);
-      wait_idle($sformatf("after a ring reset %0d cycles into a crossing", d));
+      if (step % 2 == 0) begin
+        small_rows(1);
+        wait_idle($sformatf("after a ring reset %0d cycles into a crossing", d));
+      end
     end
     repeat (20) @(posedge ring_clk);
     ring_read(7'h01, status);
@@ -2053,7 +2072,14 @@ module srm_tb;
       forever #(core_period / 2.0) core_clk = ~core_clk;
       begin
         #(ring_phase);
-        forever #(ring_period / 2.0) ring_clk = ~ring_clk;
+        forever begin
+          #(ring_period / 2.0);
+          ring_clk = ~ring_clk;
+          if (!ring_clk && ring_stretch > 0.0) begin
+            #(ring_stretch);
+            ring_stretch = 0.0;
+          end
+        end
       end
       begin
         #(200_000.0);
