@@ -522,8 +522,9 @@ passes. Pass 1 takes up to ``RADIX`` weight rows, every later pass up to
 ``RADIX - 1`` new ones, with the partial row on input 0. The last pass sends
 its result to the output, so it needs no buffer. A pass before it writes the
 partial row to the buffer, and the next pass reads it back. Its capacity is 512
-entries for pass 1 of a row that then has at most ``RADIX - 1`` weight rows
-left (a two-pass row), and 256 entries otherwise.
+entries for pass 1 of a two-pass row and 256 entries otherwise. Pass 1 is
+planned against 512 entries first; if the weight rows that fit leave more than
+``RADIX - 1`` for later passes, it is planned again against 256.
 
 The tile plans each non-final pass from the lengths of the weight rows: it
 takes the most weight rows, in order, for which the entries of the partial row
@@ -534,7 +535,8 @@ A row is cut, and its last beat has ``out_error`` 1, in two cases:
 
 - It has more than 32 nonzeros. Nonzeros after the 32nd are dropped.
 - A non-final pass cannot take even one weight row. That pass becomes the last
-  pass, and the weight rows after it are dropped.
+  pass and takes as many weight rows as a last pass does (``RADIX`` in pass 1,
+  ``RADIX - 1`` later). The weight rows after them are dropped.
 
 The output of a cut row is the exact result of the nonzeros that were kept.
 
