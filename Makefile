@@ -33,7 +33,7 @@ stamp = mkdir -p $(@D) && { sha256sum $(1); echo '$(2)'; } > $@.new && \
 
 # RUN-TIME LIBERTY
 # Yosys reads no compressed Liberty, so the cell libraries are unpacked once.
-LIB_CORNERS = SS FF
+LIB_CORNERS = SS TT FF
 LIB_NAMES = $(foreach vt,LVT RVT SLVT,$(foreach corner,$(LIB_CORNERS), \
 	AO_$(vt)_$(corner)_nldm_211120 INVBUF_$(vt)_$(corner)_nldm_220122 \
 	OA_$(vt)_$(corner)_nldm_211120 SIMPLE_$(vt)_$(corner)_nldm_211120))

@@ -27,8 +27,14 @@ if {$level eq "srm_top"} {
 # LIBERTY
 # The standard cells are read first, because OpenSTA takes its units (ps, fF)
 # from the first library and the fakeram views are in ns and pF.
-define_corners ss ff
-foreach corner {ss ff} {
+# A session reads the slow and fast corners unless CORNERS names others, as
+# the views stage does to write one corner a session.
+set corners {ss ff}
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+}
+define_corners {*}$corners
+foreach corner $corners {
   set suffix [string toupper $corner]
   foreach vt {LVT RVT SLVT} {
     read_liberty -corner $corner $kit_libs/asap7sc7p5t_SEQ_${vt}_${suffix}_nldm_220123.lib

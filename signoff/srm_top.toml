@@ -79,11 +79,12 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 # The tile's views are written from its own layout, one corner a session.
+# Sign-off needs the typical one for clock slew and power.
 [[macro]]
 name = "srm_tile"
 lef = "build/srm_tile/abstract/srm_tile.lef"
 gds = "build/srm_tile/srm_tile.gds"
-lib = { slow = "build/srm_tile/abstract/srm_tile_ss.lib", fast = "build/srm_tile/abstract/srm_tile_ff.lib" }
+lib = { slow = "build/srm_tile/abstract/srm_tile_ss.lib", typical = "build/srm_tile/abstract/srm_tile_tt.lib", fast = "build/srm_tile/abstract/srm_tile_ff.lib" }
 
 # The memories inside the tile, as at the tile's own level.
 [[macro]]
@@ -102,7 +103,7 @@ model = ["models/fakeregfile_64x64.v"]
 # synchronizer in the other domain.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring/request_reg", "u_ring/acknowledge_reg"]
+from = ["u_ring.request_reg", "u_ring.acknowledge_reg"]
 reason = "single-bit request and acknowledge of the four-phase TILE_ENABLE handshake"
 
 # The core copy of TILE_ENABLE loads through a clock gate enabled by the
@@ -110,14 +111,15 @@ reason = "single-bit request and acknowledge of the four-phase TILE_ENABLE hands
 # acknowledge returns.
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring/request_data*"]
+from = ["u_ring.request_data*"]
 reason = "held while the request is up, and taken only behind the synchronized request"
 
+# The scan flops hold their multiplexer inside, so the reset pins meet only the
+# synchronizers' first stages in shift as well.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset pins, each synchronized by two flip-flops in its own domain"
+reason = "asynchronous reset pins, synchronized by two flip-flops on each clock that they reach"
 
 [[inserted]]
 hold = { scan_en = 0 }
