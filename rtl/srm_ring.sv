@@ -224,15 +224,21 @@ module srm_ring
     .q   (request_sync)
   );
 
+  // A transfer already under way when the core reset ends may carry a value older than the ring register.
+  // It is acknowledged but not taken, and the core waits for the next one, so primed is set once req is seen low.
+  logic primed;
+
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       acknowledge <= 1'b0;
+      primed <= 1'b0;
     end else begin
       acknowledge <= request_sync;
+      primed <= primed | !request_sync;
     end
   end
 
-  assign capture = request_sync && !acknowledge && !ring_reset_core;
+  assign capture = request_sync && !acknowledge && primed && !ring_reset_core;
 
   srm_clock_gate u_capture_gate (
     .clk       (core_clk),
