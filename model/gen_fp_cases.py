@@ -353,6 +353,31 @@ def random_groups(rng, count):
     return cases
 
 
+# Sums of two products of opposite sign whose exponents differ by exactly one
+# go through the adder's near path, where 2a - b or 2b - a is formed. Random
+# significands on both factors fill all 16 product bits, so that every carry of
+# that subtraction is exercised. Each pair is drawn again until the exponents
+# match. The pair is put at positions 0 and 2 of a group of three, so that the
+# even chain adds it, and at positions 0 and 1 of a pair, where the combine
+# add does.
+def near_cancellation(rng, count):
+    cases = []
+    while len(cases) < count:
+        first = (random_normal(rng, -10, 10), random_normal(rng, -10, 10))
+        second = (random_normal(rng, -10, 10), random_normal(rng, -10, 10))
+        high, low = products([first, second])
+        high_exponent = (high >> 23) & 0xFF
+        low_exponent = (low >> 23) & 0xFF
+        if (high ^ low) >> 31 == 0 or abs(high_exponent - low_exponent) != 1:
+            continue
+        middle = (random_normal(rng, -30, -20), random_normal(rng, -10, 10))
+        if len(cases) % 2:
+            cases.append([first, middle, second])
+        else:
+            cases.append([first, second])
+    return cases
+
+
 # OUTPUT
 
 def case_line(pairs):
@@ -378,6 +403,7 @@ def all_cases():
     cases += addition_ties(rng, 40)
     cases += order_sensitive(rng, 12)
     cases += random_groups(rng, 160)
+    cases += near_cancellation(random.Random(SEED + 1), 160)
     return cases
 
 
