@@ -7,6 +7,7 @@ RTL := $(ROOT)/rtl/srm_pkg.sv $(ROOT)/rtl/srm_clock_gate.sv $(ROOT)/rtl/srm_sram
        $(ROOT)/rtl/srm_fp_prefix_add.sv $(ROOT)/rtl/srm_fp32_add.sv $(ROOT)/rtl/srm_merge_reduce.sv $(ROOT)/rtl/srm_merger.sv \
        $(ROOT)/models/fakeram_256x64.v
 BENCH := icg_model.v tb_merger.sv
+RADIX := $(shell sed -n 's/^ *localparam int RADIX = \([0-9]*\);.*/\1/p' $(ROOT)/rtl/srm_pkg.sv)
 
 # name:seed:mode:plusargs
 RUNS := random1:1:random:+gaps=30+ready=70 \
@@ -27,7 +28,7 @@ test: $(BUILD)/obj/Vtb_merger $(BUILD)/adder_obj/Vtb_fp32_add
 	for run in $(RUNS); do \
 	  name=$$(echo $$run | cut -d: -f1); seed=$$(echo $$run | cut -d: -f2); \
 	  mode=$$(echo $$run | cut -d: -f3); args=$$(echo $$run | cut -d: -f4 | tr '+' ' '); \
-	  python3 merger_vectors.py --seed $$seed --mode $$mode --out $(BUILD)/$$name || exit 1; \
+	  python3 merger_vectors.py --seed $$seed --mode $$mode --radix $(RADIX) --out $(BUILD)/$$name || exit 1; \
 	  plus=""; for arg in $$args; do plus="$$plus +$$arg"; done; \
 	  $(BUILD)/obj/Vtb_merger +vectors=$(BUILD)/$$name +seed=$$seed $$plus > $(BUILD)/$$name.log 2>&1; \
 	  result=$$(grep -qx 'BENCH PASS' $(BUILD)/$$name.log && echo PASS || echo FAIL); \

@@ -8,7 +8,7 @@ module tb_merger;
   localparam int MAX_WORDS = 32768;
   localparam int MAX_RESULTS = 32768;
   localparam int FETCH_LATENCY = 7;
-  localparam int QUEUE_SLOTS = 8;
+  localparam int QUEUE_SLOTS = QUEUE_WORDS;
   localparam int WATCHDOG = 400000;
 
   // CLOCK AND DUT

@@ -1,8 +1,8 @@
 // Reference arithmetic, merge and pass planning of one tile.
 package tile_ref_pkg;
 
-  localparam int RADIX = 8;
-  localparam int PARTIAL_HALF = 256;
+  import srm_pkg::*;
+
   localparam logic [31:0] QUIET_NAN = 32'h7FC00000;
 
   typedef struct {

@@ -428,13 +428,22 @@ module tile_tb;
     disp_valid <= 1'b0;
   endtask
 
+  // PARTIAL ROW SIZE
+  logic wide_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (dut.u_merger.pass_done && int'(dut.u_merger.pass_count) > PARTIAL_HALF) begin
+      wide_seen <= 1'b1;
+    end
+  end
+
   // TESTS
   int next_tag = 1;
 
   task automatic directed_rows();
     nonzero_t row[$];
 
-    // single pass, 1 to 8 nonzeros
+    // single pass, 1 to RADIX nonzeros
     for (int n = 1; n <= RADIX; n++) begin
       row.delete();
       for (int i = 0; i < n; i++) row.push_back(weight_row($urandom_range(3), $urandom_range(224), 64));
@@ -458,37 +467,44 @@ module tile_tb;
     for (int i = 0; i < RADIX; i++) row.push_back(weight_row(i % 4, 100, 1 + 2 * i));
     send_row(row, next_tag++, 1'b0, 1);
 
-    // two passes, twelve overlapping 64-nonzero rows in one block
+    // two passes: RADIX + RADIX / 2 overlapping 64-nonzero rows in one block
     row.delete();
-    for (int i = 0; i < 12; i++) row.push_back(weight_row(2, 8 * i, 64));
+    for (int i = 0; i < RADIX + RADIX / 2; i++) row.push_back(weight_row(2, 8 * i, 64));
     send_row(row, next_tag++, 1'b0, 0);
 
-    // three passes: eight equal 32-nonzero rows, then eight overlapping 64-nonzero rows
+    // two passes with a partial row beyond one buffer SRAM
     row.delete();
-    for (int i = 0; i < 8; i++) row.push_back(weight_row(0, 0, 32));
-    for (int i = 0; i < 8; i++) row.push_back(weight_row(0, 0, 64));
-    send_row(row, next_tag++, 1'b0, 0);
-
-    // five passes: eighteen 64-nonzero rows on one column set
-    row.delete();
-    for (int i = 0; i < 18; i++) row.push_back(weight_row(1, 0, 64));
+    for (int i = 0; i < RADIX; i++) row.push_back(weight_row(i % 4, 64 * (i / 4), 512 / RADIX));
+    for (int i = 0; i < RADIX / 2; i++) row.push_back(weight_row(2, 8 * i, 64));
     send_row(row, next_tag++, 1'b0, 1);
 
-    // 32 nonzeros, and a row that the dispatcher cut
+    // three passes: RADIX equal 32-nonzero rows, then RADIX equal 64-nonzero rows
     row.delete();
-    for (int i = 0; i < 32; i++) row.push_back(weight_row(3, 4 * i, 8));
+    for (int i = 0; i < RADIX; i++) row.push_back(weight_row(0, 0, 32));
+    for (int i = 0; i < RADIX; i++) row.push_back(weight_row(0, 0, 64));
+    send_row(row, next_tag++, 1'b0, 0);
+
+    // Five passes: the buffer limits pass 1 to four 64-nonzero rows of one column set and every
+    // later pass to three, so RADIX + 10 rows leave RADIX for pass 4 and RADIX - 3 for pass 5.
+    row.delete();
+    for (int i = 0; i < RADIX + 10; i++) row.push_back(weight_row(1, 0, 64));
+    send_row(row, next_tag++, 1'b0, 1);
+
+    // longest row, and a row that the dispatcher cut
+    row.delete();
+    for (int i = 0; i < MAX_ROW_NNZ; i++) row.push_back(weight_row(3, 4 * i, 8));
     send_row(row, next_tag++, 1'b0, 0);
     send_row(row, next_tag++, 1'b1, 1);
 
     // cut by the tile in pass 1: no 300-nonzero row fits 256 entries
     row.delete();
-    for (int i = 0; i < 16; i++) row.push_back(weight_row(i % 4, 0, 300));
+    for (int i = 0; i < 2 * RADIX; i++) row.push_back(weight_row(i % 4, 0, 300));
     send_row(row, next_tag++, 1'b0, 0);
 
-    // cut by the tile in pass 2: a full partial row leaves no room
+    // cut by the tile in pass 2: the partial row leaves less room than a 64-nonzero row
     row.delete();
-    for (int i = 0; i < 8; i++) row.push_back(weight_row(0, 16 * i, 32));
-    for (int i = 0; i < 8; i++) row.push_back(weight_row(1, 0, 64));
+    for (int i = 0; i < RADIX; i++) row.push_back(weight_row(0, i * (128 / RADIX), 2 * (128 / RADIX)));
+    for (int i = 0; i < RADIX; i++) row.push_back(weight_row(1, 0, 64));
     send_row(row, next_tag++, 1'b0, 0);
   endtask
 
@@ -497,7 +513,7 @@ module tile_tb;
       nonzero_t row[$];
       int       n;
       int       max_length;
-      n = ($urandom_range(9) == 0) ? $urandom_range(32) : $urandom_range(RADIX);
+      n = ($urandom_range(9) == 0) ? $urandom_range(MAX_ROW_NNZ) : $urandom_range(RADIX);
       max_length = ($urandom_range(3) == 0) ? 16 : 80;
       for (int i = 0; i < n; i++) row.push_back(random_weight_row(max_length));
       send_row(row, next_tag++, $urandom_range(7) == 0, $urandom_range(1));
@@ -545,6 +561,9 @@ module tile_tb;
       foreach (passes_seen[p]) $display("directed: a row of %0d passes", p);
       if (!passes_seen.exists(2) || !passes_seen.exists(3) || !passes_seen.exists(5)) begin
         fail("directed rows do not cover 2, 3 and 5 passes");
+      end
+      if (!wide_seen) begin
+        fail("no partial row filled more than one buffer SRAM");
       end
       $display("directed: %0d rows checked", rows_done);
     end

@@ -2,6 +2,8 @@
 `timescale 1ps/1ps
 module srm_top_smoke_tb;
 
+  import srm_pkg::*;
+
   localparam int CORE_HALF = 533;
   localparam int RING_HALF = 2000;
 
@@ -128,9 +130,9 @@ module srm_top_smoke_tb;
     int count = nonzeros.size();
     int index = 0;
     nonzero_t kept [$];
-    for (int i = 0; i < count && i < 32; i++) kept.push_back(nonzeros[i]);
+    for (int i = 0; i < count && i < MAX_ROW_NNZ; i++) kept.push_back(nonzeros[i]);
     pending_row[tag] = kept;
-    pending_error[tag] = count > 32;
+    pending_error[tag] = count > MAX_ROW_NNZ;
     first_beat_tags.push_back(tag);
     rows_expected++;
     do begin
@@ -437,7 +439,7 @@ module srm_top_smoke_tb;
     ring_read(8'h01, value);
     if (value != 8'h00) fail($sformatf("STATUS reads %h", value));
     ring_read(8'h02, value);
-    if (value != 8'd8) fail($sformatf("RADIX reads %h", value));
+    if (value != 8'(RADIX)) fail($sformatf("RADIX reads %h", value));
     ring_read(8'h05, value);
     if (value != 8'h00) fail($sformatf("address 5 reads %h", value));
     for (int i = 0; i < 12; i++) random_row($urandom_range(6, 1));
