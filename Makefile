@@ -11,7 +11,8 @@ KIT_LIBS = $(PLATFORM)/lib/NLDM
 BUILD = build/$(LEVEL)
 STAMPS = $(BUILD)/stamps
 TILE_VIEWS = build/srm_tile/abstract
-VIEWS = $(TILE_VIEWS)/srm_tile.lef $(TILE_VIEWS)/srm_tile_ss.lib $(TILE_VIEWS)/srm_tile_ff.lib
+VIEWS = $(TILE_VIEWS)/srm_tile.lef $(TILE_VIEWS)/srm_tile_ss.lib $(TILE_VIEWS)/srm_tile_tt.lib \
+	$(TILE_VIEWS)/srm_tile_ff.lib
 
 include flow/$(LEVEL).mk
 
