@@ -83,7 +83,7 @@ macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 # TILE
 # Bank SRAMs in two columns from the north edge with the pins facing the middle, the queue
 # register file under the west column, and the partial-row SRAMs at the south middle facing
-# each other across a shared channel.
+# each other across a common channel.
 if level == "srm_tile":
     def role(master, unit):
         return sorted((inst for inst in macros
