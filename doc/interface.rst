@@ -180,8 +180,9 @@ its assertion.
 
 Scan chains 0 to 31 run through the tiles (chains ``4t`` to ``4t+3`` in
 ``u_tile_t``), chain 32 through the top's ``core_clk`` registers and chain 33
-through its ``ring_clk`` registers. ``scan_out`` is 0 in the RTL, before scan
-insertion.
+through its ``ring_clk`` registers. Before scan insertion, ``scan_out[31:0]``
+is wired from the tiles' own ``scan_out`` ports, which are 0 in the RTL, and
+``scan_out[33:32]`` is 0.
 
 Activation beat
 ~~~~~~~~~~~~~~~
