@@ -22,7 +22,7 @@ RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 
 export LEVEL BUILD THREADS DONT_USE
 
-.PHONY: all synth floorplan pdn scan gpl place grt abstract ci FORCE
+.PHONY: all synth floorplan pdn scan gpl place grt abstract ci latency xcheck FORCE
 all: place
 
 # STAMPS
@@ -114,15 +114,18 @@ top-%: FORCE
 	$(MAKE) LEVEL=srm_top $*
 
 # CONTINUOUS INTEGRATION
-# Bench and design checks of both levels, the tile through global placement,
-# and the early constraint and tap checks on the placed tile and the
-# synthesized top.
+# The model tests, the latency and four-state simulations, bench, design and
+# mutant checks of both levels, the tile through global placement with its
+# floorplan check, and the early constraint and tap checks on the placed tile
+# and the synthesized top.
 ci:
-	signoff run signoff/srm_tile.toml --only lock,design,bench --out build/signoff/ci_srm_tile
-	signoff run signoff/srm_top.toml --only lock,design,bench --out build/signoff/ci_srm_top
-	$(MAKE) LEVEL=srm_tile gpl
-	signoff run signoff/srm_tile.toml --early build/srm_tile/5_gpl.odb --out build/signoff/ci_srm_tile_early
-	$(MAKE) LEVEL=srm_top synth
-	signoff run signoff/srm_top.toml --early build/srm_top/1_synth.v --out build/signoff/ci_srm_top_early
+	scripts/ci.sh
+
+# OWN SIMULATIONS
+latency:
+	tests/latency/run
+
+xcheck:
+	tests/xcheck/run
 
 FORCE:
