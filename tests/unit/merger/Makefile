@@ -1,5 +1,5 @@
 ROOT  := $(abspath ../../..)
-BUILD ?= /var/cache/sugarbird-srm/work/merger/bench
+BUILD ?= $(ROOT)/build/unit/merger
 
 RTL := $(ROOT)/rtl/srm_pkg.sv $(ROOT)/rtl/srm_clock_gate.sv $(ROOT)/rtl/srm_sram_256x64.sv \
        $(ROOT)/rtl/srm_merge_reg.sv $(ROOT)/rtl/srm_merge_fifo.sv $(ROOT)/rtl/srm_merge_node.sv \

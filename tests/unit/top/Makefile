@@ -1,5 +1,5 @@
 ROOT  := $(abspath ../../..)
-BUILD ?= /var/cache/sugarbird-srm/work/top/smoke
+BUILD ?= $(ROOT)/build/unit/top
 
 RTL := $(ROOT)/rtl/srm_pkg.sv $(filter-out $(ROOT)/rtl/srm_pkg.sv,$(wildcard $(ROOT)/rtl/*.sv)) \
        $(ROOT)/models/fakeram_256x64.v $(ROOT)/models/fakeregfile_64x64.v
