@@ -104,6 +104,25 @@ def exponent_limits():
     ]
 
 
+# Products whose biased exponent, taken before the significand carry, is -1,
+# 0 or 1 at the bottom and 253, 254 or 255 at the top. Field 0 flushes a
+# product below 2 and keeps one of 2 or more, and field 254 overflows only
+# with the carry, so each field is paired with significands on both sides of
+# 2. The exponent sum is split four ways between the operands.
+
+def range_boundaries():
+    significands = [(0x05, 0x00), (0x7F, 0x00), (0x40, 0x40), (0x01, 0x7F)]
+    cases = []
+    for field in (-1, 0, 1, 253, 254, 255):
+        total = field - 127
+        for index, (a_fraction, w_fraction) in enumerate(significands):
+            a_exponent = total // 2 + (-40, -10, 10, 40)[index]
+            a = bf16((field + index) % 2 == 1, a_exponent, a_fraction)
+            w = bf16(False, total - a_exponent, w_fraction)
+            cases.append([(a, w) if index < 2 else (w, a)])
+    return cases
+
+
 def subnormal_inputs():
     return [
         [(0x0001, 0x7F00)],
@@ -393,6 +412,7 @@ def all_cases():
     rng = random.Random(SEED)
     cases = []
     cases += exponent_limits()
+    cases += range_boundaries()
     cases += subnormal_inputs()
     cases += signed_zeros()
     cases += nan_and_infinity()
