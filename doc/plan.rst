@@ -134,11 +134,19 @@ Cell counts and the choice of RADIX
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The specification estimates 22,000 cells and seven macros for the tile and
-16,000 cells for the top. We synthesize both levels at ``RADIX`` 8 and record
-the cell counts of both in the run records at every synthesis, with each
-level's distance from its estimate. ``RADIX`` stays at 8 unless the count calls
-for a change. A change stays within 4 to 10, moves to the value whose tile count
-is nearest 22,000, and goes through the interface and the same review.
+16,000 cells for the top. We synthesize both levels and record the cell counts
+of both in the run records at every synthesis, with each level's distance from
+its estimate. ``RADIX`` then moves, within 4 to 10, to the value whose tile
+count is nearest 22,000.
+
+The first synthesis (run record "First synthesis and the choice of RADIX") gave
+38,447 cells for the tile at ``RADIX`` 8 and 33,862 for the top. Scratch
+syntheses of the tile at the other radices gave 26,617 cells at 4, 29,621 at 5,
+32,508 at 6, 35,951 at 7 and 44,324 at 10. The rule therefore points to
+``RADIX`` 4. The RTL and its unit benches pass at every radix from 4 to 10, but
+the interface, the top-level testbench and the case files are still written for
+8, and the east port's load at ``RADIX`` 4 has not been measured. The design
+stays at 8 until that is done, and this section will then record the change.
 
 Arithmetic
 ----------
@@ -221,7 +229,9 @@ The tile core is sized from the estimate:
 - At 53% utilization the core is (2,900 + 4,450) / 0.53, about 13,800 um2, or
   about 118 um square.
 
-The real outline follows the first synthesis.
+The real outline follows the first synthesis. At ``RADIX`` 8 the tile's cells
+take 5,061 um2, so at 53% the core is 133.97 x 134.19 um (52.9% with the
+macros), about 16 um wider than the estimate.
 
 The bank SRAMs are placed in two columns of two along the west and east edges,
 starting at the north edge. Their pins (all on M4, on the macro's left side)
@@ -275,7 +285,8 @@ which is short of the count. A spine of 55 um holds 1,146 + 859 = 2,005 tracks,
 about 1,500 after derating, so we plan a spine of about 55 um. The die is then
 4 x 118 + 3 x 10 = 502 um wide plus margins, or about 510 um, and
 2 x 118 + 55 = 291 um high. That gives about 510 x 290 um (1.76:1, against the
-specification's about 1.8:1). A band of M6 over each row's spine-side rim is
+specification's about 1.8:1). With the real tile the die is 578.88 x 332.10 um
+(1.74:1), with channels of 9.98 um and a spine of 55.08 um. A band of M6 over each row's spine-side rim is
 kept free of power via stacks for the overflow, and its width follows the first
 global route.
 

@@ -1,0 +1,83 @@
+Bench, own simulations and mutants on the first complete RTL
+============================================================
+
+The first complete RTL was run through the top-level testbench
+(``signoff run --only lock,design,bench`` on both levels), the latency and
+four-state simulations (``make latency``, ``make xcheck``), the unit benches
+and ``signoff run --only mutants`` on both levels. Three faults were found in
+the RTL and fixed, and two surviving mutants got better tests.
+
+Faults found and fixed
+----------------------
+
+- The four-state simulation stopped on ``act_ready`` unknown for 31 cycles when
+  the ring reset outlasted the core reset. The core side of the
+  ``TILE_ENABLE`` crossing captured ``request_data`` before the ring registers
+  had been reset. The ring reset pin is now also synchronized to ``core_clk``
+  and holds the capture off (commit 4fa82d0).
+- The same run found ``out_last`` unknown for 165 cycles after reset, from the
+  collector's unreset beat flags. They are now reset (commit 4fa82d0).
+- The bench's ring run failed: ``act_ready 1 while TILE_ENABLE is 0, 42.7 ns
+  after the data byte of its write entered the ring node``. A core reset in the
+  middle of a crossing let the core take the transfer already under way, which
+  still carried the old value. The core now acknowledges that transfer without
+  taking it and captures the next one (commit 0a2a524). The ring run then
+  passed on seeds 1, 2, 4, 6, 7 and 8.
+
+Results after the fixes
+-----------------------
+
+================================  ======================================
+Check                             Result
+================================  ======================================
+bench, 10 runs, both levels       PASS, 41 s of runs in all
+sustained workload                7,987 products per 1,000 cycles
+workload with full-rate refill    8,000
+multi-pass workload               1,862
+disjoint column ranges            7,035
+fetch latency, 64 pairs           7 cycles each (bound 9)
+refill latency, 32 SRAMs          3 cycles each from the west register
+four-state simulation             PASS, 12 checks, 0 failed
+model tests                       153 passed
+top mutants                       PASS, 1 survivor
+tile mutants                      PASS, 3 survivors
+================================  ======================================
+
+The workload figure meets the goal of 7,600. The multi-pass workload (rows of
+32 nonzeros, each selecting a 4-nonzero weight row, all columns distinct)
+passes 424 entries through a tile's tree for 128 products, so its bound is
+8 x 128 / 424, or 2,415 per 1,000 cycles. We measured 77% of that bound. The
+rest is the wait of each later pass for the previous pass's last write. The
+disjoint figure is below the workload's because each tile drains one queue at
+a time, so all its requests for that stretch go to one bank.
+
+Surviving mutants
+-----------------
+
+- Top, survivor 9: a generate bit of the chain adder's near-path subtraction
+  (``srm_fp_prefix_add``) stuck at 1. No case added two opposite-sign products
+  one exponent apart in the even chain. 160 such cases were added to the
+  floating-point row cases, and the mutant's own run then fails
+  (``BENCH FAIL fp: 2 errors``) while the clean bench passes.
+- Tile, survivors 1, 7 and 93: a constant of the sequencer's scan bound, the
+  range select of the multiplier's flush test, and the round-robin pointer of
+  the merger's queue reads. The multiplier survivor is caught by the new
+  boundary cases of commit 797a585; the other two are being worked on and are
+  listed as open until they are caught or shown to change no output.
+
+CI trial
+--------
+
+``.ci/run`` was run on a fresh clone with an empty HOME. The bench, mutant,
+model, latency and four-state steps passed. The flow step (tile through global
+placement, floorplan check, early sign-off of both levels) took 1,345 s on a
+loaded machine and passed when repeated by hand; in the first trial it had been
+stopped by hand. The mutant steps took 436 s (top) and 270 s (tile).
+
+Not checked
+-----------
+
+Coverage, gate-level simulation and the sign-off of the layout were not run.
+The bench was run on one seed by sign-off and on seeds 2 to 8 by hand for some
+runs only. ``lock`` read N/A in the trial clone, which has no locked folder
+beside it.
