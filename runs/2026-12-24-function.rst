@@ -39,8 +39,8 @@ fetch latency, 64 pairs           7 cycles each (bound 9)
 refill latency, 32 SRAMs          3 cycles each from the west register
 four-state simulation             PASS, 12 checks, 0 failed
 model tests                       153 passed
-top mutants                       PASS, 1 survivor
-tile mutants                      PASS, 3 survivors
+top mutants                       PASS, 1 survivor, now caught
+tile mutants                      PASS, 3 survivors, 1 now caught
 ================================  ======================================
 
 The workload figure meets the goal of 7,600. The multi-pass workload (rows of
@@ -59,11 +59,23 @@ Surviving mutants
   one exponent apart in the even chain. 160 such cases were added to the
   floating-point row cases, and the mutant's own run then fails
   (``BENCH FAIL fp: 2 errors``) while the clean bench passes.
-- Tile, survivors 1, 7 and 93: a constant of the sequencer's scan bound, the
-  range select of the multiplier's flush test, and the round-robin pointer of
-  the merger's queue reads. The multiplier survivor is caught by the new
-  boundary cases of commit 797a585; the other two are being worked on and are
-  listed as open until they are caught or shown to change no output.
+- Tile, survivor 7: the range select of the multiplier's flush test, which
+  flushed a product of 2 or more whose biased exponent is exactly 0. 24 cases on
+  both sides of the flush and overflow boundaries were added (commit 797a585),
+  and the mutant's fp run fails (expected ``0090``, got ``0000``). A fresh tile
+  mutation run then caught 29 of 30 (one proved equivalent) and 19 of 20 in
+  control logic.
+- Tile, survivor 1: the bound ``scan_position < RADIX`` of the sequencer's
+  planning scan read as ``< 12``. It changes no output. The extra counts are
+  only taken once all 8 weight rows have fitted, and the two-pass test is then
+  true either way; the multipass, boundary and fp runs end at the same time
+  with and without it. The comparison is therefore redundant logic in the
+  sequencer, and stays listed as a weakness of the RTL.
+- Tile, survivor 93: the merger's round-robin pointer for queue reads never
+  moves, so the reads take a fixed priority. Results cannot change, because the
+  tree merges by key, and the figures moved by less than 0.1% (7,987 to 7,982).
+  The interface states no latency or arbitration that a test could hold it to,
+  so it stays a listed survivor.
 
 CI trial
 --------
