@@ -5,6 +5,9 @@ set level $::env(LEVEL)
 set build $::env(BUILD)
 set reports $build/reports
 read_db $build/4_scan.odb
+
+# The scan swap leaves the new flops without supply connections.
+global_connect
 read_sdc constraints/$level.func.sdc
 
 # ROUTING LAYERS
@@ -15,6 +18,9 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer
 # The thread count is fixed here because Nesterov placement gives a different result with each.
 set_thread_count $place_threads
 global_placement -timing_driven -routability_driven -density $place_density
+
+# So are the buffers of timing-driven placement.
+global_connect
 write_db $build/5_gpl.odb
 
 # REPORTS

@@ -37,6 +37,9 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Port and repair buffers come without supply connections.
+global_connect
 write_db $build/6_place.odb
 
 # REPORTS

@@ -34,6 +34,7 @@ start top_mutants signoff run signoff/srm_top.toml --only mutants --out build/si
 flow() {
   make LEVEL=srm_tile THREADS="$THREADS" gpl || return 1
   LEVEL=srm_tile openroad -python scripts/check_floorplan.py build/srm_tile/5_gpl.odb || return 1
+  openroad -python scripts/check_placed.py build/srm_tile/5_gpl.odb || return 1
   signoff run signoff/srm_tile.toml --early build/srm_tile/5_gpl.odb --out build/signoff/ci_tile_early || return 1
   make LEVEL=srm_top THREADS="$THREADS" synth || return 1
   signoff run signoff/srm_top.toml --early build/srm_top/1_synth.v --out build/signoff/ci_top_early
