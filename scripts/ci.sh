@@ -24,6 +24,14 @@ start model /usr/bin/python3 -m pytest -q tests/test_model.py
 start latency tests/latency/run
 start xcheck tests/xcheck/run
 
+# UNIT BENCHES
+units() {
+  make -C tests/unit/merger || return 1
+  bash tests/unit/tile/run.sh build/unit/tile || return 1
+  make -C tests/unit/top
+}
+start units units
+
 # FUNCTION AT BOTH LEVELS
 start tile_bench signoff run signoff/srm_tile.toml --only lock,design,bench --out build/signoff/ci_tile_bench
 start top_bench signoff run signoff/srm_top.toml --only lock,design,bench --out build/signoff/ci_top_bench

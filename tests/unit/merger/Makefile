@@ -6,7 +6,7 @@ RTL := $(ROOT)/rtl/srm_pkg.sv $(ROOT)/rtl/srm_clock_gate.sv $(ROOT)/rtl/srm_sram
        $(ROOT)/rtl/srm_merge_leaf.sv $(ROOT)/rtl/srm_merge_partial.sv $(ROOT)/rtl/srm_bf16_mul.sv \
        $(ROOT)/rtl/srm_fp_prefix_add.sv $(ROOT)/rtl/srm_fp32_add.sv $(ROOT)/rtl/srm_merge_reduce.sv $(ROOT)/rtl/srm_merger.sv \
        $(ROOT)/models/fakeram_256x64.v
-BENCH := icg_model.v tb_merger.sv
+BENCH := $(ROOT)/models/ICGx1_ASAP7_75t_R.v tb_merger.sv
 RADIX := $(shell sed -n 's/^ *localparam int RADIX = \([0-9]*\);.*/\1/p' $(ROOT)/rtl/srm_pkg.sv)
 
 # name:seed:mode:plusargs
@@ -43,10 +43,10 @@ $(BUILD)/obj/Vtb_merger: $(RTL) $(BENCH)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tb_merger \
 	  -Mdir $(BUILD)/obj $(RTL) $(BENCH) > $(BUILD)/build.log 2>&1 || (tail -30 $(BUILD)/build.log; exit 1)
 
-$(BUILD)/adder_obj/Vtb_fp32_add: $(RTL) icg_model.v tb_fp32_add.sv
+$(BUILD)/adder_obj/Vtb_fp32_add: $(RTL) $(ROOT)/models/ICGx1_ASAP7_75t_R.v tb_fp32_add.sv
 	mkdir -p $(BUILD)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tb_fp32_add \
-	  -Mdir $(BUILD)/adder_obj $(RTL) icg_model.v tb_fp32_add.sv > $(BUILD)/adder_build.log 2>&1 \
+	  -Mdir $(BUILD)/adder_obj $(RTL) $(ROOT)/models/ICGx1_ASAP7_75t_R.v tb_fp32_add.sv > $(BUILD)/adder_build.log 2>&1 \
 	  || (tail -30 $(BUILD)/adder_build.log; exit 1)
 
 clean:

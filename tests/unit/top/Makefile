@@ -3,7 +3,7 @@ BUILD ?= $(ROOT)/build/unit/top
 
 RTL := $(ROOT)/rtl/srm_pkg.sv $(filter-out $(ROOT)/rtl/srm_pkg.sv,$(wildcard $(ROOT)/rtl/*.sv)) \
        $(ROOT)/models/fakeram_256x64.v $(ROOT)/models/fakeregfile_64x64.v
-BENCH := icg_model.v srm_top_smoke_tb.sv
+BENCH := $(ROOT)/models/ICGx1_ASAP7_75t_R.v srm_top_smoke_tb.sv
 
 .PHONY: test clean
 test: $(BUILD)/obj/Vsrm_top_smoke_tb

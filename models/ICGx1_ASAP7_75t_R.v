@@ -1,3 +1,4 @@
+// Behavioural model of the kit's integrated clock gate for the project's own simulations.
 module ICGx1_ASAP7_75t_R (
   input  CLK,
   input  ENA,
