@@ -2,7 +2,7 @@ Tile placement at 937.5 MHz
 ===========================
 
 The first layout of ``srm_tile`` at full size, from the committed RTL and flow
-at commit 0510db4: ``make tile-grt THREADS=4`` (synthesis, floorplan, power
+at commit 0510db4 and again at e273db8: ``make tile-grt THREADS=4`` (synthesis, floorplan, power
 grid, scan, global placement, repair and detailed placement, global route). It
 decided that the floorplan and the RTL's pipelining hold the clock at placement
 without any change of settings.
@@ -56,6 +56,23 @@ Both are within the -53 ps allowed at this stage. Before the detailed route
 the chain adder's second stage and the pop path are the two places to give
 more margin in the RTL: a registered pop decision in the merger, and one less
 level in the chain adder's alignment.
+
+Open supply pins
+----------------
+
+A new check of placed databases (``scripts/check_placed.py``: macros placed,
+inside the die, on the grid and apart, and every supply pin on its net) failed
+on the first run's databases::
+
+    MISS supply pin u_sequencer/place2502/VDD is not on a power net
+    MISS 19492 more unconnected supply pins
+    7 macros, FAIL 21 misses
+
+The scan swap replaced 7,892 flip-flops and left their 15,784 supply pins open,
+and the buffers of timing-driven placement and repair were added after the only
+``global_connect``, in the power-grid stage. The global placement and placement
+stages now connect supplies before they write the database. The rerun at e273db8
+gave the same figures as the table above, and the check passes on it.
 
 Not checked
 -----------

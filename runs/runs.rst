@@ -1,0 +1,56 @@
+Runs
+====
+
+One line a run that was kept, newest last. Timing is at SS with ideal clocks
+until the clock tree exists; hold is at FF and only for information before it.
+WNS and TNS are in ps. Area is the core (tile) or die (top). The record of each
+run that decided something is in this folder under the date and subject.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - tile synthesis at RADIX 4 to 10
+     - 0977683 and later
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 26,617 to 44,324 cells
+   * - tile layout, first
+     - 0510db4
+     - global route
+     - -38.31 (placed 0.00)
+     - -1,092 (placed 0)
+     - -11.23
+     - 0
+     - not run
+     - 133.97 x 134.19 um, 56%
+   * - tile layout, supplies connected
+     - e273db8
+     - global route
+     - -38.31 (placed 0.00)
+     - -1,092 (placed 0)
+     - -11.23
+     - 0
+     - not run
+     - 133.97 x 134.19 um, 56%
+   * - top layout, first
+     - e273db8
+     - global route
+     - -38.79 (placed 0.00)
+     - -336 (placed 0)
+     - 0.00
+     - 0
+     - not run
+     - 578.88 x 332.10 um, spine 82%
