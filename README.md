@@ -13,7 +13,7 @@ the result collector and a configuration ring.
 
 The design is **not signed off**. The RTL, testbench and flow are complete at
 full size and both levels are placed; clock trees, routing, GDS and the full
-sign-off run are the next milestone.
+sign-off run come next.
 
 ## Targets and measured results
 
