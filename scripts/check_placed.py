@@ -1,3 +1,4 @@
+import os
 import sys
 
 import odb
@@ -49,4 +50,7 @@ if unconnected > 20:
 for miss in misses:
     print(f"MISS {miss}")
 print(f"{len(macros)} macros, {'FAIL' if misses else 'PASS'} {len(misses)} misses")
-sys.exit(1 if misses else 0)
+
+# OpenROAD's Python turns sys.exit into a traceback and a failing exit, so the result leaves by os._exit.
+sys.stdout.flush()
+os._exit(1 if misses else 0)
