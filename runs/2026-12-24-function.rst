@@ -80,11 +80,21 @@ Surviving mutants
 CI trial
 --------
 
-``.ci/run`` was run on a fresh clone with an empty HOME. The bench, mutant,
-model, latency and four-state steps passed. The flow step (tile through global
-placement, floorplan check, early sign-off of both levels) took 1,345 s on a
-loaded machine and passed when repeated by hand; in the first trial it had been
-stopped by hand. The mutant steps took 436 s (top) and 270 s (tile).
+``.ci/run`` was run on a fresh clone with an empty HOME, with all steps side
+by side. It took 1,106 s. Eight of the nine steps passed. The flow step failed
+on its last check, because OpenROAD's Python turns a clean ``sys.exit(0)`` into
+a traceback and a failing exit::
+
+    7 macros, PASS 0 misses
+    SystemExit: 0
+    ci: 8 passed, 1 failed
+
+``scripts/check_placed.py`` now leaves by ``os._exit``, as the floorplan check
+does. The flow step was then run again on the same clone and passed in 155 s
+(tile stages cached): floorplan check, supply and macro check, and the early
+sign-off of the placed tile and of the synthesized top. The mutant steps take
+436 s (top) and 270 s (tile), and the tile flow through global placement about
+15 minutes, which sets the length of the whole run.
 
 Not checked
 -----------
