@@ -29,7 +29,7 @@ RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 
 export LEVEL BUILD BUILD_ROOT THREADS DONT_USE
 
-.PHONY: all synth floorplan pdn scan gpl place cts grt route final gds pictures abstract ci latency xcheck FORCE
+.PHONY: all synth floorplan pdn scan gpl place cts grt route eco final gds pictures abstract ci latency xcheck FORCE
 all: place
 
 # STAMPS
@@ -97,7 +97,8 @@ $(eval $(call stage,6_place.odb,place,$(BUILD)/5_gpl.odb))
 $(eval $(call stage,7_cts.odb,cts,$(BUILD)/6_place.odb,flow/report.tcl flow/cts_top.tcl flow/tile_clock_paths.tcl))
 $(eval $(call stage,8_grt.odb,grt,$(BUILD)/7_cts.odb,flow/report.tcl))
 $(eval $(call stage,9_route.odb,route,$(BUILD)/8_grt.odb,flow/report.tcl))
-$(eval $(call stage,10_final.odb,final,$(BUILD)/9_route.odb,flow/report.tcl))
+$(eval $(call stage,9_eco.odb,eco,$(BUILD)/9_route.odb,flow/report.tcl))
+$(eval $(call stage,10_final.odb,final,$(BUILD)/9_eco.odb,flow/report.tcl))
 
 # GDS
 # The kit's cell layouts are merged into the final DEF. The top also takes the tile's GDS.

@@ -5,7 +5,7 @@ source flow/report.tcl
 set level $::env(LEVEL)
 set build $::env(BUILD)
 set reports $build/reports
-read_db $build/9_route.odb
+read_db $build/9_eco.odb
 
 # FILL
 # Every gap in the rows gets decap where it fits and filler elsewhere, in each threshold
