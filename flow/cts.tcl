@@ -105,6 +105,134 @@ if {$level eq "srm_top"} {
     if {$registers && $driver ne "NULL"} { lappend leaf_buffers [$driver getInst] }
   }
 
+  # LEAVES ACROSS A MEMORY
+  # The builder puts leaf buffers on the branch points of its own grid, and one leaf of the
+  # partial-row read got its buffer east of a partial-row memory and its registers west of
+  # it. No tile layer crosses a memory from east to west (M5, the only layer above them, runs
+  # north to south), so the net went round the memory with 288 ps of slew at TT. Registers
+  # that lie across a memory from their leaf buffer get a driver of their own at their
+  # centre: a copy of their clock gate, or a copy of the buffer for an ungated leaf, fed
+  # from the nearest ungated leaf that lies on their side.
+  set memory_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend memory_boxes [$inst getBBox] }
+  }
+  proc across_memory {x1 y1 x2 y2} {
+    foreach box $::memory_boxes {
+      if {[$box xMin] > min($x1, $x2) && [$box xMax] < max($x1, $x2) &&
+          [$box yMin] <= min($y1, $y2) && [$box yMax] >= max($y1, $y2)} {
+        return 1
+      }
+    }
+    return 0
+  }
+  proc pin_location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    list $x $y
+  }
+
+  set leaves {}
+  foreach leaf $leaf_buffers {
+    dict set leaves [$leaf getName] [list $leaf ""]
+  }
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+    set pending [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      if {$net eq "NULL"} { continue }
+      foreach iterm [clock_loads $net] {
+        if {[is_buffer [$iterm getInst]]} {
+          set buffer [$iterm getInst]
+          lappend pending [[$buffer getFirstOutput] getNet]
+          dict set leaves [$buffer getName] [list $buffer $inst]
+        }
+      }
+    }
+  }
+
+  set copies 0
+  dict for {name entry} $leaves {
+    lassign $entry buffer gate
+    set net [[$buffer getFirstOutput] getNet]
+    if {$net eq "NULL"} { continue }
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set far {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "CLOCK"} { continue }
+      if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} { continue }
+      lassign [pin_location $iterm] x y
+      if {![across_memory $buffer_x $buffer_y $x $y]} { continue }
+      lappend far $iterm
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    if {![llength $far]} { continue }
+    set x [expr {round($sum_x / [llength $far])}]
+    set y [expr {round($sum_y / [llength $far])}]
+
+    set feed ""
+    foreach leaf $leaf_buffers {
+      if {$leaf eq $buffer} { continue }
+      lassign [$leaf getLocation] leaf_x leaf_y
+      if {[across_memory $leaf_x $leaf_y $x $y]} { continue }
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$feed eq "" || $distance < $feed_distance} {
+        set feed $leaf
+        set feed_distance $distance
+      }
+    }
+    if {$feed eq ""} { error "CTS no ungated leaf on the far side of a memory from $name" }
+
+    incr copies
+    set new_net [odb::dbNet_create $block clknet_across_$copies]
+    $new_net setSigType CLOCK
+    if {$gate ne ""} {
+      set copy [odb::dbInst_create $block [$gate getMaster] clkgate_across_$copies]
+      [$copy findITerm CLK] connect [[$feed getFirstOutput] getNet]
+      foreach pin {ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$copy findITerm GCLK] connect $new_net
+    } else {
+      set copy [odb::dbInst_create $block [$buffer getMaster] clkbuf_across_$copies]
+      [buffer_input_iterm $copy] connect [buffer_input $feed]
+      [$copy getFirstOutput] connect $new_net
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    puts [format "CTS %d clock pins of %s across a memory moved to %s at (%.1f, %.1f) um, fed from %s" \
+      [llength $far] [$net getName] [$copy getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+      [$feed getName]]
+
+    # A leaf buffer left with only the builder's dummy loads goes with them.
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set load [$iterm getInst]
+      if {[$load getFirstOutput] eq "NULL" || [[$load getFirstOutput] getNet] eq "NULL"} {
+        if {[string match clkload* [$load getName]]} { continue }
+      }
+      incr loads
+    }
+    if {!$loads} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { odb::dbInst_destroy [$iterm getInst] }
+      }
+      set leaf_buffers [lsearch -all -inline -not -exact $leaf_buffers $buffer]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+  }
+  estimate_parasitics -placement
+  puts "CTS $copies clock drivers added for registers across a memory"
+
   # MACRO COPIES
   # A macro clock pin loads 25 fF, as much as forty flops, and hung straight on a leaf net it
   # saw over 200 ps of slew. Each pin therefore gets a copy of the nearest leaf buffer beside

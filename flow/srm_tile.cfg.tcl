@@ -37,7 +37,8 @@ set place_density 0.60
 set utilization_band {0.50 0.66}
 set place_threads 4
 set layer_adjustment 0.25
-set setup_margin 0.0
+# The routed tile lost 3.6 ps of setup against its global route, so repair keeps a margin.
+set setup_margin 10.0
 
 # CTS
 set clock_routing_layers M4-M5
