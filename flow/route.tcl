@@ -11,7 +11,10 @@ set_thread_count $::env(THREADS)
 set clock_layers $min_routing_layer-$max_routing_layer
 if {[info exists clock_routing_layers]} { set clock_layers $clock_routing_layers }
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
-detailed_route -output_drc $reports/9_route_drc.rpt -droute_end_iter 64 -verbose 1
+set iterations 64
+if {[info exists route_iterations]} { set iterations $route_iterations }
+detailed_route -output_drc $reports/9_route_drc.rpt -drc_report_iter_step 1 \
+  -droute_end_iter $iterations -verbose 1
 
 # A layout that the router left with violations is kept under its own name for a
 # look in the GUI, and the stage fails.

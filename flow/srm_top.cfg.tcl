@@ -48,3 +48,8 @@ set utilization_band {0.70 0.85}
 # since the spine's M5 straps take a sixth of its vertical tracks. M4 to M7 routes clean.
 set clock_routing_layers M4-M7
 set hold_margin 10
+
+# DETAILED ROUTE
+# The top's last markers have outlasted the router's stubborn iterations, which take
+# several minutes each here, so the run stops after 20 and its report shows where they lie.
+set route_iterations 20
