@@ -114,5 +114,5 @@ both levels from a clean checkout and takes hours, so it runs outside CI.
 | `flow/` | synthesis and OpenROAD stages, floorplan, pin, scan, clock tree and GDS scripts |
 | `scripts/` | own checks (floorplan, level outline, clock report, flat timing, tile supply, IR drop), CI and `make signoff` |
 | `signoff/` | sign-off configurations, locked limits, bump feed points and open items |
-| `doc/` | plan, interface, design review |
+| `doc/` | plan, interface, design review, integration notes |
 | `runs/` | run records and layout pictures |
