@@ -151,6 +151,22 @@ $(VIEWS) &: FORCE
 	$(MAKE) LEVEL=srm_tile abstract
 endif
 
+# TOP VIEWS
+# The top's own hand-off views, written from its final database as the tile's are.
+ifeq ($(LEVEL),srm_top)
+TOP_VIEWS = $(BUILD)/views/srm_top.lef $(BUILD)/views/srm_top_ss.lib $(BUILD)/views/srm_top_tt.lib \
+	$(BUILD)/views/srm_top_ff.lib
+
+$(STAMPS)/abstract: $(BUILD)/10_final.odb $(STAGE_INPUTS) FORCE
+	@$(call stamp,$(BUILD)/10_final.odb flow/abstract.tcl flow/report.tcl $(STAGE_INPUTS),$(DONT_USE))
+
+$(TOP_VIEWS) &: $(STAMPS)/abstract | $(LIBERTY)
+	mkdir -p $(BUILD)/views $(BUILD)/reports
+	openroad -threads $(THREADS) -exit -no_init flow/abstract.tcl 2>&1 | tee $(BUILD)/abstract.log
+
+abstract: $(TOP_VIEWS)
+endif
+
 # LEVEL TARGETS
 tile-%: FORCE
 	$(MAKE) LEVEL=srm_tile $*

@@ -428,6 +428,35 @@ what each reset does alone, are given in Sugarbird-SRM interface, Resets.
 Scan chains stay within a level. Each tile has four chains and the top two,
 one for each clock domain, which gives the 34 chains of the top's scan ports.
 
+Clock tree of the tile
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tool builds the tile's tree with leaf clusters no wider than 15 um, so that
+no leaf spans a memory. The memories' clock pins are taken off the tool's macro
+tree before it is built. Each then hangs on a copy of the nearest leaf buffer,
+fed from the tree level whose arrival comes nearest the registers' mean at SS.
+The script is ``flow/cts.tcl``.
+
+No tile layer crosses a memory from east to west, because M5, the only layer
+above the memories, runs north to south. The tool places a clock gate's leaf
+buffers on the branch points of its own grid, and it can leave a leaf buffer on
+one side of a partial-row memory and the leaf's registers on the other. The
+first routed tile had such a leaf, routed round the memory with 288 ps of slew
+at TT. Registers that lie across a memory from their leaf buffer therefore get a
+driver of their own at their centre, an ICGx4 copy of their clock gate (or a
+copy of the buffer on an ungated leaf), fed from the nearest ungated leaf on
+their side.
+
+Last repairs after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage (``flow/eco.tcl``, between detailed route and the final stage)
+mends the last setup misses at SS without touching a wire. It extracts the
+routed layout, and every cell on a failing path takes its SLVT twin, which has
+the same outline and pins and differs only in its implant layers. Hold misses
+and slew misses would need new cells and routing, and the stage does not take
+them.
+
 Clock tree of the top
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -1,9 +1,14 @@
 source flow/common.tcl
 
+set level $::env(LEVEL)
 set build $::env(BUILD)
-set stage $::env(TILE_VIEW_STAGE)
+set stage 10_final
+set views $build/views
+if {$level eq "srm_tile"} {
+  set stage $::env(TILE_VIEW_STAGE)
+  set views $tile_views
+}
 set routed [expr {$stage eq "10_final"}]
-set views $tile_views
 file mkdir $views
 read_db $build/$stage.odb
 
@@ -15,10 +20,10 @@ if {[info exists ::env(VIEW_CORNER)]} {
 
   # The views are written without driving cells, because the model counts a port's
   # driver into each of its arcs.
-  set sdc [open constraints/srm_tile.func.sdc]
+  set sdc [open constraints/$level.func.sdc]
   set text [regsub -all -line {^\s*set_driving_cell\s.*$} [read $sdc] ""]
   close $sdc
-  set model_sdc $views/srm_tile_model.sdc
+  set model_sdc $views/${level}_model.sdc
   set out [open $model_sdc w]
   puts $out $text
   close $out
@@ -34,7 +39,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
   } else {
     estimate_parasitics -placement
   }
-  write_timing_model -library_name srm_tile_$corner -cell_name srm_tile $views/srm_tile_$corner.lib
+  write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 
   # CLOCK PIN SLEW
   source flow/report.tcl
@@ -63,19 +68,23 @@ if {[info exists ::env(VIEW_CORNER)]} {
 # LEF AND ONE SESSION A CORNER
 # The typical view is for sign-off at the top, the others for the top's flow.
 } else {
-  write_abstract_lef -bloat_occupied_layers $views/srm_tile.lef
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef
   foreach corner {ss ff tt} {
     puts [exec env CORNERS=$corner VIEW_CORNER=$corner \
       openroad -threads $::env(THREADS) -exit -no_init flow/abstract.tcl 2>@1]
+  }
+
+  foreach mode {func shift} {
+    file copy -force constraints/$level.$mode.sdc $views/$level.$mode.sdc
   }
 
   # NETLIST AND PARASITICS
   # Named as the flat timing of the top takes them (TILE_NETLIST, and TILE_SPEF with CORNER
   # in place of the corner's name).
   if {$routed} {
-    file copy -force $build/10_final.v $views/srm_tile.v
+    file copy -force $build/10_final.v $views/$level.v
     foreach corner {ss ff tt} {
-      file copy -force $build/10_final_$corner.spef $views/srm_tile_[string toupper $corner].spef
+      file copy -force $build/10_final_$corner.spef $views/${level}_[string toupper $corner].spef
     }
   }
 }

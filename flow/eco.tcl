@@ -22,23 +22,20 @@ foreach corner $corners {
 report_stage 9_eco_before
 
 # THRESHOLD VOLTAGE SWAPS
-# The last setup misses after routing are mended without touching a wire. A cell on a
-# failing path takes its SLVT twin, which has the same outline and pins, so the routing
-# and the extracted parasitics stay valid. A path's points begin at its launching register,
-# so clock buffers are never taken. Each round times the design again and takes the paths
-# that still fail.
-proc twin {cell} {
-  if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $cell all stem vt]} { return "" }
-  set lib_cells [get_lib_cells -quiet */${stem}SL]
+# The last misses after routing are mended without touching a wire. A cell takes its twin
+# in another threshold voltage, which has the same outline and pins and differs only in its
+# implant layers, so the routing and the extracted parasitics stay valid. A path's points
+# begin at its launching register, so clock buffers are never taken. Each round times the
+# design again and takes the paths that still fail.
+proc twin {cell vt} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $cell all stem old]} { return "" }
+  if {$old eq $vt} { return "" }
+  set lib_cells [get_lib_cells -quiet */${stem}$vt]
   if {![llength $lib_cells]} { return "" }
   lindex $lib_cells 0
 }
 
-set swaps 0
-for {set round 1} {$round <= 10} {incr round} {
-  set paths [find_timing_paths -path_delay max -scenes ss -slack_max 0 \
-    -group_path_count 200 -endpoint_path_count 1]
-  if {![llength $paths]} { break }
+proc path_cells {paths} {
   set cells {}
   foreach path $paths {
     foreach point [get_property $path points] {
@@ -46,21 +43,114 @@ for {set round 1} {$round <= 10} {incr round} {
       if {[get_property $pin is_port]} { continue }
       set inst [get_cells -of_objects $pin]
       set cell [get_property $inst ref_name]
-      if {[string match ICG* $cell] || [twin $cell] eq ""} { continue }
-      dict set cells [get_full_name $inst] [twin $cell]
+      if {[string match ICG* $cell]} { continue }
+      dict set cells [get_full_name $inst] $cell
     }
   }
-  if {![dict size $cells]} { break }
-  dict for {name lib_cell} $cells {
+  return $cells
+}
+
+proc setup_wns {} {
+  ps [sta::worst_slack_scene [sta::find_scene ss] max]
+}
+
+proc hold_wns {} {
+  set worst {}
+  foreach scene $::corners {
+    lappend worst [ps [sta::worst_slack_scene [sta::find_scene $scene] min]]
+  }
+  tcl::mathfunc::min {*}$worst
+}
+
+# SETUP
+# Cells on failing paths at SS take their SLVT twin.
+set setup_swaps 0
+for {set round 1} {$round <= 10} {incr round} {
+  set paths [find_timing_paths -path_delay max -scenes ss -slack_max 0 \
+    -group_path_count 200 -endpoint_path_count 1]
+  if {![llength $paths]} { break }
+  set swaps {}
+  dict for {name cell} [path_cells $paths] {
+    set faster [twin $cell SL]
+    if {$faster ne ""} { dict set swaps $name $faster }
+  }
+  if {![dict size $swaps]} { break }
+  dict for {name lib_cell} $swaps {
     replace_cell [get_cells $name] $lib_cell
   }
-  incr swaps [dict size $cells]
-  puts [format "ECO round %d: %d failing endpoints, %d cells to SLVT, worst slack %s ps" \
-    $round [llength $paths] [dict size $cells] [ps [sta::worst_slack_scene [sta::find_scene ss] max]]]
+  incr setup_swaps [dict size $swaps]
+  puts [format "ECO setup round %d: %d failing endpoints, %d cells to SLVT, setup WNS %s ps" \
+    $round [llength $paths] [dict size $swaps] [setup_wns]]
 }
-puts "ECO $swaps cells swapped to SLVT"
 
-# A swap must not move a cell. It is checked here, since the router would not be run again.
+# HOLD
+# Cells on failing hold paths take their RVT twin, the slowest, where their own setup slack
+# at SS keeps the margin below. The capturing register is left as it is, because its hold
+# requirement grows with its threshold voltage.
+set hold_margin_ps 30.0
+set hold_swaps 0
+for {set round 1} {$round <= 10} {incr round} {
+  set paths {}
+  foreach scene $corners {
+    lappend paths {*}[find_timing_paths -path_delay min -scenes $scene -slack_max 0 \
+      -group_path_count 200 -endpoint_path_count 1]
+  }
+  if {![llength $paths]} { break }
+  set endpoints {}
+  foreach path $paths {
+    set endpoint [get_property $path endpoint]
+    if {![get_property $endpoint is_port]} {
+      lappend endpoints [get_full_name [get_cells -of_objects $endpoint]]
+    }
+  }
+  set swaps {}
+  dict for {name cell} [path_cells $paths] {
+    if {[lsearch -exact $endpoints $name] >= 0} { continue }
+    set slower [twin $cell R]
+    if {$slower eq ""} { continue }
+    set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    set slack [get_property [lindex $outputs 0] slack_max]
+    if {[string is double -strict $slack] && $slack > $hold_margin_ps} { dict set swaps $name $slower }
+  }
+  if {![dict size $swaps]} { break }
+  dict for {name lib_cell} $swaps {
+    replace_cell [get_cells $name] $lib_cell
+  }
+  incr hold_swaps [dict size $swaps]
+  puts [format "ECO hold round %d: %d failing paths, %d cells to RVT, hold WNS %s ps, setup WNS %s ps" \
+    $round [llength $paths] [dict size $swaps] [hold_wns] [setup_wns]]
+}
+
+# SLEW
+# The driver of a net whose pins see more than their slew limit takes its SLVT twin.
+set slew_swaps 0
+for {set round 1} {$round <= 3} {incr round} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set swaps {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)$} $text] {
+    set net [get_nets -quiet -of_objects [get_pins $pin]]
+    if {$net eq ""} { continue }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [get_cells -of_objects $driver]
+      set faster [twin [get_property $inst ref_name] SL]
+      if {$faster ne "" && ![string match ICG* [get_property $inst ref_name]]} {
+        dict set swaps [get_full_name $inst] $faster
+      }
+    }
+  }
+  if {![dict size $swaps]} { break }
+  dict for {name lib_cell} $swaps {
+    replace_cell [get_cells $name] $lib_cell
+  }
+  incr slew_swaps [dict size $swaps]
+  puts [format "ECO slew round %d: %d drivers to SLVT, %d slew misses left" \
+    $round [dict size $swaps] [sta::max_slew_violation_count]]
+}
+puts "ECO $setup_swaps cells to SLVT for setup, $hold_swaps to RVT for hold, $slew_swaps to SLVT for slew"
+
+# A swap must not move a cell. It is checked here, since the router does not run again.
 check_placement -verbose
 
 write_db $build/9_eco.odb

@@ -35,6 +35,17 @@ foreach bterm [$block getBTerms] {
   puts "FINAL net $name renamed $new_name, since it no longer reaches the port $name"
 }
 
+# NETS NAMED AFTER INSTANCES
+# The top's trunk gives each clock buffer and its output net one name, and a SPEF reader
+# then takes a node such as clock_leaf_1:8 for a pin of the buffer and drops it. Such a
+# net gets a suffix.
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} { continue }
+  $net rename ${name}_net
+  puts "FINAL net $name renamed ${name}_net, since an instance has its name"
+}
+
 # DATABASE AND LAYOUT
 # Both are written ahead of extraction, which drops the router's patches.
 write_db $build/10_final.odb
