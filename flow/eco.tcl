@@ -7,6 +7,29 @@ set build $::env(BUILD)
 set reports $build/reports
 read_db $build/9_route.odb
 
+# SWAPS ON THE ROUTED DATABASE
+# Extraction drops the router's patches (its minimum-area and corner fixes) from the wires,
+# so the swaps chosen below are applied in a session of their own to the database as routed.
+if {[info exists ::env(ECO_SWAPS)]} {
+  set block [ord::get_db_block]
+  set file [open $::env(ECO_SWAPS)]
+  foreach {name master} [read $file] {
+    set inst [$block findInst $name]
+    set new_master [[ord::get_db] findMaster $master]
+    if {$inst eq "NULL" || $new_master eq "NULL"} { error "ECO no instance $name or master $master" }
+    $inst swapMaster $new_master
+  }
+  close $file
+  check_placement -verbose
+  write_db $build/9_eco.odb
+  exit
+}
+
+set routed_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set routed_masters [$inst getName] [[$inst getMaster] getName]
+}
+
 # ROUTED PARASITICS
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -152,6 +175,14 @@ puts "ECO $setup_swaps cells to SLVT for setup, $hold_swaps to RVT for hold, $sl
 
 # A swap must not move a cell. It is checked here, since the router does not run again.
 check_placement -verbose
-
-write_db $build/9_eco.odb
+set swap_file $build/9_eco_swaps.txt
+set file [open $swap_file w]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ne [dict get $routed_masters [$inst getName]]} {
+    puts $file "[list [$inst getName]] $master"
+  }
+}
+close $file
+puts [exec env ECO_SWAPS=$swap_file openroad -threads $::env(THREADS) -exit -no_init flow/eco.tcl 2>@1]
 report_stage 9_eco

@@ -33,8 +33,41 @@ for name in lefs:
 config.lef_files = lefs
 config.read_lef_with_def = False
 
+# The router sometimes ends a wire with a stub of a few nanometres and no extension, such as
+# ( 60990 * ) ( 60993 * 0 ). The DEF reader joins the stub to the segment before it and ends
+# the joined path at the stub without the segment's own extension, so the GDS lost 6 nm of
+# M2 that the database has. A stub shorter than half the narrowest wire (9 nm) lies inside
+# that extension, so it is dropped from a copy of the DEF, which keeps the geometry.
+with open(def_file) as source:
+    text = source.read()
+units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+STUB = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*\)(\s*)\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s+0\s*\)"
+                  r"(?=\s*(?:;|\n\s*NEW\b|\n\s*\+))")
+stubs = 0
+
+
+def drop_stub(match):
+    global stubs
+    x, y, space, stub_x, stub_y = match.groups()
+    length = None
+    if stub_y == "*" and "*" not in (x, stub_x):
+        length = abs(int(stub_x) - int(x))
+    elif stub_x == "*" and "*" not in (y, stub_y):
+        length = abs(int(stub_y) - int(y))
+    if length is None or length * 1000 >= 9 * units:
+        return match.group(0)
+    stubs += 1
+    return f"( {x} {y} )"
+
+
+text = STUB.sub(drop_stub, text)
+clean_def = gds_file + ".def"
+with open(clean_def, "w") as target:
+    target.write(text)
+print(f"GDS {stubs} wire stubs under 9 nm dropped from the DEF")
+
 layout = pya.Layout()
-layout.read(def_file, options)
+layout.read(clean_def, options)
 top = layout.cell(top_name)
 if top is None:
     sys.exit(f"GDS error: {def_file} has no cell {top_name}")
