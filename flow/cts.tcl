@@ -112,7 +112,8 @@ if {$level eq "srm_top"} {
   # north to south), so the net went round the memory with 288 ps of slew at TT. Registers
   # that lie across a memory from their leaf buffer get a driver of their own at their
   # centre: a copy of their clock gate, or a copy of the buffer for an ungated leaf, fed
-  # from the nearest ungated leaf that lies on their side.
+  # from the nearest ungated leaf that lies on their side. The gate's copy is an ICGx4,
+  # since an ICGx1 driving twelve registers gave 149 ps of slew at SS.
   set memory_boxes {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend memory_boxes [$inst getBBox] }
@@ -190,7 +191,8 @@ if {$level eq "srm_top"} {
     set new_net [odb::dbNet_create $block clknet_across_$copies]
     $new_net setSigType CLOCK
     if {$gate ne ""} {
-      set copy [odb::dbInst_create $block [$gate getMaster] clkgate_across_$copies]
+      set gate_master [[ord::get_db] findMaster [regsub {^ICGx[0-9]+} [[$gate getMaster] getName] ICGx4]]
+      set copy [odb::dbInst_create $block $gate_master clkgate_across_$copies]
       [$copy findITerm CLK] connect [[$feed getFirstOutput] getNet]
       foreach pin {ENA SE} {
         [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
