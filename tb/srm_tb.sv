@@ -2093,6 +2093,11 @@ module srm_tb;
       end
     note($sformatf("test %s, seed %0d, core_clk %0.4f ns, ring_clk %0.1f ns", test_name, seed, core_period, ring_period));
 
+    // A two-state netlist starts from random register values, and the design's own
+    // assertions would judge them before the power-up reset reaches the tiles, so they
+    // are held off until the engine first comes out of reset.
+    $assertoff;
+
     fork
       forever #(core_period / 2.0) core_clk = ~core_clk;
       begin
@@ -2127,6 +2132,7 @@ module srm_tb;
       end
     join
     wait_act_ready(200, "after the power-up reset");
+    $asserton;
 
     case (test_name)
       "workload": test_workload(0);
