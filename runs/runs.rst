@@ -90,3 +90,30 @@ run that decided something is in this folder under the date and subject.
      - 0
      - 0
      - 124.69 x 124.74 um, 60.0%
+   * - top against the routed tile's views
+     - 557f680 (route), 711a094 (ECO, final)
+     - final, GDS, sign-off
+     - +4.5
+     - 0.0
+     - +1.0
+     - 0
+     - 0
+     - 533.09 x 308.88 um, 81.5%
+   * - tile, gate copies across memories (ICGx1)
+     - fec6573
+     - final
+     - +9.5
+     - 0.0
+     - +1.0
+     - 0
+     - 0
+     - 124.69 x 124.74 um, 60.0%
+   * - tile, ICGx4 gate copies and ECO stage
+     - a919ec2 and 711a094
+     - final, GDS, sign-off (PASS)
+     - +2.7
+     - 0.0
+     - +0.6
+     - 0
+     - 0
+     - 124.69 x 124.74 um, 60.0%

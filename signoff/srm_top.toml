@@ -121,6 +121,28 @@ scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 reason = "asynchronous reset pins, synchronized by two flip-flops on each clock that they reach"
 
+# Bits above the fields of the activation and refill beats are reserved. The sender drives
+# them low and the engine never reads them.
+[[allow]]
+what = "unread_input"
+names = ["act_data[107]", "act_data[108]", "act_data[109]", "act_data[110]", "act_data[111]",
+  "act_data[112]", "act_data[113]", "act_data[114]", "act_data[115]", "act_data[116]",
+  "act_data[117]", "act_data[118]", "act_data[119]", "act_data[120]", "act_data[121]",
+  "act_data[122]", "act_data[123]", "act_data[124]", "act_data[125]", "act_data[126]",
+  "act_data[127]", "refill_data[77]", "refill_data[78]", "refill_data[79]", "refill_data[80]",
+  "refill_data[81]", "refill_data[82]", "refill_data[83]", "refill_data[84]", "refill_data[85]",
+  "refill_data[86]", "refill_data[87]", "refill_data[88]", "refill_data[89]", "refill_data[90]",
+  "refill_data[91]", "refill_data[92]", "refill_data[93]", "refill_data[94]", "refill_data[95]",
+  "refill_data[96]", "refill_data[97]", "refill_data[98]", "refill_data[99]", "refill_data[100]",
+  "refill_data[101]", "refill_data[102]", "refill_data[103]", "refill_data[104]",
+  "refill_data[105]", "refill_data[106]", "refill_data[107]", "refill_data[108]",
+  "refill_data[109]", "refill_data[110]", "refill_data[111]", "refill_data[112]",
+  "refill_data[113]", "refill_data[114]", "refill_data[115]", "refill_data[116]",
+  "refill_data[117]", "refill_data[118]", "refill_data[119]", "refill_data[120]",
+  "refill_data[121]", "refill_data[122]", "refill_data[123]", "refill_data[124]",
+  "refill_data[125]", "refill_data[126]", "refill_data[127]"]
+reason = "reserved bits of the activation beat (above row_nnz) and of the refill beat (above bank)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
