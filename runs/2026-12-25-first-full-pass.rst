@@ -70,13 +70,13 @@ the RTL, the bench on the final netlist from four starts, IR drop (power
 (22 misses over modes and corners, worst 288.3 ps at TT) and gives the tree's
 figures:
 
-======  =====================  ==========  ========================
+======  ======================  ==========  ========================
 Corner  Insertion min/mean/max  Skew        Memory clock pins (slew)
-======  =====================  ==========  ========================
-SS      221.2 / 248.7 / 329.2  108.0       233 to 289 ps (36 to 37)
-TT      161.1 / 180.1 / 261.3  100.2       170 to 214 ps (25 to 26)
-FF      128.8 / 142.8 / 225.6  96.8        135 to 173 ps (19 to 20)
-======  =====================  ==========  ========================
+======  ======================  ==========  ========================
+SS      221.2 / 248.7 / 329.2   108.0       233 to 289 ps (36 to 37)
+TT      161.1 / 180.1 / 261.3   100.2       170 to 214 ps (25 to 26)
+FF      128.8 / 142.8 / 225.6   96.8        135 to 173 ps (19 to 20)
+======  ======================  ==========  ========================
 
 The latest arrivals belong to the slow leaf. The memory clock pins stay far
 under the bar at every corner (finding B1).

@@ -258,21 +258,30 @@ read of the SRAM that it writes. The top's own timing against the tile's
 Liberty passes every path (worst +4.5 ps), so these paths are at least 55 ps
 slower flat than through the view. Whether the difference lies in the tile's
 input logic or in the clock arrival at its bank registers has not been split
-yet. The hold misses run from tile port registers
-(tile 3's ``req_data``, tile 2's ``res_data``) into the crossbar's source
-queue and the collector. The top's tree was balanced against the previous
-tile's views, and the final tile's insertion differs from it.
+yet.
+
+The worst hold across a tile boundary is -5.7 ps at FF, from tile 3's
+``req_data`` into the crossbar's source queue, and -3.9 ps from tile 2's
+``res_data`` into the collector. The top's tree was balanced against the
+previous tile's views, and the final tile's insertion differs from it. The
+worst hold of each session (-12.7 ps at SS, -11.7 ps at FF) is on input ports
+instead, from ``refill_data[73]`` to ``u_refill/in_beat[73]_reg``. The port
+budgets count from a reference register near the mean clock arrival, and the
+flat session picks it among the registers of both levels (a tile register at
+564.6 ps at SS), while the top's own run picks it among the top's (658 ps for
+that capture register). The flat figure for ports is therefore not the top's
+budget, and the script is to take its reference from the top's registers.
 
 The clock report of the top passes (worst clock pin 48.4 ps at TT, register
 skew 62.7 ps at SS). The tile's fails by 0.9 ps on one gate input:
 
-======  =====================  ==========  ========================
+======  ======================  ==========  ========================
 Corner  Insertion min/mean/max  Skew        Memory clock pins (slew)
-======  =====================  ==========  ========================
-SS      219.0 / 249.3 / 344.4  125.4       228 to 287 ps (36 to 37)
-TT      159.7 / 180.7 / 255.1  95.4        165 to 213 ps (25 to 26)
-FF      127.7 / 143.3 / 205.6  77.9        131 to 172 ps (19 to 20)
-======  =====================  ==========  ========================
+======  ======================  ==========  ========================
+SS      219.0 / 249.3 / 344.4   125.4       228 to 287 ps (36 to 37)
+TT      159.7 / 180.7 / 255.1   95.4        165 to 213 ps (25 to 26)
+FF      127.7 / 143.3 / 205.6   77.9        131 to 172 ps (19 to 20)
+======  ======================  ==========  ========================
 
     MISS srm_tile func TT: clock slew 60.9 ps at gate pin clkgate_across_2/CLK, over 60.0 ps
 

@@ -3,15 +3,32 @@ srm_tile,bench_disjoint_products_per_kcycle,7708
 srm_tile,bench_multipass_products_per_kcycle,1962
 srm_tile,bench_products_per_kcycle,7774
 srm_tile,bench_refill_products_per_kcycle,8000
-srm_tile,cell_area_um2,4501.23
+srm_tile,cell_area_um2,4498.97
 srm_tile,core_area_um2,15019.2
 srm_tile,die_area_um2,15553.3
 srm_tile,excepted_endpoints,0
 srm_tile,exceptions,2
-srm_tile,hold_slack_ns,0.001238
+srm_tile,hold_slack_ns,0.000678
 srm_tile,period_ns,1.0667
-srm_tile,power_mw,45.8026
-srm_tile,setup_slack_ns,-0.003197
+srm_tile,power_mw,45.8207
+srm_tile,setup_slack_ns,0.002657
 srm_tile,synth_cells,26690
-srm_tile,timed_endpoints,22976
-srm_tile,wire_length_um,182315
+srm_tile,timed_endpoints,22984
+srm_tile,wire_length_um,181746
+srm_top,bench_disjoint_products_per_kcycle,7708
+srm_top,bench_multipass_products_per_kcycle,1962
+srm_top,bench_products_per_kcycle,7774
+srm_top,bench_refill_products_per_kcycle,8000
+srm_top,cell_area_um2,6542.29
+srm_top,core_area_um2,161042
+srm_top,die_area_um2,164660
+srm_top,excepted_endpoints,52
+srm_top,exceptions,14
+srm_top,hold_slack_ns,0.000976
+srm_top,max_delays_ns,1.0667
+srm_top,period_ns,1.0667
+srm_top,power_mw,377.123
+srm_top,setup_slack_ns,0.00388
+srm_top,synth_cells,32622
+srm_top,timed_endpoints,38534
+srm_top,wire_length_um,685481

@@ -23,7 +23,7 @@ its figure. The run records in `runs/` give the state of each level.
 |---|---|---|---|
 | Clock, tile | 937.5 MHz (1,066.7 ps) at SS, 5% OCV | routed tile: setup +2.7 ps, hold +0.6 ps at FF; sign-off PASS | routed top and tile repairs (a919ec2, 711a094) |
 | Clock, top | as above | routed top: setup +4.5 ps, hold +1.0 ps at FF against the tile's Liberty | routed top and tile repairs (711a094) |
-| Flat timing, both levels | as above | setup -50.9 ps at SS (refill to the tiles' bank arbiters), hold -12.7 ps at SS and -11.7 ps at FF (tile ports into the crossbar and collector) | `scripts/flat_timing.tcl` (9934bfd) |
+| Flat timing, both levels | as above | setup -50.9 ps at SS (refill to the tiles' bank arbiters); hold -5.7 ps at FF across tiles (tile ports into the crossbar and collector), -12.7 ps on input ports against the flat session's own port reference | `scripts/flat_timing.tcl` (9934bfd) |
 | Clock pin slew | 60 ps at TT | tile 57.5 ps at register pins, 60.9 ps at one clock gate's input; top 48.4 ps; memory clock pins 25 ps | `scripts/clock_report.tcl` (9934bfd) |
 | Throughput | 8 products a cycle, goal 7,600 per 1,000 cycles | 7,774 | bench `workload` (c72fe73) |
 | Throughput with full-rate refill | recorded | 8,000 | bench `workload_refill` (c72fe73) |
@@ -71,7 +71,8 @@ Open (each in `signoff/pending` with its figure):
 
 - flat timing: the refill's path into every tile's bank arbiter misses setup
   by up to 50.9 ps, and tile ports into the crossbar and collector miss hold by
-  up to 12.7 ps;
+  up to 5.7 ps; the flat script's input-port hold figure (-12.7 ps) uses a
+  reference register from both levels, not the top's, and is to be fixed;
 - the top's slew on a few long crossbar and collector nets (up to 366 ps
   against 320 ps), which needs buffers that the ECO stage does not add;
 - the top was routed against the tile's previous views, whose LEF
