@@ -234,6 +234,23 @@ cause:
   M6's maximum width of 640 nm. The stacks need a smaller array, which changes
   the grid and takes the top back to its power grid stage.
 
+With the bench and the reserved bits fixed and the other four items in
+``signoff/pending``, the second whole run of the top (9934bfd and c016982)
+gave::
+
+    PASS  structure    7 of 7 items passed
+    PASS  gatesim      20 of 20 items passed
+    OPEN  macros       6 of 7 items passed
+    OPEN  electrical   7 of 13 items passed
+    OPEN  ir           0 of 2 items passed
+    OPEN  drc          3 of 4 items passed
+    PASS  levels       1 of 1 items passed
+    SIGNOFF OPEN srm_top (not signed off): 25 passed; open: macros, ir, drc, electrical
+
+The tile's whole run was repeated with the new bench and passed again
+(SIGNOFF PASS, 27 checks). The top's DRC took 1,529 s of the run's 26 minutes
+at 10 jobs, on 335 of the die's 1,674 windows.
+
 Flat timing
 -----------
 
