@@ -13,9 +13,10 @@ the result collector and a configuration ring.
 
 The design is **not signed off**. The RTL is frozen at commit c72fe73. Both
 levels are routed with no marker, extracted and streamed to GDS. The tile's
-whole sign-off run gives SIGNOFF PASS. The top's whole run and the flat timing
-of both levels still miss, and every miss is listed in `signoff/pending` with
-its figure. The run records in `runs/` give the state of each level.
+whole sign-off run gives SIGNOFF PASS. The top's whole run gives SIGNOFF OPEN
+(25 checks pass, and macros, IR, DRC and electrical are open), and the flat
+timing of both levels misses. Every miss is listed in `signoff/pending` with its
+figure. The run records in `runs/` give the state of each level.
 
 ## Targets and measured results
 
