@@ -168,7 +168,18 @@ Check                             Result
 scan shift, tile                  PASS, 4 chains (1,341 and three of 1,342)
 scan shift, top                   PASS, 34 chains (32 through the tiles,
                                   8,204 and 58 flip-flops of the top's own)
+``scripts/clock_report.tcl`` top  PASS: worst clock pin 48.4 ps at TT, register
+                                  skew 62.7 ps
+``scripts/clock_report.tcl``      FAIL: 60.9 ps at TT at one clock gate input
+tile                              (below)
+``scripts/ir_drop.tcl``, top      PASS: top cells 1.58% (VDD), 1.68% (VSS)
+``tests/latency/run``, bounds     FAIL as it must: "latency: 0 passed, 72
+of 6 and 2 cycles                 failed" (the RTL gives 7 and 3 cycles)
 ================================  =============================================
+
+The scan simulations, the clock reports and the IR estimate ran on the final
+databases of 711a094. The latency run with tightened bounds
+(``+fetch_bound=6 +refill_bound=2``) is the bad input of that check.
 
 Sign-off
 --------
