@@ -8,7 +8,7 @@ THREADS ?= 4
 
 PLATFORM = $(FLOW_HOME)/platforms/asap7
 KIT_LIBS = $(PLATFORM)/lib/NLDM
-# A helper's own runs may keep their databases apart with BUILD_ROOT.
+# Runs side by side keep their databases apart with BUILD_ROOT.
 BUILD_ROOT ?= build
 BUILD = $(BUILD_ROOT)/$(LEVEL)
 STAMPS = $(BUILD)/stamps
