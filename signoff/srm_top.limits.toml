@@ -68,3 +68,7 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_products_per_kcycle"
 min = 7600
+
+[[goal]]
+figure = "die_area_um2"
+max = 165000
