@@ -153,6 +153,7 @@ if {$level eq "srm_top"} {
   }
 
   set copies 0
+  set across_copies {}
   dict for {name entry} $leaves {
     lassign $entry buffer gate
     set net [[$buffer getFirstOutput] getNet]
@@ -205,6 +206,7 @@ if {$level eq "srm_top"} {
     }
     $copy setLocation $x $y
     $copy setPlacementStatus PLACED
+    lappend across_copies $copy
     foreach iterm $far {
       $iterm disconnect
       $iterm connect $new_net
@@ -352,6 +354,39 @@ if {$level eq "srm_top"} {
     estimate_parasitics -placement
     puts [format "CTS %s fed from %s, %.1f ps against a mean of %.1f ps" \
       [$macro_pin getName] [$best getName] $best_arrival $mean]
+  }
+
+  # FEEDS ACROSS A MEMORY
+  # A copy fed from a leaf clocked its registers one gate delay after the rest, 95 ps over
+  # the mean at SS. Each copy is fed instead from the level of the tree above that leaf
+  # whose mean late arrival at the copy's registers comes nearest the mean of all registers.
+  set mean [mean_arrival $all_registers]
+  foreach copy $across_copies {
+    set input [expr {[string match ICG* [[$copy getMaster] getName]] ? [$copy findITerm CLK] : [buffer_input_iterm $copy]}]
+    set sinks {}
+    foreach iterm [[[$copy getFirstOutput] getNet] getITerms] {
+      if {[$iterm isInputSignal]} { lappend sinks [get_pins [$iterm getName]] }
+    }
+    set best ""
+    set net [$input getNet]
+    while {$net ne "NULL"} {
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+      set arrival [mean_arrival $sinks]
+      if {$best eq "" || abs($arrival - $mean) < abs($best_arrival - $mean)} {
+        set best $net
+        set best_arrival $arrival
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} { break }
+      set net [buffer_input [$driver getInst]]
+    }
+    $input disconnect
+    $input connect $best
+    estimate_parasitics -placement
+    puts [format "CTS %s fed from %s, %.1f ps against a mean of %.1f ps" \
+      [$copy getName] [$best getName] $best_arrival $mean]
   }
 }
 

@@ -65,9 +65,10 @@ if {[string trim $congestion] ne ""} {
 # Cells that repair adds or moves are routed again incrementally after legalization. A
 # rerouted clock net can take another detour round a memory, which moved hold by up to
 # 50 ps, so repair runs a second time on the new routes.
+if {![info exists slew_margin]} { set slew_margin 0 }
 foreach pass {1 2} {
   estimate_parasitics -global_routing
-  repair_design
+  repair_design -slew_margin $slew_margin
   repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
   global_route -start_incremental
   detailed_placement

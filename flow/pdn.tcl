@@ -26,7 +26,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset $strap_offset
-add_pdn_connect -grid core -layers {M2 M5}
+set rail_stack_options {}
+if {[info exists rail_stack_columns]} { set rail_stack_options [list -max_columns $rail_stack_columns] }
+add_pdn_connect -grid core -layers {M2 M5} {*}$rail_stack_options
 
 if {$level eq "srm_tile"} {
   # The SRAMs and the register file have their supply stripes on M4 under the M5 straps.
@@ -78,14 +80,14 @@ if {$level eq "srm_tile"} {
       -offset [expr {$middle - $distance - $core_bottom}] -nets $net -number_of_straps 2
     puts [format "PDN spine feeders of %s at %.2f and %.2f um" $net [expr {$middle - $distance}] [expr {$middle + $distance}]]
   }
-  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch
+  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_rows
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $mesh_cut_pitch
 
   # Each tile's M5 power pins join the M8 straps above them. The core grid's M5 straps stop
   # at this grid's halo, which must lie inside the rows' halo. With both at 1 um the rail at
   # the edge of the rows next to a tile got no via and dropped 9% along the spine.
   define_pdn_grid -macro -name tiles -cells $tile_master -halo [lrepeat 4 $grid_halo]
-  add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch $stack_cut_pitch
+  add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_rows
 }
 
 pdngen

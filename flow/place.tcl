@@ -29,7 +29,8 @@ estimate_parasitics -placement
 # the clock tree.
 unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
-repair_design
+if {![info exists slew_margin]} { set slew_margin 0 }
+repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 

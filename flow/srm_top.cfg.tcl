@@ -34,6 +34,13 @@ set mesh_offset 20.0
 set bump_size 16.0
 set grid_halo 0.5
 set stack_cut_pitch {0.078 0.078}
+# A stack under a 1.6 um M8 strap got M6 pads 1.536 um tall, over M6's 0.64 um maximum
+# width. Eight rows of cuts at 0.078 um keep the pads at 0.6 um.
+set stack_rows 8
+# The stacks from the M2 rails to the 0.216 um M5 straps had M3 pads 0.198 um wide, and
+# spacing to them gave most of the detailed router's first markers. Two columns of cuts
+# keep the pads to about two M3 tracks.
+set rail_stack_columns 2
 set mesh_cut_pitch {0.114 0.114}
 
 # PLACEMENT
@@ -41,6 +48,10 @@ set place_density 0.60
 set place_threads 4
 set layer_adjustment 0.25
 set setup_margin 0.0
+# On the routed top, the four nets over the 320 ps slew limit had 5 to 27% more slew from
+# extraction than global route had estimated (two crossbar selects of 69 loads, 289 against
+# 366 ps). Repair therefore keeps 25% of the limit in hand.
+set slew_margin 25
 set utilization_band {0.70 0.85}
 
 # CTS

@@ -35,6 +35,10 @@ set corners {SS TT FF}
 # in a mode's constraints binds every pin of the tree at every corner.
 set typical_clock_pin_slew 60.0
 
+# Every register clock pin lies within 5% of its clock's period of the clock's mean arrival at
+# every corner, the window that sign-off holds port registers to.
+set register_window {func {core_clk 53.3 ring_clk 200.0} shift {core_clk 500.0 ring_clk 500.0}}
+
 proc clock_path_limit {sdc} {
   set file [open $sdc]
   set text [read $file]
@@ -129,8 +133,19 @@ if {![info exists ::env(CLOCK_MODE)]} {
           lappend clock_rows [list $mode $corner $clock $registers $min $mean $max $skew $macros $macro_min $macro_max]
           if {$registers == 0} {
             lappend misses "$mode $corner: $clock reaches no register"
-          } elseif {$skew > $worst_skew} {
+            continue
+          }
+          if {$skew > $worst_skew} {
             set worst_skew $skew
+          }
+          if {![dict exists $register_window $mode $clock]} {
+            lappend misses "$mode $corner: no register window for $clock"
+          } else {
+            set window [dict get $register_window $mode $clock]
+            if {$max - $mean > $window || $mean - $min > $window} {
+              lappend misses [format "%s %s: %s register clock pins from %.1f to %.1f ps around a mean of %.1f ps, outside %.1f ps of it" \
+                $mode $corner $clock $min $max $mean $window]
+            }
           }
         }
         if {!$found} {
