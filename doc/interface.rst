@@ -487,6 +487,9 @@ Requests that meet
    * - Queue write and read of one register-file word
      - Cannot happen. A queue slot is read only after its word has been
        written, and is written again only after it has been read and freed.
+   * - Two queues of a tile ready for a register-file read in one cycle
+     - The merger reads one, in the round-robin order given in Sugarbird-SRM
+       plan, Merger; the other waits. Latency changes, results do not.
    * - Two result rows at the east port
      - Round robin between tiles by beat; rows interleave.
    * - Equal columns in the merge

@@ -166,6 +166,37 @@ testbench now use 4. The tile is still 21% over its estimate, most of it in the
 merger (15,301 cells, of which the FP32 adders and the tree's buffers are the
 bulk).
 
+Merger
+------
+
+The merger has one input for each queue. An input holds up to two queue words
+and hands their entries to a tree of ``RADIX - 1`` two-input nodes, each with a
+2-entry output buffer. The queues share the one read port of the register
+file, so the merger reads at most one queue word a cycle. The read order
+follows a round robin:
+
+- An input reserves a place when a word is read for it and frees the place in
+  the cycle in which the tree takes the word's last entry. Queue ``q`` requests
+  a read in a cycle when its input has fewer than two places reserved at the
+  start of the cycle and the word at the head of queue ``q`` has been written.
+- In every cycle with at least one request, the merger reads the first
+  requesting queue after the last queue read, counting upwards and wrapping
+  from ``RADIX - 1`` to 0. A cycle with no request has no read.
+- The last queue read is that of the latest read. Reset sets it to 0, so the
+  first read after reset prefers queue 1, then 2, 3 and 0.
+
+A queue that keeps requesting is therefore read within ``RADIX`` cycles. The
+order moves the cycles in which fetches and results leave the tile, but no
+result.
+
+The merger unit bench binds a reference model of this choice into
+``srm_merger`` and compares the queue and grant of every read with it. At the
+tile's ports, ``tile_read_order_tb`` gives queues 1 and 3 the lowest columns of
+its second row, so they request in the same cycle just after a read of queue 2.
+It checks that queue 3 is refetched first, where a fixed priority would read
+queue 1 first. The tile's sign-off runs this bench in its mutant and coverage
+checks.
+
 Arithmetic
 ----------
 

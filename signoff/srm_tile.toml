@@ -28,6 +28,13 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
 model = ["models/fakeregfile_64x64.v"]
 
+# The merger's queue-read order changes no result, so it is checked at the tile's
+# own ports, where the top-level bench cannot steer the queues.
+[[extra_bench]]
+top = "tile_read_order_tb"
+files = ["tests/unit/merger/tile_read_order_tb.sv"]
+plusargs = ["+test=read_order"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
