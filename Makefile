@@ -197,3 +197,11 @@ signoff:
 	scripts/signoff.sh
 
 FORCE:
+
+# PORT BUDGETS
+# The top's leg at every pin of the eight tile copies against the tile's budgets, setup at SS
+# and hold at FF. It reads the top's sign-off folder (OUT, by default build/signoff/srm_top)
+# and the tile views that the top was built against (TILE_VIEWS).
+.PHONY: port-budgets
+port-budgets:
+	openroad -no_init -exit scripts/port_budgets.tcl

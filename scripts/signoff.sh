@@ -138,6 +138,19 @@ else
   record FAIL flat_timing "${flat:+$flat, }${fault#FAIL }"
 fi
 
+# PORT BUDGETS
+# The top's leg at every pin of the eight tile copies against the tile's budgets, setup at SS
+# and hold at FF, with the tile views that the top was built against.
+step port_budgets 1h env OUT="$top_out" ODB= SPEF= TILE_VIEWS= TILE_CONFIG= BUDGET_WORK= \
+  openroad -no_init -exit scripts/port_budgets.tcl
+line=$(last_line '^(PASS|FAIL) port budgets' "$logs/port_budgets.log")
+if [ -z "$line" ]; then
+  fault=$(last_line '^FAIL' "$logs/port_budgets.log")
+  fault=${fault#FAIL }
+  line="FAIL port budgets: ${fault:-no result line}"
+fi
+record "${line%% *}" port_budgets "${line#*: }"
+
 # CLOCK TREES, OUTLINES AND THRESHOLD VOLTAGE
 for level in srm_tile srm_top; do
   out=$tile_out
