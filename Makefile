@@ -205,3 +205,44 @@ FORCE:
 .PHONY: port-budgets
 port-budgets:
 	openroad -no_init -exit scripts/port_budgets.tcl
+
+# HAND-OFF
+# Each level's views are written by its own rules and copied into one folder a level, with
+# their checksums and the commit that they were built from. handoff-files copies what is there.
+HANDOFF = $(BUILD_ROOT)/handoff
+HANDOFF_srm_tile = $(BUILD_ROOT)/srm_tile/srm_tile.gds $(BUILD_ROOT)/srm_tile/10_final_power.v \
+	$(addprefix $(TILE_VIEWS)/,srm_tile.lef srm_tile_ss.lib srm_tile_tt.lib srm_tile_ff.lib srm_tile.v \
+	srm_tile_SS.spef srm_tile_TT.spef srm_tile_FF.spef srm_tile.func.sdc srm_tile.shift.sdc)
+HANDOFF_srm_top = $(BUILD_ROOT)/srm_top/srm_top.gds $(BUILD_ROOT)/srm_top/10_final_power.v \
+	$(addprefix $(BUILD_ROOT)/srm_top/views/,srm_top.lef srm_top_ss.lib srm_top_tt.lib srm_top_ff.lib srm_top.v \
+	srm_top_SS.spef srm_top_TT.spef srm_top_FF.spef srm_top.func.sdc srm_top.shift.sdc)
+
+# The netlist with supplies and physical cells, for LVS, is handed over as LEVEL_power.v.
+define handoff_level
+	for file in $(HANDOFF_$(1)); do \
+	  test -s $$file || { echo "handoff: $(1) has no $$file"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF)/$(1)
+	mkdir -p $(HANDOFF)/$(1)
+	for file in $(HANDOFF_$(1)); do \
+	  name=$$(basename $$file); \
+	  if [ $$name = 10_final_power.v ]; then name=$(1)_power.v; fi; \
+	  cp $$file $(HANDOFF)/$(1)/$$name; \
+	done
+	cd $(HANDOFF)/$(1) && sha256sum $$(ls | sort) > files.sha256
+	{ echo "commit $$(git rev-parse HEAD)"; \
+	  changes=$$(git status --porcelain | wc -l); \
+	  if [ $$changes = 0 ]; then echo "tree clean"; else echo "tree dirty, $$changes changed or untracked files"; fi; \
+	  echo "tile views $(TILE_VIEWS)"; } > $(HANDOFF)/$(1)/commit.txt
+	cat $(HANDOFF)/$(1)/commit.txt
+endef
+
+.PHONY: handoff handoff-files
+handoff:
+	$(MAKE) LEVEL=srm_tile gds abstract
+	$(MAKE) LEVEL=srm_top gds abstract
+	$(MAKE) handoff-files
+
+handoff-files:
+	$(call handoff_level,srm_tile)
+	$(call handoff_level,srm_top)
