@@ -1,5 +1,11 @@
-include = "signoff/srm_tile.limits.toml"
+include = ["signoff/srm_tile.limits.toml", "signoff/srm_tile.sources_$orientation.toml"]
 design = "designs/srm_tile.json"
+
+# The static drop is taken with the tile fed only where the top's via stacks land on its
+# M5 straps. The landings of the south row (R0) and the north row (MX) are kept apart, and
+# the north row is run with -D orientation=mx.
+[vars]
+orientation = "r0"
 
 [files]
 synth = "build/srm_tile/1_synth.v"
