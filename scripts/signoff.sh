@@ -106,6 +106,41 @@ print(" ".join(name for name, check in report["checks"].items() if check["status
 signoff_level srm_tile "$tile_out" $built_tile
 signoff_level srm_top "$top_out" $built_top
 
+# TILE FEED POINTS AND IR DROP
+# The tile's whole run is fed at the south row's landings, and the north row's run judges the
+# drop alone. The top's stacks must land on those points, and each tile copy's drop at the top
+# and in the tile must add up to the specification's 3%.
+tile_mx_out=build/signoff/signoff_srm_tile_mx
+if [ $built_tile = 1 ] && [ $built_top = 1 ]; then
+  step signoff_srm_tile_mx 2h signoff run signoff/srm_tile.toml -D orientation=mx --only ir --out "$tile_mx_out"
+  status=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["checks"]["ir"]["status"])' \
+    "$tile_mx_out/report.json" 2>/dev/null)
+  drops=$(grep -E '^ +(pass|fail) drop/' "$logs/signoff_srm_tile_mx.log" | sed 's/^ *//' | paste -sd ';')
+  if [ "$status" = pass ]; then
+    record PASS signoff_srm_tile_mx "$drops"
+  else
+    record FAIL signoff_srm_tile_mx "ir ${status:-not run}${drops:+: $drops}"
+  fi
+
+  step tile_ir_sources 30m openroad -python scripts/tile_ir_sources.py --check build/srm_top/10_final.odb
+  line=$(last_line '^(PASS|FAIL) tile_ir_sources' "$logs/tile_ir_sources.log")
+  [ -n "$line" ] || line="FAIL tile_ir_sources: no result line"
+  record "${line%% *}" tile_ir_sources "${line#*: }"
+
+  step ir_drop 2h env -u TILE_VIEWS ODB=build/srm_top/10_final.odb TILE_IR="r0=$tile_out/report.json mx=$tile_mx_out/report.json" \
+    openroad -no_init -exit scripts/ir_drop.tcl
+  misses=$(grep -c '^IR FAIL' "$logs/ir_drop.log")
+  if grep -qx 'IR PASS' "$logs/ir_drop.log"; then
+    record PASS ir_drop "top cells and landings within 2%, each tile copy within 3%"
+  elif [ "$misses" != 0 ]; then
+    record FAIL ir_drop "$misses misses, first: $(grep -m 1 '^IR FAIL' "$logs/ir_drop.log" | sed 's/^IR FAIL: //')"
+  else
+    record FAIL ir_drop "no result line"
+  fi
+else
+  record FAIL ir_drop "not run, since a level was not built"
+fi
+
 # SCAN SHIFT
 scan_level() {
   local level=$1
