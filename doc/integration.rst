@@ -57,6 +57,11 @@ SDC      both   kept in the repository     ``constraints/<level>.func.sdc``,
 - The SDC of both levels sources ``/opt/signoff/sdc.tcl`` of the installed
   ``signoff`` command for ``at_mean_arrival``, so the chip's timing setup must
   provide it.
+- ``make handoff`` runs the targets above for both levels and copies each
+  level's GDS, LEF, Liberty (SS, TT, FF), both final netlists, SPEF per corner
+  and SDC per mode into ``build/handoff/<level>/``, with ``files.sha256`` and
+  ``commit.txt`` (the commit, whether the tree was clean, and the tile views).
+  It stops when any file is missing.
 
 Ports of srm_top
 ----------------
@@ -105,6 +110,136 @@ The chip must provide the following:
   Sugarbird-SRM interface, Configuration ring. ``TILE_ENABLE`` resets to 0xFF,
   so every tile takes rows without any configuration.
 
+Ports of srm_tile
+-----------------
+
+Every tile port is registered just inside the tile edge, in both directions.
+The 456 signal pins are on M5 on the tile's north edge, between the two columns
+of bank memories. The south row (``u_tile_0``, 2, 4, 6) is placed R0 and the
+north row (``u_tile_1``, 3, 5, 7) MX. MX mirrors the tile about its horizontal
+axis only, so every copy has its pins on the spine side, in the same order from
+west to east and at the same offsets from its west edge.
+
+Budgets
+~~~~~~~
+
+Of the 1,066.7 ps cycle, the top takes 693 ps at every tile port and the tile
+keeps 373 ps (Sugarbird-SRM plan, Port budgets). The minimum is 0, so the top
+must not change a tile input before the reference edge, nor need a tile output
+held past it. The figures stand under ``[[timing.port]]`` in
+``signoff/srm_tile.toml``, and the tile's SDC applies them to every port but
+``core_clk`` and ``scan_en``.
+
+A budget counts from the tile's reference register, the register clock pin
+nearest the mean clock arrival of the tile's registers, which
+``at_mean_arrival`` picks. As in the tile's own timing, the reference's late
+arrival counts on the setup side and its early arrival on the hold side. The
+budgets carry no clock uncertainty, because the tile's own checks apply it on
+both sides of a port.
+
+``scripts/port_budgets.tcl`` measures the top's leg at every pin of every copy,
+setup at SS and hold at FF, on the extracted top with the tiles timed by their
+Liberty views. ``make signoff`` runs it on its own sign-off folder, and on its
+own it runs as::
+
+    make port-budgets OUT=build/signoff/srm_top TILE_VIEWS=FOLDER
+
+where ``FOLDER`` holds the tile views that the top was built against. In each
+copy the reference stands at the arrival of the copy's clock pin plus the
+reference's latency inside the tile. That latency is measured on the tile's own
+netlist and parasitics with the constraints that its Liberty was written with.
+
+- An input's leg runs from the launching register (or a top input port) to
+  the tile pin. For setup it is the data's late arrival after the reference,
+  with the copy's clock pin at its early arrival (the tile captures) and the
+  timer's credit for the clock path shared with the launch. For hold it is the
+  data's early arrival after the reference, with the clock pin's late arrival.
+- An output's leg runs from the tile pin to the capturing register, clock gate
+  enable or output port. For setup it is the time from the pin's required time
+  to the reference's next edge, with the copy's clock pin at its late arrival
+  (the tile launches). For hold it is how long after the pin's hold requirement
+  the reference edge comes, with the clock pin's early arrival.
+
+Setup slack is the budget less the leg, and hold slack the leg less the
+minimum. The script fails on any pin over its budget and on any pin that it
+cannot time. It counts and leaves untimed ``core_clk``, ``scan_en`` (held at 0
+in ``func``), the supply pins, the reserved inputs that the top ties low
+(``bank_rd_data[23:17]``, ``rsp_data[71:68]``) and the reserved outputs that it
+leaves open (``req_data[23:17]``, ``bank_rsp_data[71]``). Every pin's leg is
+written to ``build/checks/port_budgets/pins.SS.txt`` and ``pins.FF.txt``.
+
+The routed top of 711a094 was built against the views of the routed tile of
+f6d6450, the tile before the final one, whose pins and outline are the same.
+Run on that top with those views and the top's extraction by sign-off, the
+script (5b75593) fails on both sides of the budget in every copy:
+
+.. table:: Worst pin of each copy against the tile's budgets (ps), top of 711a094
+
+   ======  =====  ============  ======  =====================  ======  =====  ======  ======
+   Corner  Check  Copy          Orient  Pin                    Dir.    Leg    Budget  Slack
+   ======  =====  ============  ======  =====================  ======  =====  ======  ======
+   SS      setup  ``u_tile_0``  R0      ``bank_rsp_data[69]``  output  857.4  693     -164.4
+   SS      setup  ``u_tile_1``  MX      ``bank_rd_data[11]``   input   872.1  693     -179.1
+   SS      setup  ``u_tile_2``  R0      ``bank_rd_data[12]``   input   850.8  693     -157.8
+   SS      setup  ``u_tile_3``  MX      ``bank_rd_data[9]``    input   784.1  693     -91.1
+   SS      setup  ``u_tile_4``  R0      ``bank_rd_data[3]``    input   858.4  693     -165.4
+   SS      setup  ``u_tile_5``  MX      ``bank_rd_data[11]``   input   868.8  693     -175.8
+   SS      setup  ``u_tile_6``  R0      ``bank_rsp_data[69]``  output  868.9  693     -175.9
+   SS      setup  ``u_tile_7``  MX      ``bank_rd_data[11]``   input   866.8  693     -173.8
+   FF      hold   ``u_tile_0``  R0      ``res_data[23]``       output  -43.8  0       -43.8
+   FF      hold   ``u_tile_1``  MX      ``res_data[18]``       output  -46.3  0       -46.3
+   FF      hold   ``u_tile_2``  R0      ``res_data[21]``       output  -63.3  0       -63.3
+   FF      hold   ``u_tile_3``  MX      ``req_data[14]``       output  -59.2  0       -59.2
+   FF      hold   ``u_tile_4``  R0      ``res_data[3]``        output  -62.3  0       -62.3
+   FF      hold   ``u_tile_5``  MX      ``res_data[12]``       output  -63.9  0       -63.9
+   FF      hold   ``u_tile_6``  R0      ``res_data[13]``       output  -34.4  0       -34.4
+   FF      hold   ``u_tile_7``  MX      ``res_data[10]``       output  -52.3  0       -52.3
+   ======  =====  ============  ======  =====================  ======  =====  ======  ======
+
+In those views the tile's reference is
+``u_merger/u_reduce.u_combine.stage_large[10]_reg`` at SS (185.3 ps early,
+223.2 ps late) and ``beat_data[13]_reg`` at FF (114.3 ps and 136.0 ps). Of the
+3,480 timed pins (435 a copy), 201 miss at SS and 536 at FF:
+
+- setup: the bank read inputs (``bank_rd_data``, 131 pins), which the refill's
+  write registers reach through the crossbar's read multiplexers, the bank
+  responses into the enables of the crossbar's response clock gates
+  (``bank_rsp_*``, 30) and the results into the collector's beat slots
+  (``res_data``, 40);
+- hold: the results into the collector (``res_*``, 465 pins) and the requests
+  into the crossbar's source queues (``req_*``, 64), with five ``bank_rsp_data``
+  and two ``disp_credit`` pins. The top's capturing registers are clocked after
+  the tile's reference, so the top needs these outputs held 34 to 64 ps past
+  it.
+
+These paths still meet the top's own timing against the tile's Liberty, which
+holds the tile's real delay to its first register rather than its budget
+(``u_tile_1/bank_rd_data[11]`` has +11.1 ps of setup slack at SS, and
+``u_tile_0/res_data[66]`` +43.8 ps of hold slack at FF). The budgets therefore
+do not hold in any placement. A tile that used its whole share at one of these
+ports would fail in the top, and the flat timing of both levels
+(``scripts/flat_timing.tcl``) remains the check of the pair until the top's
+legs are brought within 693 ps and its capturing clocks back to the reference.
+
+Without the top's SS parasitics the script stops before any session, with
+``FAIL no input .../parasitics/SS.spef`` and exit code 1. On the same top, a
+copy of the tile's configuration with the budgets widened to -100 and 900 ps
+gives ``PASS port budgets`` (setup +27.9 ps, hold +36.1 ps), which shows that
+its passing path is reached.
+
+Pin order
+~~~~~~~~~
+
+The table below lists the tile's pins on its spine-facing edge from west to
+east in the tile's own orientation (R0), with each pin's offset from the west
+edge at its centre and its budget as minimum and maximum of the top's leg. It
+is generated from the final tile's LEF, whose pins are those of the views of
+f6d6450, by::
+
+    python3 scripts/tile_pins.py --lef build/srm_tile/abstract/srm_tile.lef > doc/tile_pins.rst
+
+.. include:: tile_pins.rst
+
 Clocks and modes
 ----------------
 
@@ -126,8 +261,8 @@ timing exceptions.
 
 The tile's SDC has ``core_clk`` alone. Every tile port, ``core_rst_n`` and the
 scan ports included, gets 693 ps of input or output delay (the top's 65% of the
-period), which holds in all eight placements and both orientations. In
-``shift`` the ports of both levels keep their functional budgets.
+period), which the top must meet in all eight placements (see Ports of
+srm_tile). In ``shift`` the ports of both levels keep their functional budgets.
 
 Power
 -----
