@@ -360,9 +360,28 @@ if {$level eq "srm_top"} {
   # A copy fed from a leaf clocked its registers one gate delay after the rest, 95 ps over
   # the mean at SS. Each copy is fed instead from the level of the tree above that leaf
   # whose mean late arrival at the copy's registers comes nearest the mean of all registers.
+  # Fed straight from the root's net, a gate saw 140 ps of slew at TT on its clock pin, so a
+  # gate copy gets a buffer of its own beside it, and the buffer's input moves up the tree.
   set mean [mean_arrival $all_registers]
+  set clock_feed_buffer BUFx4_ASAP7_75t_L
+  set feeds 0
   foreach copy $across_copies {
-    set input [expr {[string match ICG* [[$copy getMaster] getName]] ? [$copy findITerm CLK] : [buffer_input_iterm $copy]}]
+    if {[string match ICG* [[$copy getMaster] getName]]} {
+      incr feeds
+      set feed_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_feed_buffer] clkbuf_feed_across_$feeds]
+      set feed_net [odb::dbNet_create $block clknet_feed_across_$feeds]
+      $feed_net setSigType CLOCK
+      set input [buffer_input_iterm $feed_buffer]
+      $input connect [[$copy findITerm CLK] getNet]
+      [$copy findITerm CLK] disconnect
+      [$copy findITerm CLK] connect $feed_net
+      [$feed_buffer getFirstOutput] connect $feed_net
+      lassign [$copy getLocation] x y
+      $feed_buffer setLocation $x $y
+      $feed_buffer setPlacementStatus PLACED
+    } else {
+      set input [buffer_input_iterm $copy]
+    }
     set sinks {}
     foreach iterm [[[$copy getFirstOutput] getNet] getITerms] {
       if {[$iterm isInputSignal]} { lappend sinks [get_pins [$iterm getName]] }
@@ -385,8 +404,8 @@ if {$level eq "srm_top"} {
     $input disconnect
     $input connect $best
     estimate_parasitics -placement
-    puts [format "CTS %s fed from %s, %.1f ps against a mean of %.1f ps" \
-      [$copy getName] [$best getName] $best_arrival $mean]
+    puts [format "CTS %s fed from %s through %s, %.1f ps against a mean of %.1f ps" \
+      [$copy getName] [$best getName] [[$input getInst] getName] $best_arrival $mean]
   }
 }
 

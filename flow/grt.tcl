@@ -8,6 +8,7 @@ set reports $build/reports
 read_db $build/7_cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
+if {[info procs repair_constraints] ne ""} { repair_constraints }
 
 # GLOBAL ROUTE
 set clock_layers $min_routing_layer-$max_routing_layer
@@ -90,6 +91,11 @@ check_placement -verbose
 write_db $build/8_grt.odb
 
 # REPORTS
+# The reports time the design as sign-off does, without the extra derate of repair.
+if {[info procs repair_constraints] ne ""} {
+  unset_timing_derate
+  read_sdc constraints/$level.func.sdc
+}
 estimate_parasitics -global_routing
 report_stage 8_grt
 

@@ -60,6 +60,14 @@ set utilization_band {0.70 0.85}
 set clock_routing_layers M4-M7
 set hold_margin 10
 
+# The flat run of both levels read hold across the tiles 6.7 ps worse at FF than the top
+# against the tile's views. A margin on every path took 8,700 hold buffers at 25 ps, most on
+# scan inputs, so repair at global route times the tiles' output arcs early by a further 5%
+# (about 10 ps of a 200 ps arc) instead.
+proc repair_constraints {} {
+  set_timing_derate -early -cell_delay 0.90 [get_cells u_tile_*]
+}
+
 # DETAILED ROUTE
 # The top's last markers have outlasted the router's stubborn iterations, which take
 # several minutes each here, so the run stops after 20 and its report shows where they lie.
