@@ -166,6 +166,104 @@ testbench now use 4. The tile is still 21% over its estimate, most of it in the
 merger (15,301 cells, of which the FP32 adders and the tree's buffers are the
 bulk).
 
+Planned size of each level
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification's estimates give each level's total only. The table gives
+the corrected planned size unit by unit, from the synthesized netlists of the
+frozen RTL at ``RADIX`` 4 (tile at 6e74bdc, top at c72fe73). Cells are all
+mapped cells, buffers included. Placement, the clock trees, hold repair and
+taps add about 19% to the tile and 33% to the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Cells
+     - Flip-flops
+     - Clock gates
+     - What sets the size
+   * - tile
+     - ``srm_merger``
+     - 15,315
+     - 3,267
+     - 57
+     - three merge nodes with 2-entry buffers, the BF16 multiplier and the
+       pipelined FP32 accumulation
+   * - tile
+     - ``srm_sequencer``
+     - 6,801
+     - 1,184
+     - 24
+     - the descriptor queue (``2 * RADIX`` nonzeros of about 50 bits) and the
+       pass planning
+   * - tile
+     - ``srm_fetcher``
+     - 3,074
+     - 490
+     - 17
+     - one row pointer and credit count per queue
+   * - tile
+     - ``srm_bank``
+     - 934
+     - 175
+     - 4
+     - the read arbiter and the 4:1 read multiplexer
+   * - tile
+     - port registers
+     - 577
+     - 251
+     - 3
+     - every port registered inside the edge
+   * - tile
+     - total
+     - 26,701
+     - 5,367
+     - 105
+     - 22,000 estimated, 21% over; 31,691 routed
+   * - top
+     - ``srm_collector``
+     - 20,009
+     - 6,343
+     - 173
+     - eight lanes, each with its arrival register, a three-entry hold queue
+       and a 256-bit beat being packed, and a spine register for each west
+       tile's lane
+   * - top
+     - ``srm_xbar``
+     - 10,015
+     - 1,256
+     - 56
+     - eight 4-entry request queues, eight arbiters, the 8:1 multiplexers of
+       24-bit requests and 72-bit responses and their registers
+   * - top
+     - ``srm_dispatcher``
+     - 1,941
+     - 415
+     - 5
+     - the input skid buffer and the broadcast register
+   * - top
+     - ``srm_refill``, ``srm_ring``, ``srm_reset_sync``
+     - 654
+     - 248
+     - 9
+     - the refill pipeline, configuration registers and synchronizers
+   * - top
+     - total
+     - 32,622
+     - 8,262
+     - 243
+     - 16,000 estimated, twice as large; 43,444 routed
+
+The top's estimate did not count the collector's storage. The collector has no
+memory, so about 1,700 bits of result queues and beats are flip-flops with
+their multiplexers, and it is 61% of the top. Sign-off counts cells without
+buffers and ties against the locked limits' planned counts (44,000 for the
+tile and 32,000 for the top, twice each estimate) and passes a level up to one
+and a half times that. The top's count is 28,446 by that rule, under its
+planned 32,000. The outlines follow the synthesized sizes (see Floorplan).
+
 Merger
 ------
 
@@ -475,8 +573,20 @@ one side of a partial-row memory and the leaf's registers on the other. The
 first routed tile had such a leaf, routed round the memory with 288 ps of slew
 at TT. Registers that lie across a memory from their leaf buffer therefore get a
 driver of their own at their centre, an ICGx4 copy of their clock gate (or a
-copy of the buffer on an ungated leaf), fed from the nearest ungated leaf on
-their side.
+copy of the buffer on an ungated leaf). Fed from a leaf, such a copy clocked its
+registers one gate delay late, 95 ps over the mean at SS, so each copy is fed
+from the tree level whose arrival at its registers comes nearest the registers'
+mean, as the memories' copies are.
+
+The tile's registers are held to a window of 5% of the period (53.3 ps) on
+either side of their mean clock arrival, at every corner. Sign-off holds the
+registers on port paths to the same window, because the top's port budgets are
+counted from the mean arrival, and a port register outside it moves the top's
+share of the cycle. Applied to every register, the window keeps the tile's own
+paths within the skew that the hold margin and the top's budgets assume. The
+clock report (``scripts/clock_report.tcl``) measures it at SS, TT and FF with
+extracted parasitics and fails a register outside it. The first routed tile
+spanned 219 to 344 ps around a mean of 249 ps at SS and failed it.
 
 Last repairs after routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
