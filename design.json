@@ -73,12 +73,13 @@
       "+test=workload_refill",
       "+test=multipass",
       "+test=disjoint",
-      "+test=random",
-      "+test=boundary",
+      "+test=random +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=boundary +verilator+rand+reset+2 +verilator+seed+12",
       "+test=fp",
-      "+test=refill_race",
-      "+test=reset",
-      "+test=ring"
+      "+test=refill_race +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=reset +verilator+rand+reset+2 +verilator+seed+14",
+      "+test=ring +verilator+rand+reset+2 +verilator+seed+15",
+      "+test=reset_crossing"
     ]
   },
   "spec": "doc/interface.rst",

@@ -761,14 +761,100 @@ by ``+test=``.
                         mid-traffic, with every tile's descriptor credits used up, then
                         traffic to every tile
    ``ring``             ring reads and writes, ``TILE_ENABLE`` changes during traffic
+   ``reset_crossing``   a core reset, a ring reset and both, each at its minimum length,
+                        started in every cycle of two ``TILE_ENABLE`` transfers (below)
    ===================  ====================================================================  ==================================
+
+The runs ``random``, ``boundary``, ``refill_race``, ``reset`` and ``ring`` start
+from a random state. Every register and memory is filled at random
+(``+verilator+rand+reset+2``, seeds 11 to 15 in ``design.json``), and the
+power-up reset, both resets at their minimum length, must clear it before the
+run's own checks. Such a run fails if the output registers read 0 before the
+first clock edge, since the random start would then not have taken effect. The
+other runs start from zeros.
+
+Resets across the TILE_ENABLE crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``TILE_ENABLE`` handshake is a four-phase loop of six ``ring_clk`` cycles
+(24 ns) that runs all the time and carries the ring register's value on every
+turn. A reset can meet a transfer in any of its phases, and a core reset that
+ends while a transfer of an older value is still on offer must not take that
+value.
+
+Each step of ``reset_crossing`` begins with both resets and with ``ring_clk``
+aligned to ``core_clk``, so the handshake runs the same course in every step. A
+write of 0 follows, placed so that its data byte reaches the ring register on
+the edge that starts a transfer. That transfer still carries the old value 0xFF
+and the next one carries 0. The reset starts a fixed time after the data byte,
+one cycle of its own clock later in each step. The bench does not reach inside
+the design, so the phase that each step meets was read once from a monitor bound
+into ``srm_ring``. The four-state run finds the phases from the handshake's own
+registers and fails if it misses one.
+
+.. table:: Handshake phases met by the core reset steps (start after the data byte)
+
+   =====  ===================================  ===============  ===============
+   Phase  State                                Old value        Written value
+   =====  ===================================  ===============  ===============
+   1      request raised                       4.2 to 5.2 ns    28.7 ns
+   2      request seen on ``core_clk``         6.3 ns           29.8 ns
+   3      acknowledge raised, value taken      7.4 to 11.6 ns   30.8 to 35.1 ns
+   4      acknowledge seen on ``ring_clk``     12.7 to 15.9 ns  36.2 to 39.3 ns
+   5      request dropped                      17.0 ns          40.4 ns
+   6      request drop seen on ``core_clk``    18.0 ns          41.5 ns
+   7      acknowledge dropped                  19.1 to 23.4 ns  42.5 to 47.9 ns
+   0      acknowledge drop seen, idle          24.4 to 27.6 ns  48.9 to 51.1 ns
+   =====  ===================================  ===============  ===============
+
+.. table:: Reset cases across the crossing
+
+   ===============  ===============================  =====================================================
+   Case             Reset start                      Checked after the reset
+   ===============  ===============================  =====================================================
+   core reset       every ``core_clk`` cycle from    readies 0 from the third edge; ``act_ready`` 0 for 48
+                    1 to 53 ns after the data byte   cycles after the release, since the ring register
+                    (50 steps)                       holds 0; a refill and a row offered from the release,
+                                                     the refill taken at once and the row after a write of
+                                                     0xFF, which must be in force within 40 ns
+   ring reset       every quarter ``ring_clk``       ``ring_out_frame`` 0; a write sent into the reset
+                    cycle from 0.2 to 51.2 ns        ignored; ``act_ready`` unchanged from the fourth
+                    (52 steps)                       ``core_clk`` edge of the reset to its end, and 0 if the
+                                                     reset began over 40 ns after the data byte;
+                                                     ``TILE_ENABLE`` reads 0xFF in the first ring access;
+                                                     0xFF in force within 40 ns of the reset's end and its
+                                                     two synchronizer edges, and kept; a refill and a row
+                                                     offered from the release
+   both resets      every ``core_clk`` cycle, as     readies 0; ``act_ready`` 0 from the end of the core
+                    for the core reset               reset to the end of the ring reset; ``TILE_ENABLE``
+                                                     reads 0xFF; 0xFF in force as after a ring reset; a
+                                                     refill and a row offered from the core reset's end
+   four-state run   each of the eight phases of      no control output unknown; readies, tile credits and
+   (each kind)      both transfers, from the         ``out_valid`` 0 from the fifth ``core_clk`` edge;
+                    handshake's registers (48        ``ring_out_frame`` 0; the value in force and the row
+                    cases)                           as above; every phase met
+   ===============  ===============================  =====================================================
+
+Every row is checked against the model. A quarter ring cycle is shorter than a
+``core_clk`` cycle, so the ring sweep also meets phases 2 and 6, which last one
+``core_clk`` cycle. The bench lets the core take a value in the first two
+``core_clk`` edges after ``ring_rst_n`` falls, the delay of the core's
+synchronizer of the ring reset. Sugarbird-SRM interface, Resets says only that
+the core takes no new value while ``ring_rst_n`` is asserted.
+
+With the guard against a transfer already under way at the end of a core reset
+(``primed`` in ``srm_ring``) removed from a copy of the RTL, ``reset_crossing``
+fails in its first six core reset steps and the four-state run in phases 1 and
+2 of the old value's transfer, while ``reset`` and ``ring`` pass.
 
 The project's own scripts cover what the ``signoff`` command does not measure:
 
 - ``tests/latency`` measures the fetch latency of all 64 tile-bank pairs and
   the refill latency to every bank against the bounds of 9 and 5 cycles.
 - ``tests/xcheck`` is a short four-state Icarus simulation that fails when any
-  control output is unknown after reset.
+  control output is unknown after reset. Its third run (``+crossing``) starts
+  each reset in each phase of the ``TILE_ENABLE`` handshake, as in the table
+  above.
 - ``tests/scan/run`` shifts two random patterns through every chain of a
   level's final netlist and compares each ``scan_out`` bit by bit, with the
   chain's length and inversion taken from the scan stage's chain report.

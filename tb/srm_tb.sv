@@ -1743,7 +1743,10 @@ module srm_tb;
   // A refill and a row that reads the refilled word are offered from the
   // moment the reset input rises, so each is taken in the first cycle its
   // ready returns.
-  task automatic first_access(string what);
+  int first_refill_wait = 0;
+  int first_act_wait = 0;
+
+  task automatic first_access(string what, bit report = 1);
     int bank, word, refill_wait, act_wait;
     bit refill_done, act_done;
     nonzero_t nonzeros[$];
@@ -1787,7 +1790,10 @@ module srm_tb;
     @(posedge core_clk);
     act_manual = 0;
     refill_manual = 0;
-    note($sformatf("after the %s: refill accepted %0d cycles and row %0d cycles after the reset input rose", what, refill_wait, act_wait));
+    first_refill_wait = refill_wait;
+    first_act_wait = act_wait;
+    if (report)
+      note($sformatf("after the %s: refill accepted %0d cycles and row %0d cycles after the reset input rose", what, refill_wait, act_wait));
   endtask
 
   task automatic flood(string what);
@@ -2075,6 +2081,229 @@ module srm_tb;
     wait_idle("after a ring reset over TILE_ENABLE 0");
   endtask
 
+  // RESETS ACROSS A TILE_ENABLE CROSSING
+  // Each step starts from both resets with ring_clk aligned to core_clk, so
+  // the handshake runs the same course every time and a given delay after the
+  // data byte always meets the same phase. The data byte reaches the ring
+  // register as a transfer starts, so that transfer still carries the old
+  // value. With a loop of six ring cycles, the sweeps cover it and the next
+  // transfer, which carries the written value.
+  localparam int CROSSING_WRITE_AT = 5;   // ring cycles from the release to the write's first byte
+  localparam int CROSSING_CORE_STEPS = 50;
+  localparam int CROSSING_RING_STEPS = 52; // quarter ring cycles, so that each core-side phase is met too
+  localparam real CROSSING_BOUND = 40.0;  // ns from a data byte to its value in force
+
+  real crossing_byte = 0.0;
+  int crossing_taken = 0;
+  int crossing_first_taken = -1;
+  int crossing_longest_wait = 0;
+
+  task automatic crossing_start();
+    wait_idle("before a crossing step");
+    align_ring(0.35);
+    #(ring_period * 0.3);
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    ring_reset_start = $realtime;
+    repeat (8) @(posedge ring_clk);
+    #(ring_period * 0.25);
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    repeat (CROSSING_WRITE_AT) @(posedge ring_clk);
+    if (!act_ready)
+      fail($sformatf("act_ready still 0 %0d ring cycles after both resets", CROSSING_WRITE_AT));
+    fork
+      ring_write(7'h00, 8'h00);
+    join_none
+    @(enable_written);
+    crossing_byte = $realtime;
+  endtask
+
+  // The value must be in force within the bound of a write, counted from the
+  // data byte or from the end of a ring reset with its two synchronizer
+  // edges, and act_ready follows it one edge later.
+  task automatic crossing_enable_on(real from, real allowance, string what);
+    /* verilator unroll_disable */
+    while (!act_ready) begin
+      @(posedge core_clk);
+      if ($realtime > from + allowance + CROSSING_BOUND + 2.0 * core_period) begin
+        fail($sformatf("act_ready still 0 %0.1f ns after %s", $realtime - from, what));
+        break;
+      end
+    end
+  endtask
+
+  task automatic crossing_stays(bit level, int cycles, string what);
+    /* verilator unroll_disable */
+    repeat (cycles) begin
+      @(posedge core_clk);
+      if (act_ready != level) begin
+        fail($sformatf("act_ready %0d %s", act_ready, what));
+        break;
+      end
+    end
+  endtask
+
+  task automatic crossing_read_enable(string what);
+    bit [7:0] value;
+    repeat (2) @(posedge ring_clk);
+    ring_read(7'h00, value);
+    if (value != 8'hFF)
+      fail($sformatf("TILE_ENABLE reads %h in the first ring access after %s", value, what));
+  endtask
+
+  // The write of 0 is in the ring register before the core reset ends, so no
+  // crossing after the reset may turn act_ready on, whatever value the
+  // handshake was carrying. A write of 0xFF then lets the row in.
+  task automatic crossing_core_reset(int step);
+    string what;
+    what = $sformatf("a core reset %0d core cycles after the data byte", step);
+    crossing_start();
+    repeat (step + 1) @(posedge core_clk);
+    core_reset_pulse(0.3);
+    fork
+      first_access(what, 0);
+      begin
+        crossing_stays(1'b0, 48, $sformatf("after %s, with TILE_ENABLE 0 in the ring register", what));
+        fork
+          ring_write(7'h00, 8'hFF);
+        join_none
+        @(enable_written);
+        crossing_enable_on($realtime, 0.0, $sformatf("the data byte of 0xFF that followed %s", what));
+      end
+    join
+  endtask
+
+  // A write sent into the reset must change nothing. The core keeps its value
+  // through the reset, apart from a capture already under way when the reset
+  // reaches the core's synchronizer, and then takes the reset value 0xFF and
+  // keeps it.
+  task automatic crossing_ring_reset(int step);
+    string what;
+    bit held;
+    real released;
+    what = $sformatf("a ring reset %0d quarter ring cycles after the data byte", step);
+    crossing_start();
+    #(0.2 + real'(step) * ring_period / 4.0);
+    ring_rst_n = 1'b0;
+    ring_reset_start = $realtime;
+    fork
+      begin
+        @(posedge ring_clk);
+        ring_write(7'h00, 8'h00);
+      end
+      begin
+        repeat (4) @(posedge core_clk);
+        held = act_ready;
+        /* verilator unroll_disable */
+        while (!ring_rst_n) begin
+          @(posedge core_clk);
+          if (act_ready != held) begin
+            fail($sformatf("act_ready went from %0d to %0d during %s", held, act_ready, what));
+            break;
+          end
+        end
+      end
+    join_none
+    repeat (8) @(posedge ring_clk);
+    #(ring_period * 0.25);
+    ring_rst_n = 1'b1;
+    released = $realtime;
+    if (ring_reset_start > crossing_byte + CROSSING_BOUND && held)
+      fail($sformatf("TILE_ENABLE 0 was not in force when %0s began", what));
+    if (!held) begin
+      crossing_taken++;
+      if (crossing_first_taken < 0)
+        crossing_first_taken = step;
+    end
+    fork
+      crossing_read_enable(what);
+      first_access(what, 0);
+      begin
+        crossing_enable_on(released, 2.0 * ring_period, $sformatf("the end of %s", what));
+        crossing_stays(1'b1, 48, $sformatf("after %s had brought TILE_ENABLE 0xFF back", what));
+      end
+    join
+  endtask
+
+  // Both start in the same instant. The core copy is cleared and takes no
+  // value until the ring reset has ended, then the reset value comes over.
+  task automatic crossing_both_resets(int step);
+    string what;
+    real released;
+    what = $sformatf("both resets %0d core cycles after the data byte", step);
+    crossing_start();
+    repeat (step + 1) @(posedge core_clk);
+    #(0.3);
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    ring_reset_start = $realtime;
+    fork
+      begin
+        repeat (8) @(posedge core_clk);
+        #(core_period * 0.25);
+        core_rst_n = 1'b1;
+        fork
+          first_access(what, 0);
+          begin
+            /* verilator unroll_disable */
+            while (!ring_rst_n) begin
+              @(posedge core_clk);
+              if (act_ready) begin
+                fail($sformatf("act_ready 1 while the ring was still in reset, after %s", what));
+                break;
+              end
+            end
+          end
+        join
+      end
+      begin
+        repeat (8) @(posedge ring_clk);
+        #(ring_period * 0.25);
+        ring_rst_n = 1'b1;
+        released = $realtime;
+        fork
+          crossing_read_enable(what);
+          crossing_enable_on(released, 2.0 * ring_period, $sformatf("the end of %s", what));
+        join
+      end
+    join
+  endtask
+
+  task automatic test_reset_crossing();
+    make_layout(500, 900, 3);
+    /* verilator unroll_disable */
+    for (int b = 0; b < BANKS; b++)
+      ensure_loaded(make_nonzero(16'd0, b, seam[b], 512));
+    wait_refills();
+
+    /* verilator unroll_disable */
+    for (int step = 0; step < CROSSING_CORE_STEPS; step++) begin
+      crossing_core_reset(step);
+      if (first_act_wait > crossing_longest_wait)
+        crossing_longest_wait = first_act_wait;
+    end
+    note($sformatf("core reset in %0d core cycles of the crossing: the row waited at most %0d cycles from the release",
+                   CROSSING_CORE_STEPS, crossing_longest_wait));
+
+    /* verilator unroll_disable */
+    for (int step = 0; step < CROSSING_RING_STEPS; step++)
+      crossing_ring_reset(step);
+    note($sformatf("ring reset in %0d quarter ring cycles of the crossing: TILE_ENABLE 0 was in force at the reset in %0d, from step %0d on",
+                   CROSSING_RING_STEPS, crossing_taken, crossing_first_taken));
+
+    /* verilator unroll_disable */
+    for (int step = 0; step < CROSSING_CORE_STEPS; step++)
+      crossing_both_resets(step);
+    note($sformatf("both resets in %0d core cycles of the crossing", CROSSING_CORE_STEPS));
+
+    rewrite_uncertain();
+    wait_refills();
+    start_traffic();
+    wait_cycles(600);
+    stop_traffic();
+  endtask
+
   // RUN
   initial begin : run
     int unsigned seed;
@@ -2116,6 +2345,19 @@ module srm_tb;
         fail("watchdog: the run did not finish within 200 us");
         finish_run();
       end
+      // With +verilator+rand+reset+2 every register and memory starts at
+      // random. Output registers still hold their start values before the
+      // first edge, so a run that asked for a random start fails if it did
+      // not get one.
+      begin
+        #(0.1);
+        if ($test$plusargs("verilator+rand+reset+2")) begin
+          if (out_data == '0 && out_tag == '0 && ring_out_data == '0)
+            fail("random start asked for, but the output registers start at 0");
+          else
+            note($sformatf("random start: out_tag %h, ring_out_data %h before the first edge", out_tag, ring_out_data));
+        end
+      end
     join_none
 
     // power-up reset, both at their minimum length
@@ -2145,6 +2387,7 @@ module srm_tb;
       "refill_race": test_refill_race();
       "reset": test_reset();
       "ring": test_ring();
+      "reset_crossing": test_reset_crossing();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle("at the end of the run");
