@@ -573,8 +573,11 @@ tile is reset from a register in the spine, one cycle after the top.
      - 8 rising edges of ``ring_clk``
      - Returns the ring registers to their reset values and restarts the
        crossing of ``TILE_ENABLE``, whose reset value then reaches the core
-       domain. While ``ring_rst_n`` is asserted the core domain takes no new
-       value. ``ring_out_frame`` is 0. Rows in flight are not touched.
+       domain within 12 rising edges of ``ring_clk`` after the release. A
+       transfer that completes in the first two ``core_clk`` edges after the
+       assertion, while the reset passes the synchronizer, still takes effect.
+       After that the core domain takes no new value until the release.
+       ``ring_out_frame`` is 0. Rows in flight are not touched.
    * - both
      - both lengths
      - As each alone.
