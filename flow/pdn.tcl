@@ -63,9 +63,47 @@ if {$level eq "srm_tile"} {
   set mesh_spacing [expr {$half_pitch - $mesh_width}]
   add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing \
     -pitch $mesh_pitch -offset [expr {$lowest - $core_bottom}] -starts_with POWER
-  add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \
+  add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$half_pitch - $m9_width}] \
     -pitch $mesh_pitch -offset $mesh_offset -starts_with POWER
   puts [format "PDN spine %.2f to %.2f um, M8 straps centred from %.2f um every %.1f um" $south $north $lowest $half_pitch]
+
+  # EDGE COLUMNS
+  # The M9 columns end with one rail at each side of the die, and the other rail's current
+  # then ran 30 to 40 um along M8 to the end tiles (6.6% on VSS at the west). One more
+  # column of that rail at each side carries bumps of its own, whose pads
+  # (scripts/bumps.py) are moved in to stay on the die. These straps keep the M8 width,
+  # because pdngen wants the offset of a single strap plus its width inside the core.
+  set core_left [expr {[$core xMin] / double($dbu)}]
+  set core_right [expr {[$core xMax] / double($dbu)}]
+  set die_right [expr {[[$block getDieArea] xMax] / double($dbu)}]
+  set columns [expr {int(floor(($core_right - $m9_width / 2 - $core_left - $mesh_offset) / $half_pitch + 1e-6)) + 1}]
+  set edge_columns [list VSS $edge_column_inset [expr {$columns % 2 ? "VSS" : "VDD"}] [expr {$die_right - $edge_column_inset}]]
+  foreach {net x} $edge_columns {
+    add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch \
+      -offset [expr {$x - $core_left}] -nets $net -number_of_straps 1
+    puts [format "PDN edge column of %s on M9 at %.3f um" $net $x]
+  }
+
+  # TILE FEEDERS
+  # The tile is fed only at the stacks under these straps, and its thin M5 straps dropped
+  # 2.4% at the register file with a landing of each rail every 40 um, against its 1%.
+  # tile_feeders more straps in each half pitch over both rows of tiles, alternating rails,
+  # give one every 8 um (0.74%) and leave the mesh straps under the bumps where they are.
+  set step [expr {$half_pitch / ($tile_feeders + 1)}]
+  set core_top [expr {[$core yMax] / double($dbu)}]
+  set feeders 0
+  for {set index [expr {int(ceil(($core_bottom - $lowest) / $step))}]} {$lowest + $index * $step < $core_top} {incr index} {
+    if {$index % ($tile_feeders + 1) == 0} { continue }
+    set centre [expr {round(($lowest + $index * $step) * 100) / 100.0}]
+    set bottom [expr {$centre - $mesh_width / 2}]
+    set top [expr {$centre + $mesh_width / 2}]
+    if {$bottom < $core_bottom || $top > $core_top} { continue }
+    if {$top > $south - $spine_band && $bottom < $north + $spine_band} { continue }
+    add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch \
+      -offset [expr {$centre - $core_bottom}] -nets [expr {$index % 2 ? "VSS" : "VDD"}] -number_of_straps 1
+    incr feeders
+  }
+  puts [format "PDN tile feeders: %d M8 straps, every %.2f um between the mesh straps" $feeders $step]
 
   # SPINE FEEDERS
   # A spine cell can sit up to 20 um of M5 from an M8 strap of its rail, and 27 um for the
@@ -105,6 +143,18 @@ if {$level eq "srm_top"} {
         }
       }
     }
+  }
+
+  # pdngen drops a strap that breaks a spacing rule without a message.
+  foreach {net x} $edge_columns {
+    set found 0
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" &&
+            [$box xMin] <= $x * $dbu && [$box xMax] >= $x * $dbu} { set found 1 }
+      }
+    }
+    if {!$found} { error [format "PDN no %s strap on M9 at the edge column at %.3f um" $net $x] }
   }
 }
 check_power_grid -net VDD

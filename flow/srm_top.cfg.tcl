@@ -29,9 +29,17 @@ set strap_spacing 0.072
 set strap_pitch 2.976
 set strap_offset 1.5
 set mesh_width 1.6
+# M9 is 0.4 ohm a square in sign-off. Straps of 1.6 um dropped 12 to 25 mV between the
+# pads and the tile rows beyond the last pad row of their rail.
+set m9_width 6.4
 set mesh_pitch 40.0
-set mesh_offset 20.0
+# Centres the 26 M9 columns on the core, so that the edge columns lie alike on both sides.
+set mesh_offset 14.384
 set bump_size 16.0
+# Centre of the edge columns' straps from the die's sides
+set edge_column_inset 6.6
+# An even number, so that the rails alternate between the mesh straps.
+set tile_feeders 4
 set grid_halo 0.5
 set stack_cut_pitch {0.078 0.078}
 # A stack under a 1.6 um M8 strap got M6 pads 1.536 um tall, over M6's 0.64 um maximum

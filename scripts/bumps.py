@@ -43,22 +43,30 @@ def centres(first, last, step):
 def pads(width, height, cfg):
     margin = cfg["core_margin"]
     strap = cfg["mesh_width"]
+    column_strap = cfg["m9_width"]
     half = cfg["mesh_pitch"] / 2
     size = cfg["bump_size"]
 
     # M9 straps start mesh_offset into the core, M8 straps have one on the die's centre
     # line, and VDD and VSS alternate every half pitch on both layers, VDD first.
-    columns = centres(margin + cfg["mesh_offset"], width - margin - strap / 2, half)
+    columns = [(index, x, x) for index, x in enumerate(centres(margin + cfg["mesh_offset"], width - margin - column_strap / 2, half))]
+    # One more column at each side of the die, of the rail that the mesh does not end with
+    # there, as flow/pdn.tcl draws its M9 strap. Its pads are moved in to stay on the die
+    # and still cover the strap.
+    inset = cfg["edge_column_inset"]
+    west = inset
+    east = round(width - inset, 4)
+    columns = [(-1, west, max(west, size / 2))] + columns + [(len(columns), east, min(east, width - size / 2))]
     middle = height / 2
     lowest = middle - math.floor((middle - margin - strap / 2) / half) * half
     rows = centres(lowest, height - margin - strap / 2, half)
 
     result = {"VDD": [], "VSS": []}
-    for column, x in enumerate(columns):
+    for column, x, pad in columns:
         for row, y in enumerate(rows):
             if column % 2 != row % 2:
                 continue
-            if x - size / 2 < 0 or x + size / 2 > width or y - size / 2 < 0 or y + size / 2 > height:
+            if pad - size / 2 < -1e-6 or pad + size / 2 > width + 1e-6 or y - size / 2 < 0 or y + size / 2 > height:
                 continue
             result["VSS" if column % 2 else "VDD"].append((x, y))
     return result, size
