@@ -66,16 +66,23 @@ if {![info exists ::env(FLAT_MODE)]} {
     foreach mode $modes {
       foreach corner $corners {
         set log $work/$mode.$corner.log
-        set code [dict get $codes $log]
-        if {$code != 0} {
-          lappend misses "$mode $corner: session exited with $code"
-        }
         foreach fault [lrange [log_faults $log] 0 9] {
           lappend misses "$mode $corner: $fault"
+        }
+        if {![file exists $log]} {
+          continue
         }
         set file [open $log]
         set text [read $file]
         close $file
+        set code [dict get $codes $log]
+        if {$code != 0} {
+          set message "$mode $corner: session exited with $code"
+          if {[regexp -line {^FAIL (.*)$} $text -> reason]} {
+            append message " ($reason)"
+          }
+          lappend misses $message
+        }
         set pattern {^RESULT (\S+) (\S+) setup_wns (\S+) setup_tns (\S+) hold_wns (\S+) hold_tns (\S+) unannotated (\d+) tiles (\d+)$}
         if {![regexp -line $pattern $text -> - - setup_wns setup_tns hold_wns hold_tns unannotated tiles]} {
           lappend misses "$mode $corner: no result line in $log"
@@ -91,7 +98,7 @@ if {![info exists ::env(FLAT_MODE)]} {
         if {$unannotated > 0} {
           lappend misses "$mode $corner: $unannotated loaded nets without parasitics"
         }
-        set paths($mode,$corner) [regexp -all -line -inline {^(?:CROSS|INSIDE) .*$} $text]
+        set paths($mode,$corner) [regexp -all -line -inline {^(?:REFERENCE|CROSS|INPUT|OUTPUT|INSIDE) .*$} $text]
       }
     }
 
@@ -103,7 +110,7 @@ if {![info exists ::env(FLAT_MODE)]} {
     foreach mode $modes {
       foreach corner $corners {
         if {[info exists paths($mode,$corner)] && [llength $paths($mode,$corner)]} {
-          puts "\nWorst paths across a tile boundary, and worst hold inside a tile, $mode $corner:"
+          puts "\nPort reference, worst paths across a tile boundary and at the ports, and worst hold inside a tile, $mode $corner:"
           puts [join $paths($mode,$corner) \n]
         }
       }
@@ -148,12 +155,61 @@ if {[catch {
   read_flat_parasitics
 
   # CONSTRAINTS
-  # The mean clock arrival that the port budgets count from is measured over every register of
-  # the flat design, the tiles' included, since the tree is built.
+  # The port budgets count from the mean clock arrival of the top's own registers, as in the
+  # top's sign-off run, where each tile is a macro. The constraints would take the mean over
+  # every register of the flat design, so the tiles' clock inputs are disabled while they
+  # pick their reference register.
   set ::clock_tree_built 1
+  set tile_clock_loads {}
+  foreach tile $tiles {
+    set net [get_nets -quiet [get_full_name $tile]/core_clk]
+    if {$net eq ""} {
+      fail "no core_clk net inside [get_full_name $tile]"
+    }
+    foreach pin [get_pins -of_objects $net] {
+      if {[get_property $pin direction] eq "input"} {
+        lappend tile_clock_loads $pin
+      }
+    }
+  }
+  set_disable_timing $tile_clock_loads
   if {[catch {source constraints/srm_top.$mode.sdc} message]} {
     fail "constraints/srm_top.$mode.sdc: $message"
   }
+  set top_mean [mean_clock_arrival core_clk]
+  unset_disable_timing $tile_clock_loads
+
+  # The tiles' nets went untimed while their clock was off, and a net first timed after the
+  # second read of the parasitics below gets its wire capacitance twice. The whole design is
+  # therefore timed once here.
+  sta::worst_slack_cmd max
+
+  # Every port delay must have its reference register in the top.
+  set written $work/$mode.$corner.sdc
+  write_sdc -digits 4 $written
+  set file [open $written]
+  set port_delays [regexp -all -line -inline {^set_(?:input|output)_delay .*$} [read $file]]
+  close $file
+  if {![llength $port_delays]} {
+    fail "no port delay in $written"
+  }
+  set references {}
+  foreach line $port_delays {
+    if {![regexp -- {-clock \[get_clocks \{(\S+)\}\] .*-reference_pin \[get_pins \{(\S+)\}\]} $line -> clock pin]} {
+      fail "port delay without a reference register in $written: $line"
+    }
+    dict set references $clock $pin 1
+  }
+  set tile_names [lmap tile $tiles { get_full_name $tile }]
+  dict for {clock pins} $references {
+    foreach pin [dict keys $pins] {
+      if {[lindex [split $pin /] 0] in $tile_names} {
+        fail "$clock port delays count from $pin, a tile register"
+      }
+      puts [format "REFERENCE %-8s %s" $clock $pin]
+    }
+  }
+  puts [format "REFERENCE core_clk mean of the top's registers %.1f ps" $top_mean]
 
   # The top's constraints hold no memory, so the tiles' 10% derate of the memories' one
   # (typical) view is applied here as the tile's constraints apply it.
@@ -206,6 +262,17 @@ if {[catch {
       -endpoint_path_count 1 -sort_by_slack]
     foreach end [lrange $ends 0 [expr {$path_count - 1}]] {
       puts [path_line CROSS $end]
+    }
+  }
+
+  # PORT PATHS
+  foreach check $checks {
+    foreach {label ports} [list INPUT [list -from [all_inputs]] OUTPUT [list -to [all_outputs]]] {
+      set ends [find_timing_paths -path_delay $check {*}$ports -group_path_count 1 -endpoint_path_count 1 \
+        -sort_by_slack]
+      if {[llength $ends]} {
+        puts [path_line $label [lindex $ends 0]]
+      }
     }
   }
 
