@@ -171,7 +171,34 @@ for {set round 1} {$round <= 3} {incr round} {
   puts [format "ECO slew round %d: %d drivers to SLVT, %d slew misses left" \
     $round [dict size $swaps] [sta::max_slew_violation_count]]
 }
-puts "ECO $setup_swaps cells to SLVT for setup, $hold_swaps to RVT for hold, $slew_swaps to SLVT for slew"
+
+# CLOCK PIN SLEW
+# Sign-off holds register and gate clock pins to 60 ps at TT, a corner that this session does
+# not load. FF reads about 4% under TT on these trees, so the clock buffer that drives a clock
+# pin over 55 ps at FF takes its SLVT twin. Two port registers of the routed tile were at
+# 63.5 and 62.1 ps at TT.
+set clock_pins [all_registers -clock_pins]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} { lappend clock_pins [get_pins [$inst getName]/CLK] }
+}
+set swaps {}
+foreach pin $clock_pins {
+  if {[pin_slew $pin ff] <= 55.0} { continue }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} { continue }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set inst [get_cells -of_objects $driver]
+    set faster [twin [get_property $inst ref_name] SL]
+    if {$faster ne "" && ![string match ICG* [get_property $inst ref_name]]} {
+      dict set swaps [get_full_name $inst] $faster
+    }
+  }
+}
+dict for {name lib_cell} $swaps {
+  replace_cell [get_cells $name] $lib_cell
+}
+set clock_swaps [dict size $swaps]
+puts "ECO $setup_swaps cells to SLVT for setup, $hold_swaps to RVT for hold, $slew_swaps to SLVT for slew, $clock_swaps clock buffers to SLVT for clock pin slew"
 
 # A swap must not move a cell. It is checked here, since the router does not run again.
 check_placement -verbose

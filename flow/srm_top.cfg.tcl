@@ -55,7 +55,8 @@ set mesh_cut_pitch {0.114 0.114}
 set place_density 0.60
 set place_threads 4
 set layer_adjustment 0.25
-set setup_margin 0.0
+# The tiles' views leave out the 5% derates of the tiles' own paths, 15 ps of a bank read.
+set setup_margin 15.0
 # On the routed top, the four nets over the 320 ps slew limit had 5 to 27% more slew from
 # extraction than global route had estimated (two crossbar selects of 69 loads, 289 against
 # 366 ps). Repair therefore keeps 25% of the limit in hand.
@@ -68,12 +69,13 @@ set utilization_band {0.70 0.85}
 set clock_routing_layers M4-M7
 set hold_margin 10
 
-# The flat run of both levels read hold across the tiles 6.7 ps worse at FF than the top
-# against the tile's views. A margin on every path took 8,700 hold buffers at 25 ps, most on
-# scan inputs, so repair at global route times the tiles' output arcs early by a further 5%
-# (about 10 ps of a 200 ps arc) instead.
+# The flat run of both levels read hold from the tiles' outputs 8.3 to 10.2 ps worse at FF
+# than the top against the tile's views, since a view's clock-to-output arc takes the tile's
+# late clock. A margin on every path took 8,700 hold buffers at 25 ps, most on scan inputs,
+# so repair at global route times the tiles' output arcs early by a further 7% (about 14 ps
+# of a 200 ps arc) instead.
 proc repair_constraints {} {
-  set_timing_derate -early -cell_delay 0.90 [get_cells u_tile_*]
+  set_timing_derate -early -cell_delay 0.88 [get_cells u_tile_*]
 }
 
 # DETAILED ROUTE
