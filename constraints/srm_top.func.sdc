@@ -49,12 +49,6 @@ set_input_delay {*}$ring -min 0 [get_ports {ring_in_data[*] ring_in_frame}]
 set_output_delay {*}$ring -max 1800 [get_ports {ring_out_data[*] ring_out_frame}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_data[*] ring_out_frame}]
 
-# TILE INPUTS
-# The tiles' timing views take a sharp edge at every pin. A spine net that reached a
-# tile with 249 ps of slew made its bank read 53 ps slower in flat timing than in the
-# view, so the spine's nets into the tiles are held to 80 ps.
-set_max_transition 80 [get_pins -of_objects [get_cells u_tile_*] -filter "direction == input"]
-
 # SCAN PORTS
 # Chains 0 to 32 run on core_clk and chain 33 on ring_clk. The chains carry no
 # data in functional operation, and their ports get only the 100 ps that the

@@ -19,13 +19,21 @@ if {[info exists ::env(VIEW_CORNER)]} {
   set corner $::env(VIEW_CORNER)
 
   # The views are written without driving cells, because the model counts a port's
-  # driver into each of its arcs.
+  # driver into each of its arcs. A sharp edge at the data inputs made a bank read 61 ps
+  # faster in the view than in flat timing with the 249 ps edge of a long spine net, so the
+  # inputs take the largest edge that the view allows its user.
+  set input_slew 80
   set sdc [open constraints/$level.func.sdc]
   set text [regsub -all -line {^\s*set_driving_cell\s.*$} [read $sdc] ""]
   close $sdc
+  set clock_ports {}
+  foreach {all port} [regexp -all -inline -line {create_clock .*\[get_ports (\S+)\]} $text] {
+    lappend clock_ports $port
+  }
   set model_sdc $views/${level}_model.sdc
   set out [open $model_sdc w]
   puts $out $text
+  puts $out "set_input_transition $input_slew \[all_inputs -no_clocks\]"
   close $out
 
   # The SDC picks its reference register from the extracted arrivals, and OpenSTA times the
@@ -40,6 +48,22 @@ if {[info exists ::env(VIEW_CORNER)]} {
     estimate_parasitics -placement
   }
   write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
+
+  # Each data input carries that edge as its limit, which the top's repair and sign-off keep.
+  set lib [open $views/${level}_$corner.lib]
+  set text [read $lib]
+  close $lib
+  set limited 0
+  foreach {all name} [regexp -all -inline {pin\("([^"]+)"\) \{\n\s*direction : input;\n} $text] {
+    if {$name in $clock_ports} { continue }
+    set text [string map [list $all "$all      max_transition : $input_slew;\n"] $text]
+    incr limited
+  }
+  if {!$limited} { error "no data input found in $views/${level}_$corner.lib" }
+  set lib [open $views/${level}_$corner.lib w]
+  puts -nonewline $lib $text
+  close $lib
+  puts "VIEW $corner: $limited data inputs limited to $input_slew ps"
 
   # CLOCK PIN SLEW
   source flow/report.tcl
