@@ -25,8 +25,11 @@ View     Level  Target                     File
 GDS      top    ``make top-gds``           ``build/srm_top/srm_top.gds``
 GDS      tile   ``make tile-gds``          ``build/srm_tile/srm_tile.gds``
 LEF      tile   ``make tile-abstract``     ``build/srm_tile/abstract/srm_tile.lef``
+LEF      top    ``make top-abstract``      ``build/srm_top/views/srm_top.lef``
 Liberty  tile   ``make tile-abstract``     ``build/srm_tile/abstract/srm_tile_ss.lib``,
                                            ``srm_tile_tt.lib``, ``srm_tile_ff.lib``
+Liberty  top    ``make top-abstract``      ``build/srm_top/views/srm_top_ss.lib``,
+                                           ``srm_top_tt.lib``, ``srm_top_ff.lib``
 netlist  both   ``make top-final``,        ``build/<level>/10_final.v``,
                 ``make tile-final``        ``10_final_power.v``
 SPEF     both   as the netlist             ``build/<level>/10_final_ss.spef``,
@@ -42,11 +45,13 @@ SDC      both   kept in the repository     ``constraints/<level>.func.sdc``,
   ``fakeregfile_64x64`` are empty cells in both GDS files. The chip's memory
   layouts must be merged in their place. Any other empty cell stops the GDS
   script.
-- The tile's Liberty covers ``func`` only and is written from the routed tile,
+- The Liberty views cover ``func`` only and are written from the routed level,
   one corner a session, since with several corners loaded every view took the
   slow clock-to-output. Each session reads its corner's SPEF and the functional
-  SDC without driving cells (``srm_tile_model.sdc`` beside the views), because
-  the model counts a port's driver into each arc.
+  SDC without driving cells and with an 80 ps edge at every data input
+  (``<level>_model.sdc`` beside the views), because the model counts a port's
+  driver into each arc. Each data input carries that edge as its
+  ``max_transition`` (see Clocks and modes).
 - The tile's final netlist and SPEF are also copied beside its views as
   ``srm_tile.v`` and ``srm_tile_SS.spef`` (and ``TT``, ``FF``), the names that
   ``scripts/flat_timing.tcl`` reads for all eight tile copies.
@@ -101,9 +106,7 @@ The chip must provide the following:
 - ``core_clk`` at 937.5 MHz and ``ring_clk`` at 250 MHz, asynchronous to each
   other, and both at 100 MHz in scan shift.
 - ``core_rst_n`` and ``ring_rst_n``, active low and asynchronous, each held for
-  at least 8 rising edges of its own clock. Each is synchronized by two
-  flip-flops in its own domain. What each reset does alone is given in
-  Sugarbird-SRM interface, Resets.
+  at least 8 rising edges of its own clock (see Resets).
 - ``scan_en`` held at 0 in functional operation, since it opens every clock
   gate and puts every flip-flop on its scan input.
 - The configuration ring, daisy-chained from engine to engine as given in
@@ -243,15 +246,23 @@ f6d6450, by::
 Clocks and modes
 ----------------
 
-Both clocks enter at the west edge, at the spine. ``core_clk`` runs at
-1,066.7 ps in ``func`` and ``ring_clk`` at 4.0 ns, and both run at 10 ns in
-``shift``. Each level has one SDC for each mode, with ``scan_en`` held at 0 in
-``func`` and at 1 in ``shift`` by case analysis. Both levels and modes use an
-uncertainty of 28 ps for setup and 8 ps for hold, and a 5% early and late
-derate on cell and net delays. The tile derates its memories by 10% instead,
-because the kit has only their typical view. Setup is signed off at SS
-(0.63 V, 100 C) and hold at SS and FF. Clock pin slew must stay within 60 ps
-at TT.
+Both clocks enter at the west edge, at the spine, and are asynchronous to each
+other.
+
+============  ==========  =========  ==============================================
+Clock         ``func``    ``shift``  Domain
+============  ==========  =========  ==============================================
+``core_clk``  1,066.7 ps  10 ns      everything but the ring, scan chains 0 to 32
+``ring_clk``  4.0 ns      10 ns      the configuration ring, scan chain 33
+============  ==========  =========  ==============================================
+
+Each level has one SDC for each mode. ``scan_en`` is held at 0 in ``func`` and
+at 1 in ``shift`` by case analysis, so no path is timed through it in either
+mode. Both levels and modes use an uncertainty of 28 ps for setup and 8 ps for
+hold, and a 5% early and late derate on cell and net delays. The tile derates
+its memories by 10% instead, because the kit has only their typical view. Setup
+is signed off at SS (0.63 V, 100 C) and hold at SS and FF. Clock pin slew must
+stay within 60 ps at TT.
 
 The only paths between the two clocks are the ``TILE_ENABLE`` handshake, whose
 request and acknowledge each enter a two-flop synchronizer while the data is
@@ -262,67 +273,264 @@ timing exceptions.
 The tile's SDC has ``core_clk`` alone. Every tile port, ``core_rst_n`` and the
 scan ports included, gets 693 ps of input or output delay (the top's 65% of the
 period), which the top must meet in all eight placements (see Ports of
-srm_tile). In ``shift`` the ports of both levels keep their functional budgets.
+srm_tile). In ``shift`` the ports keep their functional budgets, except the
+top's scan ports (see Scan).
+
+Clock of the tile
+~~~~~~~~~~~~~~~~~
+
+Each tile has one clock pin, ``core_clk``, on M5 among its signal pins, 57.756 um
+from its west edge. The top drives each tile's pin from a BUFx24 of its own
+beside it. The tile's registers are clocked one insertion delay after the pin,
+and the top must allow for the whole range below. The figures come from the
+clock report (``scripts/clock_report.tcl``) of the tile rebuilt at 1919b46,
+with extracted parasitics, each arrival taken midway between its early and late
+edge.
+
+.. table:: Insertion delay of the tile at its 5,367 register clock pins (ps)
+
+   ======  =====  =====  =====  ======
+   Corner  Min    Mean   Max    Spread
+   ======  =====  =====  =====  ======
+   SS      232.0  250.0  291.7  59.8
+   TT      165.6  181.0  215.9  50.3
+   FF      129.8  143.4  174.3  44.5
+   ======  =====  =====  =====  ======
+
+The tile holds every register within 5% of the period (53.3 ps) of this mean at
+every corner, and its clock report fails a register outside that window. The
+port budgets count from the mean, so a port register outside it would move the
+top's share of the cycle (Sugarbird-SRM plan, Clock tree of the tile). At SS the
+registers lie from 18.0 ps before the mean to 41.7 ps after it. The tile's
+Liberty gives the insertion as its ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs, and the top's clock tree places its own registers
+at the tile pins' arrival plus the midpoint of those arcs at SS (Sugarbird-SRM
+plan, Clock tree of the top).
+
+Input edge of the views
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every data input of the tile's Liberty view carries a ``max_transition`` of
+80 ps, and the view is timed with an 80 ps edge at those inputs
+(``flow/abstract.tcl``). A view timed with a sharp edge had made a bank read
+61 ps faster than the flat timing of both levels, where the spine's net brought
+249 ps to the tile pin. The top's nets into the tiles must therefore stay within
+80 ps at every tile input but ``core_clk``, and the top's repair and sign-off
+take that limit from the view. OpenSTA does not take a pin limit in the SDC, so
+the limit lives in the view alone.
+
+The top's views are written by the same script, so ``srm_top``'s Liberty
+carries the same limit and edge at its data inputs (every input but the two
+clocks), and the chip's nets into the engine must keep it.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are active low and asynchronous at the top's
+pins. Each is synchronized by two flip-flops in its own domain, and
+``ring_rst_n`` by two more on ``core_clk`` for the crossing. Every register
+behind them has a synchronous reset, because ASAP7's scan flip-flops
+have no asynchronous one. The behaviour in full is given in Sugarbird-SRM
+interface, Resets.
+
+==============  ==============================  ====================================================
+Reset           Minimum length                  What it does alone
+==============  ==============================  ====================================================
+``core_rst_n``  8 rising edges of ``core_clk``  clears all traffic in flight and the core copy of
+                                                ``TILE_ENABLE``; the banks keep their contents, but
+                                                a refill caught in the pipeline may be lost; the
+                                                ring is not touched
+``ring_rst_n``  8 rising edges of ``ring_clk``  returns the ring registers to their reset values and
+                                                restarts the ``TILE_ENABLE`` crossing; rows in
+                                                flight are not touched
+both            both lengths                    as each alone
+==============  ==============================  ====================================================
+
+The minimum lengths cover the synchronizer, the tile's reset register, the clock
+gate latch and one more edge. The synchronized reset of a domain forces every
+clock gate open, so the registers behind a gate take the reset too.
+
+After ``core_rst_n`` is released:
+
+1. The top's registers leave reset once the release has passed the two-flop
+   synchronizer.
+2. Each tile leaves reset one ``core_clk`` cycle later, from its own reset
+   register in the spine. The tile's ``core_rst_n`` pin is a synchronous input
+   with the budget of every other tile input.
+3. ``refill_ready`` returns once the tiles are out of reset.
+4. ``act_ready`` returns once ``TILE_ENABLE`` has also crossed again from the
+   ring domain. The handshake carries the ring register's value on every turn
+   of its loop of six ``ring_clk`` cycles (24 ns).
+
+After ``ring_rst_n`` is released, the reset value of ``TILE_ENABLE`` (0xFF)
+reaches the core domain within 12 rising edges of ``ring_clk``. While the ring
+reset is asserted the core takes no new value, except that a transfer completing
+in the first two ``core_clk`` edges after the assertion still takes effect, and
+``ring_out_frame`` is 0.
+
+No port accepts a transfer while the logic behind it is in reset.
+``act_ready`` and ``refill_ready`` fall within two ``core_clk`` edges of the
+assertion of ``core_rst_n``, and ``out_valid`` is 0. Beats accepted in those two
+edges are lost with the rest of the traffic, so the chip must count everything
+in flight at a core reset as lost.
 
 Power
 -----
 
-There is one voltage domain, with the supply nets ``VDD`` and ``VSS``.
+There is one voltage domain, with the supply nets ``VDD`` and ``VSS`` (0.7 V at
+TT).
 
-=====  ==============================================================  =====
-Level  Grid                                                            Pins
-=====  ==============================================================  =====
-tile   M1 and M2 rails, M5 straps of 0.12 um every 2.976 um, memory    M5
-       supply stripes on M4 joined to M5
-top    M1 and M2 rails, M5 straps of 0.216 um every 2.976 um over the  M9
-       spine, a mesh of 1.6 um straps on M8 (along the spine) and M9
-       (across it), each rail every 40 um, the two rails 20 um apart
-=====  ==============================================================  =====
+=====  ==================================================================  =============
+Level  Grid                                                                Power pins
+=====  ==================================================================  =============
+tile   M1 and M2 rails, M5 straps of 0.12 um over the whole height (a VDD  M5 straps,
+       and a VSS strap every 2.976 um, 41 of each), memory supply stripes  41 a rail
+       on M4 joined to M5
+top    M1 and M2 rails, M5 straps of 0.216 um every 2.976 um over the      M9 straps
+       spine, M8 straps of 1.6 um along the spine and M9 straps of 6.4 um
+       across it
+=====  ==================================================================  =============
 
-Every tile's M5 power pins are joined by via stacks to the M8 straps above
-them. No M8 strap or stack lands in the 10 um band over each tile row's
-spine-side rim, which is kept for signal overflow on M6.
+The top's grid above M5 (commit 6e338a2):
 
-Each rail is fed from its own array of bumps at a 40 um pitch with 16 um pads.
-The two arrays interleave as a checkerboard, and every pad is centred on a
-crossing of an M8 and an M9 strap of its own rail. Pads that would overhang the
-die are left out, which gives 104 ``VDD`` and 91 ``VSS`` pads on the present
-die. Sign-off takes each pad as five source points 4 um apart on the M9 strap
-under it. The points are generated from a DEF of the top and the mesh settings
-of the top's flow, and must be generated again whenever the die changes::
+- M9: each rail has a strap every 40 um, the two rails 20 um apart, and the 26
+  straps are centred on the core. The mesh ends in ``VDD`` at the west and
+  ``VSS`` at the east, so one more strap of the missing rail, 1.6 um wide and
+  centred 6.6 um in from the die's side, is added at each side (``VSS`` west,
+  ``VDD`` east), with bumps of its own.
+- M8 mesh: each rail every 40 um, the two rails 20 um apart, with a ``VSS``
+  strap on the spine's centre line.
+- M8 tile feeders: four more straps in each half pitch over both tile rows,
+  alternating rails, so that each rail has a strap every 8 um over the tiles.
+- M8 spine feeders: ``VDD`` 10 um either side of the centre line, ``VSS``
+  1.7 um inside the spine's edges.
+- Via stacks join every M5 strap, the tiles' supply pins included, to each M8
+  strap of its rail that crosses it. Each stack has eight rows of cuts at
+  0.078 um, which keeps its M6 pads at 0.6 um, under M6's maximum width of
+  0.64 um. The M8-to-M9
+  vias have cuts at 0.114 um, and the stacks from the M2 rails to the M5 straps
+  have at most two columns of cuts, which keeps their M3 pads to about two
+  tracks.
+
+Every M5 strap of a tile therefore gets a landing of each rail every 8 um, 14 a
+strap and 574 a rail on every tile, at the same points in both rows (y 4.28 to
+112.28 um in the tile's own orientation). The landings are the tile's only
+supply feed, and none lies in the M6 band over the row's spine-side rim (see
+Layers and floorplan). Two scripts hold the top to them:
+
+- ``scripts/check_tile_supply.tcl`` fails unless every M5 shape of every tile's
+  supply pins carries a stack from an M8 strap of its net.
+- ``scripts/tile_ir_sources.py`` writes the landings in the tile's coordinates to
+  ``signoff/srm_tile.sources_r0.toml`` and ``srm_tile.sources_mx.toml``, the
+  feed points of the tile's own IR analysis. With ``--check`` it fails when a
+  landing of the placed top is missing or moved.
+
+Bumps
+~~~~~
+
+Each rail is fed from its own array of bumps. The two arrays interleave as a
+checkerboard, and every pad is centred on a crossing of an M8 mesh strap and an
+M9 strap of its own rail. The die is 533.088 x 308.88 um.
+
+==============  ===============================================================
+Item            Value
+==============  ===============================================================
+pitch           40 um in each rail's array, 20 um between the rails
+pad             16 um square
+``VDD``         112 pads: columns at x 16.544 to 496.544 um and the east edge,
+                rows at y 14.44 to 294.44 um
+``VSS``         98 pads: columns at the west edge and x 36.544 to 516.544 um,
+                rows at y 34.44 to 274.44 um
+edge columns    strap centred 6.6 um in from the die's side, pad moved in to
+                stay on the die (``VSS`` at x 8.0 um, ``VDD`` at 525.088 um)
+feed points     five a pad, 4 um apart along the M9 strap under it
+file            ``signoff/srm_top.bumps.toml``, included by the top's sign-off
+                configuration
+generator       ``scripts/bumps.py``, from the die size in a DEF of the top and
+                the mesh settings in ``flow/srm_top.cfg.tcl``
+==============  ===============================================================
+
+Centre to centre, an edge pad lies 21.7 um from the nearest pad of the other
+rail, against 28.3 um between other neighbours. The points must be generated
+again whenever the die or the mesh settings change::
 
     scripts/bumps.py build/srm_top/10_final.def > signoff/srm_top.bumps.toml
 
-The static drop limit of 3% per rail is divided into 2% for the top and 1%
-inside the tile, because the drops of the two levels add. The analysis takes
-3 mW for each 256x64 SRAM and 2 mW for each 64x64 register file, 20 mW a tile.
-The routed tile passes its own IR-drop check with 45.8 mW on the workload (run
-record "First full pass: clock trees, routing, GDS and sign-off"). The worst top
-cell of the placed top drops 1.41% on ``VDD`` and 1.42% on ``VSS`` at TT with
-the default activity (Sugarbird-SRM plan, Power). Both figures rest on the fixed
-memory power, so they are estimates.
+``--vsrc NET VOLTS`` writes the same pads as a source file for OpenROAD's
+``analyze_power_grid``.
+
+IR drop by level
+~~~~~~~~~~~~~~~~
+
+The static drop limit of 3% per rail (21 mV) is divided into 2% for the top and
+1% inside the tile, because the drops of the two levels add at the landings.
+The analysis takes the specification's memory power, 3 mW for each 256x64 SRAM
+and 2 mW for each 64x64 register file, 20 mW a tile. ``scripts/ir_drop.tcl``
+takes the tiles' pins off the supply nets, draws each tile's current in equal
+shares at its landings, and judges the top's cells and landings against 2%. It
+then adds the tile's own drop, fed at the same landings, to the worst landing of
+each copy and judges the sum against 3%.
+
+We ran this split check on the grid of 6e338a2 drawn on the placed top of the
+trial build, with the routed tile of that day, at TT with the default
+activity. Each tile drew 61.8 mW (its cells and the 20 mW of memories),
+0.108 mW at each landing of each rail.
+
+.. table:: Static drop by level, worst copy, grid of 6e338a2 (estimate)
+
+   ====  ===================  ====================  ===================
+   Rail  Top at the landings  Tile fed at the       Sum
+                              landings
+   ====  ===================  ====================  ===================
+   VDD   3.37 mV (0.48%)      5.19 mV (0.74%)       1.22% (``u_tile_0``)
+   VSS   5.32 mV (0.76%)      5.07 mV (0.72%)       1.48% (``u_tile_0``)
+   ====  ===================  ====================  ===================
+
+With a landing of each rail every 40 um (123 a rail) and the M9 mesh ending one
+rail short at each side, the grid before it dropped up to 24.84 mV (``VDD``) and
+47.77 mV (``VSS``) at the end tiles' landings, and the tile 2.44% and 2.22%, so
+every copy was over 3%. The figures rest on the memories' typical-only models
+and on the specification's memory power, so they are estimates. The top's own
+sign-off IR figure on a routed top with this grid has not been measured yet.
 
 Layers and floorplan
 --------------------
 
-=====  ==========================  ========  ==========================  ======
-Level  Signals                     Clocks    Signal pins                 Supply
-=====  ==========================  ========  ==========================  ======
-tile   M2 to M5 (M1 in the cells)  M4, M5    north edge, M5              M5
-top    M2 to M7                    M4 to M7  west and east, M4 and M6    M9
-=====  ==========================  ========  ==========================  ======
+=====  ==========================  ========  ========================  ==============================
+Level  Signals                     Clocks    Signal pins               Supply
+=====  ==========================  ========  ========================  ==============================
+tile   M2 to M5 (M1 in the cells)  M4, M5    north edge, M5            M1, M2, M4 (memories), M5
+top    M2 to M7                    M4 to M7  west and east, M4 and M6  M1, M2, M5, M8, M9, stacks
+                                                                       through M6 and M7
+=====  ==========================  ========  ========================  ==============================
 
-The tile's LEF covers every layer that the tile uses (M1 to M5) over its whole
-area, so the top crosses a tile only on M6 and M7. The tile's outline is
-124.69 x 124.74 um, and its 456 signal pins lie on its north edge between the
-two columns of bank memories.
+The keep-outs are these:
 
-The top's die is 533.09 x 308.88 um (1.73:1), the size from which the present
-bump points were generated. The tiles stand in four columns of pairs with a
-spine of 55.08 um between the rows. The south row (``u_tile_0``,
-2, 4, 6 from west to east) is placed R0 and the north row (``u_tile_1``, 3, 5,
-7) MX, so both rows face the spine with their pins in the same order. Channels
-between tiles in a row are at most 10 um, and each tile has a 1 um halo.
+- The tile's LEF obstructs M1 to M5 over its whole area but for its pins, so
+  the top's signals cross a tile only on M6 and M7. It reaches the signal pins on M5 at
+  the north edge and the supply through the stacks from M8.
+- No M8 strap and no via stack lies in a 10 um band over each tile row's
+  spine-side rim (the tile's northmost 10 um in its own orientation), which is
+  kept for the spine's signal overflow on M6. ``flow/pdn.tcl`` stops when an M8
+  strap falls in a band.
+- Each tile has a 1 um halo in the top, and the top's rows keep 1 um from the
+  tiles. The spine's M5 straps stop 0.5 um from each tile, inside the halo, so
+  that the rail at the edge of the rows still gets a stack.
+- Inside the tile, the bank memories and the register file have a 1 um halo,
+  2 um on their pin side, and the two partial-row SRAMs face each other across
+  a 12 um channel.
+- The top's LEF obstructs every layer that the top uses, M1 to M9, over the
+  whole die but for its pins.
+
+The tile's outline is 124.686 x 124.74 um, and its 456 signal pins lie on its
+north edge between the two columns of bank memories. The top's die is
+533.088 x 308.88 um (1.73:1), the size from which the present bump points were
+generated. The tiles stand in four columns at x 2.16, 136.80, 271.44 and
+406.08 um. The south row (``u_tile_0``, 2, 4, 6 from west to east) is placed R0
+at y 2.16 um and the north row (``u_tile_1``, 3, 5, 7) MX at y 181.98 um, so
+both rows face the spine with their pins in the same order. The channels
+between tiles in a row are 9.954 um (at most 10 um), and the spine between the
+rows is 55.08 um.
 
 Scan
 ----
