@@ -29,7 +29,7 @@ RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 
 export LEVEL BUILD BUILD_ROOT THREADS DONT_USE
 
-.PHONY: all synth floorplan pdn scan gpl place cts grt route eco final gds pictures abstract ci latency xcheck FORCE
+.PHONY: all synth floorplan pdn scan gpl place cts grt route eco final gds pictures engine-picture abstract ci latency xcheck FORCE
 all: place
 
 # STAMPS
@@ -125,6 +125,12 @@ $(BUILD)/reports/%.png: $(BUILD)/%.def flow/picture.py
 	$(PYTHON_EXE) flow/picture.py $< $@ $(PICTURE_LEFS_$(LEVEL)) $(wildcard $(BUILD)/reports/$*_congestion.rpt)
 
 pictures: $(patsubst $(BUILD)/%.def,$(BUILD)/reports/%.png,$(wildcard $(BUILD)/*.def))
+
+# The README's picture of the whole engine, with the spine's units in colours of their own.
+$(BUILD)/reports/engine.png: $(BUILD)/10_final.def flow/unit_picture.py
+	$(PYTHON_EXE) flow/unit_picture.py $< $@ 800 $(TILE_VIEWS)/srm_tile.lef
+
+engine-picture: $(BUILD)/reports/engine.png
 
 # TILE VIEWS
 # The top is built against the tile's LEF, Liberty, netlist and parasitics,
