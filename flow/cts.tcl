@@ -105,7 +105,7 @@ if {$level eq "srm_top"} {
     if {$registers && $driver ne "NULL"} { lappend leaf_buffers [$driver getInst] }
   }
 
-  # LEAVES ACROSS A MEMORY
+  # LEAVES ACROSS A MEMORY OR FAR AWAY
   # The builder puts leaf buffers on the branch points of its own grid, and one leaf of the
   # partial-row read got its buffer east of a partial-row memory and its registers west of
   # it. No tile layer crosses a memory from east to west (M5, the only layer above them, runs
@@ -152,6 +152,9 @@ if {$level eq "srm_top"} {
     }
   }
 
+  # Registers 81 and 58 um from their leaf buffers saw 63.5 and 62.1 ps of slew at TT on the
+  # routed tile, against 60, so a register more than 40 um away gets a driver the same way.
+  set leaf_reach 40
   set copies 0
   set across_copies {}
   dict for {name entry} $leaves {
@@ -166,7 +169,8 @@ if {$level eq "srm_top"} {
       if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "CLOCK"} { continue }
       if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} { continue }
       lassign [pin_location $iterm] x y
-      if {![across_memory $buffer_x $buffer_y $x $y]} { continue }
+      set reach [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+      if {![across_memory $buffer_x $buffer_y $x $y] && $reach <= $leaf_reach * $dbu} { continue }
       lappend far $iterm
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
