@@ -443,13 +443,16 @@ down to the tiles' M5 pins by via stacks.
 Power
 ~~~~~
 
-The top's grid is a mesh of 1.6 um straps on M8 (along the spine) and M9
-(across it). Each rail has a strap every 40 um on both layers, and the two rails
-alternate 20 um apart. One M8 strap lies on the spine's centre line. The bands
-over the tile rows' rims then lie between 27.5 and 37.5 um from that line,
-between the straps at 20 and 40 um, so no M8 strap and no via stack lands in
-either band. Every tile's M5 power pins are joined to the M8 straps above them
-by via stacks (M5 to M6 to M7 to M8).
+The top's grid is a mesh of straps on M8 (1.6 um, along the spine) and M9
+(6.4 um, across it). Each rail has a mesh strap every 40 um on both layers, and
+the two rails alternate 20 um apart. One M8 strap lies on the spine's centre
+line. The bands over the tile rows' rims then lie between 27.5 and 37.5 um from
+that line, between the straps at 20 and 40 um, so no M8 strap and no via stack
+lands in either band. Over both tile rows, four more M8 straps in each half
+pitch, alternating rails, give every tile M5 strap a landing of each rail every
+8 um, 574 a rail for each tile. Every tile's M5 power pins are joined to the M8
+straps above them by via stacks (M5 to M6 to M7 to M8) with eight rows of cuts,
+so that their M6 pads stay 0.6 um tall, under M6's 0.64 um maximum width.
 
 The spine's cells hang on M1 and M2 rails and on M5 straps of 0.216 um every
 2.976 um, which run up and down the spine to the M8 straps. Over the spine each
@@ -463,7 +466,11 @@ next to a tile.
 
 Each rail is fed from its own array of bumps at a 40 um pitch with 16 um pads.
 The two arrays interleave as a checkerboard, and every pad is centred on a
-crossing of an M8 and an M9 strap of its own rail. Sign-off takes the bumps as
+crossing of an M8 and an M9 strap of its own rail. The M9 columns are centred on
+the core, and each side of the die gets one more column of the rail that would
+otherwise end 30 to 40 um from the edge (VSS at the west, VDD at the east), on a
+1.6 um M9 strap 6.6 um from the side, with its pads moved in to stay on the die.
+That gives 112 VDD and 98 VSS pads. Sign-off takes the bumps as
 source points on the M9 strap under each pad, five points 4 um apart across the
 pad. ``scripts/bumps.py`` derives the points from the die size and the mesh
 settings and writes ``signoff/srm_top.bumps.toml``, which the top's sign-off
@@ -482,11 +489,16 @@ tile. Two scripts check the grid:
   and M8 and M9 take sign-off's 0.01 kohm/um. The worst top cell must stay
   within 2%.
 
-The tool hangs each tile's current on a single node, so the drop that it shows
-for a tile (68 mV on VDD, 72 mV on VSS) is mostly the tile's own M5 carrying
-the whole tile's current to one point. The tile rows are therefore judged by the
-tile's own analysis, fed at the points where the top's stacks land, and the
-top's share on its own cells.
+The top's sign-off analysis takes each tile's current at the centres of the
+tile's M5 pin shapes, so the drop that it shows at a tile is mostly the tile's
+own straps under a lumped load. The tile rows are therefore judged by splitting
+the levels. ``scripts/ir_drop.tcl`` spreads each tile's current over its
+landings and judges the top's drop there against 2%, and the tile's own
+sign-off analysis is fed only at those landings (``scripts/tile_ir_sources.py``
+writes them from the top's grid, for both orientations, and checks that the
+placed top has its stacks at exactly those points). The sum for every tile copy
+and rail is held to 3%. On the present grid (6e338a2) the worst copy sums to
+1.22% on VDD and 1.48% on VSS (estimate, run record "Closure, first round").
 
 .. table:: Worst static drop at a top cell, TT, from the bumps (tiles at 54.7 mW each)
 
@@ -511,11 +523,7 @@ sign-off runs it with the workload's activity.
 
 Under the stack-free M6 band, a tile's M5 straps carry current along their
 length from the nearest stack. The tile's own analysis would miss that drop if
-it were fed at every M5 pin, and the top's analysis sees the tile only as an
-abstract, so both levels could pass. We therefore feed the tile's IR analysis
-only at the M5 points where the top's via stacks land, with none in the band,
-and check that the placed top has its stacks at exactly those points. Neither
-step is built yet. Both come with the power-grid sign-off of the two levels.
+it were fed at every M5 pin, which is why it is fed at the landings alone.
 
 Clocking and resets
 -------------------
