@@ -63,8 +63,13 @@ if {$level eq "srm_tile"} {
   set mesh_spacing [expr {$half_pitch - $mesh_width}]
   add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing \
     -pitch $mesh_pitch -offset [expr {$lowest - $core_bottom}] -starts_with POWER
-  add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$half_pitch - $m9_width}] \
-    -pitch $mesh_pitch -offset $mesh_offset -starts_with POWER
+  # Each M9 column is a pair of straps at the edges of m9_width, since M9 may be at most 2 um
+  # wide (M9.W.5), and pdngen drops a strap closer than about 2.4 um to the next.
+  foreach side {-1 1} {
+    set centre [expr {$mesh_offset + $side * ($m9_width - $m9_strap_width) / 2}]
+    add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing [expr {$half_pitch - $m9_strap_width}] \
+      -pitch $mesh_pitch -offset $centre -starts_with POWER
+  }
   puts [format "PDN spine %.2f to %.2f um, M8 straps centred from %.2f um every %.1f um" $south $north $lowest $half_pitch]
 
   # EDGE COLUMNS

@@ -30,8 +30,10 @@ set strap_pitch 2.976
 set strap_offset 1.5
 set mesh_width 1.6
 # M9 is 0.4 ohm a square in sign-off. Straps of 1.6 um dropped 12 to 25 mV between the
-# pads and the tile rows beyond the last pad row of their rail.
+# pads and the tile rows beyond the last pad row of their rail, so each column is two
+# straps of 1.9 um over 6.4 um.
 set m9_width 6.4
+set m9_strap_width 1.9
 set mesh_pitch 40.0
 # Centres the 26 M9 columns on the core, so that the edge columns lie alike on both sides.
 set mesh_offset 14.384

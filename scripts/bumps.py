@@ -57,6 +57,9 @@ def pads(width, height, cfg):
     west = inset
     east = round(width - inset, 4)
     columns = [(-1, west, max(west, size / 2))] + columns + [(len(columns), east, min(east, width - size / 2))]
+    # A mesh column is two straps at the edges of m9_width, an edge column one strap.
+    offset = (column_strap - cfg["m9_strap_width"]) / 2
+    last = len(columns) - 2
     middle = height / 2
     lowest = middle - math.floor((middle - margin - strap / 2) / half) * half
     rows = centres(lowest, height - margin - strap / 2, half)
@@ -68,7 +71,8 @@ def pads(width, height, cfg):
                 continue
             if pad - size / 2 < -1e-6 or pad + size / 2 > width + 1e-6 or y - size / 2 < 0 or y + size / 2 > height:
                 continue
-            result["VSS" if column % 2 else "VDD"].append((x, y))
+            straps = [x] if column in (-1, last) else [round(x - offset, 4), round(x + offset, 4)]
+            result["VSS" if column % 2 else "VDD"].append((x, y, straps))
     return result, size
 
 
@@ -83,7 +87,7 @@ def main():
 
     if args.vsrc:
         net, volts = args.vsrc
-        for x, y in arrays[net]:
+        for x, y, straps in arrays[net]:
             print(f"{x:.3f},{y:.3f},{size:.3f},{float(volts):.3f}")
         return
 
@@ -94,8 +98,9 @@ def main():
     points = int(size / STEP) + 1
     for net in ("VDD", "VSS"):
         print(f"sources.{net} = [")
-        for x, y in arrays[net]:
-            line = ", ".join(f'["M9", {x:.3f}, {y - size / 2 + index * STEP:.3f}]' for index in range(points))
+        for x, y, straps in arrays[net]:
+            line = ", ".join(f'["M9", {strap:.3f}, {y - size / 2 + index * STEP:.3f}]'
+                             for strap in straps for index in range(points))
             print(f"  {line},")
         print("]")
 
