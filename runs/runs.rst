@@ -117,3 +117,39 @@ run that decided something is in this folder under the date and subject.
      - 0
      - 0
      - 124.69 x 124.74 um, 60.0%
+   * - top trial, narrower rail stacks, slew margin (old views and grid)
+     - 1989c57 and later
+     - global route (route stopped)
+     - +0.6
+     - 0.0
+     - +6.7
+     - 0
+     - not run
+     - 533.09 x 308.88 um, 81.5%
+   * - tile, buffered gate copies fed up the tree
+     - 38f993f and 1919b46
+     - final, GDS, sign-off (FAIL, clocks)
+     - +7.9
+     - 0.0
+     - +0.6
+     - 0
+     - 0
+     - 124.69 x 124.74 um, 60.1%
+   * - tile, drivers for far registers
+     - 2007fae
+     - final, GDS, sign-off (PASS, release PASS)
+     - +7.7
+     - 0.0
+     - +4.5
+     - 0
+     - 0
+     - 124.69 x 124.74 um, 60.2%
+   * - top, new grid and repair margins, against the tile of 1919b46
+     - bbc3fc6
+     - final, GDS, sign-off (FAIL: M9.W.5; IR open)
+     - +13.0
+     - 0.0
+     - +3.0
+     - 0
+     - 26 (M9.W.5)
+     - 533.09 x 308.88 um, 81.6%
