@@ -561,42 +561,39 @@ chain's length and inversion to ``build/<level>/reports/scan_chains.txt``.
 Status and open items
 ---------------------
 
-The design is not signed off. The tile is routed and streamed to GDS, and its
-first whole sign-off run passes 25 checks and fails two. The top is through its
-clock tree and global route, with no final database or GDS yet. The figures are
-from the run record "First full pass: clock trees, routing, GDS and sign-off".
+The design is not signed off. The tile of 2007fae gives SIGNOFF PASS in its
+recorded run and in its release run. The top of bbc3fc6 is routed with no
+marker, extracted and streamed to GDS, and was built against the views of the
+tile of 1919b46. The figures are from the run record "Closure, first round:
+tile tree, top grid, repair margins and views".
 
 ==========================================  ==========================================
 Figure                                      Value
 ==========================================  ==========================================
-tile, setup WNS at SS, final                -3.2 ps on one of 11,325 endpoints
-tile, hold WNS at SS and FF, final          6.2 ps and 1.4 ps
-tile, clock pin slew at TT                  288.3 ps on 14 of 5,367 pins (bar 60 ps)
-tile, memory clock pin slew at SS           36 to 37 ps (estimate)
-top, setup WNS at SS, global route          +0.3 ps
-top, hold WNS at SS and FF, global route    21.7 ps and 10.0 ps
+tile, setup and hold WNS, sign-off          +7.7 ps at SS, +4.4 ps at FF
+tile, worst register clock pin at TT        43.2 ps (bar 60 ps)
+tile, registers around the mean at SS       230.7 to 293.1 ps around 249.1 ps
+top, setup and hold WNS, final              +13.0 ps at SS, +3.0 ps at FF
+flat timing, both levels                    setup +13.0 ps at SS, hold +3.0 ps at FF
+flat timing, across the tiles               setup +31.7 ps, hold +15.6 ps
+IR split, worst tile copy                   1.22% VDD, 1.48% VSS in all (estimate)
 ==========================================  ==========================================
 
 Every SS and FF figure on a path into or out of a memory rests on the
-memories' typical-only model with the 10% derate, and is an estimate. The
-tile's worst setup path runs between two registers.
+memories' typical-only model with the 10% derate, and is an estimate.
 
 Open items:
 
-- The tile misses setup by 3.2 ps on one endpoint. The flow now has an ECO
-  stage (SLVT twins on failing paths), which no run record shows yet.
-- One gated clock leaf of the tile is routed round a partial-row memory. The
-  clock tree stage now gives such registers a driver of their own on their side
-  of the memory, which no run record shows yet.
-- The top's detailed route leaves two markers. Its GDS and whole sign-off, the
-  flat timing of both levels, and the top's scan shift simulation and clock
-  report wait on it. ``make signoff`` has not run as a whole.
-- The top was last built against the views of the tile's first global route,
-  not of the routed tile.
-- One tile mutant survives (the merger's queue-read round robin). It changes
-  only which ready queue is read first, which no stated output bounds.
-- The tile's IR analysis is not yet fed only at the points where the top's via
-  stacks land, and the check that the placed top has its stacks there is not
-  built.
-- No LEF or Liberty of ``srm_top`` is written, and the memories have no layout
-  and only a typical timing model.
+- The top is to be built again against the released tile's views. Its LEF of
+  the tile differs from the released one in the occupied-area obstructions.
+- The routed top's 6.4 um M9 straps break M9's 2 um maximum width (26 shapes).
+  The grid of 7e49bc3 makes each M9 column two 1.9 um straps and puts the bump
+  feed points on both, which the next routed top will show.
+- The top's sign-off IR figure is 2.46% on VDD and 2.40% on VSS at tile nodes,
+  where the analysis lumps each tile's current at its M5 pin centres. The split
+  check passes.
+- The tile's port budgets (the top's leg 693 ps, hold 0 ps) do not hold at the
+  top (setup -172.9 ps at SS, hold -51.4 ps at FF), though the same paths pass
+  in the top's own timing and flat. They are to be set again per port group.
+- ``make signoff`` has not run as a whole. The memories have no layout and only
+  a typical timing model.
