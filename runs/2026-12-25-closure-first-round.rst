@@ -201,6 +201,8 @@ port budgets               FAIL, setup -172.9 at SS (215 pins), hold -51.4
                            at FF (476 pins)
 check_level                PASS both levels (top 81.6%, SLVT 5.7%; tile
                            60.2%, SLVT 4.2%)
+scan shift                 PASS, all 34 chains of the top (with the tile of
+                           1919b46) and the 4 of the tile of 2007fae
 =========================  ==================================================
 
 The port budgets fail on paths that pass in the top's own timing and in flat
@@ -218,4 +220,3 @@ What was not run
   with the next routed top.
 - The top's sign-off run with the repository's own configuration; the run
   above used a copy that names the tile views the top was built against.
-- Scan shift of the routed levels of this round (SCAN_RESULT).

@@ -9,83 +9,110 @@ tiles (`srm_tile`, seven SRAM macros each) sit in two mirrored rows around a
 spine (`srm_top`) that holds the dispatcher, an 8x8 crossbar, the refill path,
 the result collector and a configuration ring.
 
-![Routed tile](runs/images/srm_tile_routed.png)
+![The routed engine](runs/images/srm_engine.png)
 
-The design is **not signed off**. The RTL is frozen at commit c72fe73. Both
-levels are routed with no marker, extracted and streamed to GDS. The tile's
-whole sign-off run gives SIGNOFF PASS. The top's whole run gives SIGNOFF OPEN
-(25 checks pass, and macros, IR, DRC and electrical are open), and the flat
-timing of both levels misses. Every miss is listed in `signoff/pending` with its
-figure. The run records in `runs/` give the state of each level.
+The routed engine (top of bbc3fc6): the eight tiles as outlines, and the
+spine's cells by unit, the dispatcher in blue, the refill path in magenta, the
+ring and reset synchronizers in yellow, the crossbar in red, the collector in
+green, and clock and repair buffers in grey. `make engine-picture` draws it.
+
+The design is **not signed off**. The RTL is frozen at commit c72fe73. The tile
+of 2007fae gives SIGNOFF PASS, in its recorded run and in its release run. The
+top of bbc3fc6 is routed with no marker and passes flat timing across both
+levels, but it was built against the tile of 1919b46, and its whole sign-off
+run fails on the M9 straps' maximum width (fixed in the grid of 7e49bc3, not
+yet routed) and leaves the IR check open. The port budgets of the tile do not
+hold at the top. Every miss is listed in `signoff/pending` with its figure, and
+the run records in `runs/` give the state of each level.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, tile | 937.5 MHz (1,066.7 ps) at SS, 5% OCV | routed tile: setup +2.7 ps, hold +0.6 ps at FF; sign-off PASS | routed top and tile repairs (a919ec2, 711a094) |
-| Clock, top | as above | routed top: setup +4.5 ps, hold +1.0 ps at FF against the tile's Liberty | routed top and tile repairs (711a094) |
-| Flat timing, both levels | as above | setup -50.9 ps at SS (refill to the tiles' bank arbiters); hold -5.7 ps at FF across tiles (tile ports into the crossbar and collector), -12.7 ps on input ports against the flat session's own port reference | `scripts/flat_timing.tcl` (9934bfd) |
-| Clock pin slew | 60 ps at TT | tile 57.5 ps at register pins, 60.9 ps at one clock gate's input; top 48.4 ps; memory clock pins 25 ps | `scripts/clock_report.tcl` (9934bfd) |
+| Clock, tile | 937.5 MHz (1,066.7 ps) at SS, 5% OCV | setup +7.7 ps, hold +4.4 ps; SIGNOFF PASS | closure, first round (2007fae) |
+| Clock, top | as above | setup +13.0 ps, hold +3.0 ps at FF against the tile's Liberty | closure, first round (bbc3fc6) |
+| Flat timing, both levels | as above | setup +13.0 ps at SS, hold +3.0 ps at FF; across the tiles +31.7 ps and +15.6 ps | `scripts/flat_timing.tcl` on the top of bbc3fc6 with the tiles of 1919b46 and of 2007fae |
+| Clock pin slew | 60 ps at TT | tile 43.2 ps, top 33.6 ps, memory clock pins 26 ps | `scripts/clock_report.tcl` (2007fae, bbc3fc6) |
+| Register window of the tile | within 5% of the period (53.3 ps) of the mean | 230.7 to 293.1 ps around 249.1 ps at SS | `scripts/clock_report.tcl` (2007fae) |
 | Throughput | 8 products a cycle, goal 7,600 per 1,000 cycles | 7,774 | bench `workload` (c72fe73) |
 | Throughput with full-rate refill | recorded | 8,000 | bench `workload_refill` (c72fe73) |
 | Multi-pass workload | goal 1,920 (bound 2,560) | 1,962 | bench `multipass` (6e74bdc) |
 | Disjoint column ranges | recorded | 7,708 | bench `disjoint` (c72fe73) |
 | Fetch latency, every tile-bank pair | at most 9 cycles | 7 cycles, all 64 pairs | `make latency` (c72fe73) |
 | Refill to the farthest bank | at most 5 cycles | 3 cycles, every bank SRAM | `make latency` (c72fe73) |
-| Tile size | about 22,000 cells | 26,690 cells at `RADIX` 4 (31,691 routed) | synthesis (6e74bdc) |
-| Top size | about 16,000 cells | 32,622 cells (43,444 routed) | synthesis (c72fe73) |
-| SLVT share | at most 35% per level | tile 4.3%, top 5.5% (routed) | `scripts/check_level.py` (9934bfd) |
-| Tile starting utilization | 53%, near square | 52.9%, 124.69 x 124.74 um; 60.0% routed | `scripts/check_level.py` (9934bfd) |
-| Top outline | about 1.8:1 | 533.09 x 308.88 um (1.73:1), 81.5% routed | `scripts/check_level.py` (9934bfd) |
-| Channels between tiles | at most 10 um | 9.954 um | `scripts/check_level.py` (9934bfd) |
-| Spine routing | no overflow | no overflow at global route, 0 markers after 10 detailed-route iterations | routed top (557f680) |
+| Resets | each alone and together at minimum length, in every phase of the crossing, from a random start | pass, 152 crossing steps, 48 four-state cases, 5 random-start runs | bench `reset_crossing`, `make xcheck` (77f38e4) |
+| Tile size | about 22,000 cells | 26,690 cells at `RADIX` 4 (32,215 routed) | synthesis (6e74bdc) |
+| Top size | about 16,000 cells | 32,622 cells (45,016 routed) | synthesis (c72fe73) |
+| SLVT share | at most 35% per level | tile 4.2%, top 5.7% (routed) | `scripts/check_level.py` (2007fae, bbc3fc6) |
+| Tile outline | 53% at start, near square, at most 15,600 um2 | 52.9%, 124.69 x 124.74 um (15,553 um2); 60.2% routed | `scripts/check_level.py` (2007fae) |
+| Top outline | about 1.8:1, at most 165,000 um2 | 533.09 x 308.88 um (1.73:1, 164,661 um2), 81.6% routed | `scripts/check_level.py` (bbc3fc6) |
+| Channels between tiles | at most 10 um | 9.954 um | `scripts/check_level.py` (bbc3fc6) |
+| Spine routing | no overflow | no overflow at global route; 25,019 markers to 0 in 9 iterations | routed top (bbc3fc6) |
 | Layers | tile M1-M5, top to M7, M8-M9 power | set by the flow's routing layers | routed top and tile |
-| Static IR drop | 3% per rail (2% top, 1% tile) | tile within 1% (sign-off); top cells 1.58% VDD, 1.68% VSS (own script, estimate) | `scripts/ir_drop.tcl` (9934bfd) |
-| Coverage | 90% of lines and branches | tile 99.7% and 99.7%, top 99.8% and 99.8% | `signoff run --only coverage` (c72fe73) |
-| Mutants | sign-off's bars | tile 100% (95% in control logic), top 100% and 100% | `signoff run --only mutants` (c72fe73) |
+| Static IR drop | 3% per rail (2% top, 1% tile) | tile fed at the top's landings 0.74% VDD, 0.72% VSS (sign-off); every tile copy at most 1.48% in all (estimate); the top's sign-off figure 2.46% at a tile node, open | `scripts/ir_drop.tcl` (bbc3fc6), tile sign-off (2007fae) |
+| Port budgets, all eight placements | hold in every placement | setup -172.9 ps at SS, hold -51.4 ps at FF, every copy | `scripts/port_budgets.tcl` (bbc3fc6) |
+| Coverage | 90% of lines and branches | tile 99.7% and 99.7%, top 100% and 100% | `signoff run` (2007fae, bbc3fc6) |
+| Mutants | sign-off's bars | tile 30 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | `signoff run` (2007fae, bbc3fc6) |
 
 Figures come from the run records in `runs/`, which name the commit of each
 run. The throughput goals are held by `signoff run` through the locked limits.
 Figures that rest on the memories' abstract, typical-only models are estimates.
+
+## Release 1.0
+
+Release 1.0 is the commit that carries this section. It hands over the best
+routed databases of each level, copied by `make handoff-files` into
+`build/handoff/<level>/` with their checksums:
+
+- the tile of 2007fae, **signed off**: `signoff run signoff/srm_tile.toml
+  --release` gives SIGNOFF PASS, 29 checks;
+- the top of bbc3fc6, **not signed off**. It was built against the views of the
+  tile of 1919b46, so its LEF of the tile differs from the released tile's in
+  one obstruction rectangle on each layer, and its GDS holds the tile of
+  1919b46. Its release run failed macros, LVS (the tile in its GDS is not the
+  released one) and IR, and was stopped before its DRC had finished. Its
+  sign-off run against the views it was built with fails the M9 width rule and
+  leaves IR open, and the port budgets fail. Each item is in `signoff/pending`.
+
+The next round builds the top against the released tile with the grid of
+7e49bc3, sets the port budgets again per port group, and runs `make signoff` as
+a whole.
 
 ## What is closed and what is open
 
 Closed:
 
 - specification (`doc/plan.rst`, `doc/interface.rst`), review table
-  (`doc/design_review.rst`), integration notes (`doc/integration.rst`),
-  reference model (`model/`, 154 tests);
+  (`doc/design_review.rst`), integration notes (`doc/integration.rst`, with
+  the tile's pin order), reference model (`model/`, 154 tests);
 - the whole RTL at full size and `RADIX` 4, all 56 macros instantiated, clock
   gating throughout, scan ports declared; RTL frozen;
-- the self-checking top-level testbench (ten runs), passing at both levels, with
-  mutants, and line and branch coverage measured in CI;
-- latency, four-state and scan shift simulations (both routed levels pass every
-  chain), unit benches of the merger, tile and top;
-- constraints by level and mode, sign-off configurations of both levels, bump
-  feed points of the top;
+- the self-checking top-level testbench (eleven runs, five from a random start
+  state, and the resets in every phase of the crossing between the clocks),
+  passing at both levels, with mutants and line and branch coverage in CI;
+- latency, four-state and scan shift simulations, unit benches of the merger
+  (with the queue-read order checked cycle by cycle), tile and top;
+- constraints by level and mode, sign-off configurations of both levels, the
+  tile's feed points at the top's stack landings, bump feed points of the top;
 - the flow's stages from synthesis to GDS under make, with designed clock trees
   at both levels, an ECO stage of threshold-voltage swaps after routing, views
-  of both levels and `make signoff`;
-- the tile: routed, GDS, SIGNOFF PASS.
+  of both levels, `make handoff` and `make signoff`;
+- the tile: routed, GDS, SIGNOFF PASS, release PASS;
+- flat timing across both levels, the top's clock tree, and the IR drop split
+  between the levels.
 
 Open (each in `signoff/pending` with its figure):
 
-- flat timing: the refill's path into every tile's bank arbiter misses setup
-  by up to 50.9 ps, and tile ports into the crossbar and collector miss hold by
-  up to 5.7 ps; the flat script's input-port hold figure (-12.7 ps) uses a
-  reference register from both levels, not the top's, and is to be fixed;
-- the top's slew on a few long crossbar and collector nets (up to 366 ps
-  against 320 ps), which needs buffers that the ECO stage does not add;
-- the top was routed against the tile's previous views, whose LEF
-  obstructions differ from the final tile's (pins and outline are the same),
-  so the top is to be built again against the final views;
-- the sign-off IR check at the top hangs each tile's current on one node of
-  the tile (about 8%); `scripts/ir_drop.tcl` stands in and holds the top's own
-  cells within 2%;
-- one clock gate input of the tile at 60.9 ps at TT in the project's own clock
-  report;
-- one surviving tile mutant, the merger's queue-read round robin, which changes
-  no stated output.
+- the top is to be built again against the released tile's views;
+- the top's M9 straps of 6.4 um break M9's 2 um maximum width on the routed
+  top; the grid of 7e49bc3 makes each column two 1.9 um straps, not yet routed;
+- the top's sign-off IR figure (2.46% VDD, 2.40% VSS) is taken at tile nodes
+  where the analysis lumps each tile's current at its M5 pin centres; the split
+  check passes;
+- the tile's port budgets (693 ps for the top's leg, 0 ps of hold) do not hold
+  at the top, though the same paths pass in the top's own timing and flat; the
+  budgets are to be set again per port group;
+- `make signoff` as a whole has not run.
 
 ## Using the repository
 
@@ -113,6 +140,9 @@ The flow is staged under make, one database a stage under `build/<level>/`:
     make top-gds             # the tile's views, then the top to GDS
     make top-abstract        # the top's LEF, Liberty, netlist, SPEF and SDC under build/srm_top/views
     make signoff             # both levels from nothing, the sign-off command and our checks
+    make port-budgets        # the top's leg at every tile pin of the eight copies, SS and FF
+    make handoff             # every view of both levels into build/handoff with checksums
+    make engine-picture      # the picture above, from the top's final DEF
 
 A stage is redone when the content of its inputs changes. `THREADS` (default
 4) is pinned so that runs repeat. `TILE_VIEWS=FOLDER` builds the top against
@@ -128,7 +158,7 @@ both levels from a clean checkout and takes hours, so it runs outside CI.
 | `tests/` | model tests, case files, unit benches, latency, four-state and scan shift simulations |
 | `constraints/` | SDC by level and mode |
 | `flow/` | synthesis and OpenROAD stages, floorplan, pin, scan, clock tree and GDS scripts |
-| `scripts/` | own checks (floorplan, level outline, clock report, flat timing, tile supply, IR drop), CI and `make signoff` |
+| `scripts/` | own checks (floorplan, level outline, clock report, flat timing, port budgets, tile supply, tile feed points, IR drop, tile pin order), CI and `make signoff` |
 | `signoff/` | sign-off configurations, locked limits, bump feed points and open items |
 | `doc/` | plan, interface, design review, integration notes |
 | `runs/` | run records and layout pictures |
