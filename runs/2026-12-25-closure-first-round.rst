@@ -209,6 +209,34 @@ The port budgets fail on paths that pass in the top's own timing and in flat
 timing, so the split of 693 ps for the top and 0 ps of hold does not describe
 the design. It is to be set again per port group.
 
+Release runs
+------------
+
+``signoff run signoff/srm_tile.toml --release`` on the tile of 2007fae::
+
+    SIGNOFF PASS srm_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``signoff run signoff/srm_top.toml --release`` on the top of bbc3fc6, with the
+repository's configuration (the released tile's views and GDS)::
+
+    FAIL  macros       6 of 7 items passed
+            fail lef/srm_tile: 11 differences from the LEF that the layout was made with: the obstructions on LVTN, ...
+    FAIL  lvs          1 of 3 items passed
+            fail gds/cells: 1 cells differ between the GDS and the database: srm_tile is not drawn as in its library
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 2.4626 % (at most 2), 17.2 mV at u_tile_2 (199.092, 64.53)
+
+    FAIL  drc          2 of 4 items passed
+            fail gds/cells: 1 cells differ between the GDS and the database: srm_tile is not drawn as in its library
+            fail rule/M9.W.5: 26 of 'Max. width of M9 : 2000nm' at (456.54, 154.44) in srm_top ...
+    FAIL  record       18 of 19 items passed
+            fail cell_area_um2: 6734.8, recorded as 6542.3 (within 131)
+    SIGNOFF FAIL srm_top (not signed off): 25 passed; failed: macros, ir, drc, lvs, record
+
+The LVS and gds/cells items follow from the same mismatch, since the top's GDS
+holds the tile of 1919b46. With the released tile's sign-off report the levels
+check passes.
+
 What was not run
 ----------------
 

@@ -69,10 +69,11 @@ routed databases of each level, copied by `make handoff-files` into
 - the top of bbc3fc6, **not signed off**. It was built against the views of the
   tile of 1919b46, so its LEF of the tile differs from the released tile's in
   one obstruction rectangle on each layer, and its GDS holds the tile of
-  1919b46. Its release run failed macros, LVS (the tile in its GDS is not the
-  released one) and IR, and was stopped before its DRC had finished. Its
-  sign-off run against the views it was built with fails the M9 width rule and
-  leaves IR open, and the port budgets fail. Each item is in `signoff/pending`.
+  1919b46. Its release run gives SIGNOFF FAIL with 25 checks passed: macros,
+  LVS and DRC on the tile in its GDS, which is not the released one, DRC on the
+  M9 width rule, IR, and the record of its cell area. Its sign-off run against
+  the views it was built with fails the M9 width rule and leaves IR open, and
+  the port budgets fail. Each item is in `signoff/pending`.
 
 The next round builds the top against the released tile with the grid of
 7e49bc3, sets the port budgets again per port group, and runs `make signoff` as
