@@ -3,35 +3,38 @@ Sugarbird-SRM plan
 
 Sugarbird-SRM is the sparse-row merge engine of the sparse inference
 accelerator. It multiplies sparse activation rows by sparse weight rows held in
-its own banks and returns one merged output row, sorted by column, for every
-activation row. The accelerator carries 16 engines, one for each LPDDR5X x16
-channel. Each engine runs at 937.5 MHz, which is the channel's 7,500 MT/s over
-eight, so a 128-bit beat a cycle matches the channel's data rate.
+the engine's banks and returns one merged output row, sorted by column, for
+each activation row. The accelerator carries 16 engines, one for each LPDDR5X
+x16 channel. The engine runs at 937.5 MHz, one eighth of the channel's 7,500
+MT/s. At that clock a 128-bit beat in each cycle carries the full data rate of
+the channel.
 
 The engine is built in ASAP7 in two levels. The tile (``srm_tile``) is one
 hardened partition with seven SRAM macros, placed eight times as ``u_tile_0``
 to ``u_tile_7``. The top (``srm_top``) is the spine between the two rows of
 tiles. It holds the dispatcher at the west end, the crossbar in the middle, the
 collector at the east end, and the refill pipeline, configuration ring and
-reset synchronizers along its length. What is seen at the ports is given in
-Sugarbird-SRM interface. Targets are those of the Sugarbird-SRM specification.
+reset synchronizers along its length. The behaviour at the ports is given in
+Sugarbird-SRM interface. The targets are those of the Sugarbird-SRM
+specification, Floorplan and targets.
 
 Data flow
 ---------
 
 An activation row enters at the west as beats of two nonzeros. Each nonzero
 carries a BF16 value and the bank, start and length of the weight row it
-selects. The dispatcher hands the whole row to one tile. The tile's fetcher
-reads the selected weight rows over the crossbar, one 64-bit word (two weight
-nonzeros) per request, into eight queues in one 64x64 register file. The merger
-merges the queues by column, multiplies every weight by its activation and sums
-equal columns in FP32. Rows longer than the merge radix go through the
+selects. The dispatcher hands the whole row to one tile. The fetcher in that
+tile reads the selected weight rows over the crossbar, one 64-bit word (two
+weight nonzeros) per request, into eight queues in one 64x64 register file. The
+merger merges the queues by column, multiplies each weight by its activation
+and sums equal columns in FP32. Rows longer than the merge radix go through the
 partial-row buffer in passes. The collector rounds the sums to BF16 and sends
 them east in 256-bit beats.
 
-Bank ``b`` is in tile ``b``, and every tile reads every bank, so the eight banks
-form one store of 16,384 weight nonzeros. Every tile retires one product a
-cycle at full rate, which gives a peak of 8 products a cycle for the engine.
+Bank ``b`` is placed in tile ``b``. Because any tile can read any bank, the
+eight banks form one store of 16,384 weight nonzeros. Each tile retires one
+product a cycle at full rate, which gives the engine a peak of 8 products a
+cycle.
 
 .. table:: Units
 
@@ -66,58 +69,63 @@ Queues and RADIX
 ~~~~~~~~~~~~~~~~
 
 ``RADIX`` is the number of queues, tree inputs and weight rows in one pass. The
-specification plans 8 and accepts 4 to 16. We build 4, the value that the cell
-count rule below selects. The queue depth is 64 words over ``RADIX``, rounded
-down, which is 16 words at ``RADIX`` 4.
+Sugarbird-SRM specification, Function, plans 8 and accepts 4 to 16. We build 4,
+the value selected by the cell-count rule below. The queue depth is 64 words
+divided by ``RADIX`` and rounded down, which is 16 words at ``RADIX`` 4.
 
-A queue must cover its own fetch loop when the tree drains it alone, as it does
-when the weight rows of a row cover disjoint column ranges. A queue slot turns
-round in 9 cycles without contention (7 fetch cycles, the register-file read
-and the next request) and in about 11 with it. The tree takes one product a
-cycle and a word holds two, so 11 cycles need 5.5 words in flight and a queue
-needs at least 6 words. With fixed partitions of the 64 words this caps ``RADIX`` at
-10 (64 / 10 gives 6 words, 64 / 11 only 5). A larger radix would need the
-queues to share the words from a free list. At ``RADIX`` 16 a queue of 4 words
-carries 8 products per 9-cycle loop, so a disjoint row runs at 0.89 products a
-cycle, or 0.73 with contention. The 16 words of a queue at ``RADIX`` 4 cover
-the loop almost three times over.
+When the weight rows of a row cover disjoint column ranges, the tree drains one
+queue at a time, and that queue alone must cover its fetch loop. A queue slot
+turns round in 9 cycles without contention (7 fetch cycles, the register-file
+read and the next request) and in about 11 cycles with it. The tree takes one
+product a cycle and a word holds two products. Over 11 cycles this needs 5.5
+words in flight, and a queue must therefore hold at least 6 words. With fixed
+partitions of the 64 words, ``RADIX`` is capped at 10 (64 / 10 gives 6 words,
+64 / 11 only 5). A larger radix would need the queues to take their words from
+a shared free list. At ``RADIX`` 16 a queue of 4 words carries 8 products per
+9-cycle loop, and a disjoint row then runs at 0.89 products a cycle, or 0.73
+with contention. At ``RADIX`` 4 the 16 words of a queue cover the loop almost
+three times over.
 
 Descriptor queue
 ~~~~~~~~~~~~~~~~
 
-Each tile holds ``4 * RADIX`` = 16 nonzeros of row descriptors. The first plan
-had ``2 * RADIX``, and that was too small. A row of up to 16 nonzeros is taken
-whole by one tile, and the dispatcher starts a row only in a tile with room for
-all of it. It learns the size from ``row_nnz`` in the first beat. A tile row
-takes ``max(1, n)`` slots, as given in Sugarbird-SRM interface, Ports of
-srm_tile. A long row therefore never holds the activation stream for longer
-than its own beats.
+Each tile holds ``4 * RADIX`` = 16 nonzeros of row descriptors. The first
+version of the design had ``2 * RADIX``, which was too small. A row of up to 16
+nonzeros is taken whole by one tile, and the dispatcher starts a row only in a
+tile with room for all of it. The dispatcher learns the size from ``row_nnz``
+in the first beat. A tile row takes ``max(1, n)`` slots, as given in
+Sugarbird-SRM interface, Ports of srm_tile. A long row therefore holds up the
+activation stream only while its beats are accepted.
 
-As an example we take rows of 16 nonzeros, each selecting a weight row of 4
-nonzeros. Pass 1 takes 4 weight rows and each later pass 3, so a row needs 5
-passes (4 + 3 + 3 + 3 + 3). The tree sees 16, 28, 40, 52 and 64 entries in
-the five passes, 200 in all, and each pass waits for the previous one to finish
-writing and for its own fetches. To hide the fetches, the sequencer plans a pass
-while the one before it is still merging. It judges each weight row against
-the largest partial row that the previous pass can write (its own partial row
-plus the weight rows that it took), and waits for the real count only for a
-row that does not fit that bound. The rows taken are the same as with the
-real count, so planning ahead changes only when the fetches start. The row keeps its tile for a few hundred
-cycles. Its 8 beats enter the tile's descriptor queue in 8 cycles, and the
-dispatcher moves on to the other seven tiles. With 8 slots the dispatcher
-would stall after 4 beats until the row's first passes freed slots, and the
-other seven tiles would run dry behind it.
+As an example, take rows of 16 nonzeros that each select a weight row of 4
+nonzeros. Pass 1 takes 4 weight rows and each later pass takes 3, which gives 5
+passes (4 + 3 + 3 + 3 + 3). The tree sees 16, 28, 40, 52 and 64 entries in the
+five passes, 200 in all. Each pass waits for the previous pass to finish
+writing and for the fetches of its weight rows.
+
+To hide the fetches, the sequencer plans a pass while the previous pass is
+still merging. It checks each weight row against the largest partial row that
+the previous pass can write (the partial row that pass read plus the weight
+rows it took). It waits for the real count only when a weight row does not fit
+that bound. Because the rows taken are the same as with the real count,
+planning ahead changes only when the fetches start.
+
+Such a row occupies its tile for a few hundred cycles. Its 8 beats enter the
+descriptor queue of the tile in 8 cycles, and the dispatcher then moves on to
+the other seven tiles. With 8 slots the dispatcher would stall after 4 beats
+until the first passes of the row freed slots, and the other seven tiles would
+sit idle.
 
 Rows and passes
 ~~~~~~~~~~~~~~~
 
-The longest row is 16 nonzeros. Longer rows are cut and flagged. The
-partial-row buffer holds 512 entries for pass 1 of a two-pass row, when the
-first pass only writes and the last only reads. A row of three or more passes
-alternates the two SRAMs, so each non-final pass writes at most 256 entries.
-The planning and cutting rules are in Sugarbird-SRM interface, Passes and
-errors. With 64-nonzero weight rows (the workload's size) they admit the
-following.
+The longest row is 16 nonzeros, and longer rows are cut and flagged. In a
+two-pass row the first pass only writes and the last pass only reads, and the
+partial-row buffer holds 512 entries for pass 1. A row of three or more passes
+alternates between the two SRAMs, and each non-final pass then writes at most
+256 entries. The planning and cutting rules are given in Sugarbird-SRM
+interface, Passes and errors. The table shows what they admit with 64-nonzero
+weight rows, the size used by the workload.
 
 .. table:: Rows with 64-nonzero weight rows
 
@@ -132,44 +140,44 @@ following.
                                                   2 can take none and becomes the last pass with 3 rows       flagged
    =================  ==========================  ==========================================================  =========================
 
-A 16-nonzero row completes in five passes whatever its columns when its first
-13 weight rows hold at most 256 nonzeros together (for example weight rows of 16
-nonzeros). The limit only binds on long rows of long weight rows, and the
-workload's single-pass rows never reach it.
+Whatever its columns, a 16-nonzero row completes in five passes when its first
+13 weight rows hold at most 256 nonzeros together (for example, weight rows of
+16 nonzeros). The limit applies only to long rows of long weight rows, and the
+single-pass rows of the workload do not reach it.
 
 East port
 ~~~~~~~~~
 
-A workload row at ``RADIX`` 4 selects four weight rows of 64 nonzeros, so a
-tile spends 256 cycles on it. Its 256 products over 4,096 columns merge into
-about 248 columns, which leave in 31.5 beats on average once the partial last
-beat is counted. The eight tiles therefore offer the east port 0.98 beats a
-cycle, against 0.95 at ``RADIX`` 8. The port keeps up, but with less slack, so
-the collector's queues absorb the bursts and the throughput figure of the
-workload run is what shows whether they are deep enough.
+At ``RADIX`` 4 a workload row selects four weight rows of 64 nonzeros and keeps
+a tile busy for 256 cycles. Its 256 products, spread over 4,096 columns, merge
+into about 248 columns. Counting the partial last beat, these leave in 31.5
+beats on average. The eight tiles therefore offer the east port 0.98 beats a
+cycle, against 0.95 at ``RADIX`` 8. The port keeps up, with less slack. The
+queues in the collector absorb the bursts, and the throughput figure of the
+workload run shows whether they are deep enough.
 
 Cell counts and the choice of RADIX
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The specification estimates 22,000 cells and seven macros for the tile and
-16,000 cells for the top. We synthesize both levels and record the cell counts
-of both in the run records at every synthesis, with each level's distance from
-its estimate. ``RADIX`` then moves, within 4 to 10, to the value whose tile
-count is nearest 22,000.
+The Sugarbird-SRM specification, Function, estimates 22,000 cells and seven
+macros for the tile and 16,000 cells for the top. At each synthesis we record
+the cell counts of both levels in the run records, together with the distance
+of each from its estimate. ``RADIX`` is then set, within 4 to 10, to the value
+that brings the tile count nearest 22,000.
 
 The first synthesis (run record "First synthesis and the choice of RADIX") gave
-38,447 cells for the tile at ``RADIX`` 8 and 33,862 for the top. Scratch
+38,447 cells for the tile at ``RADIX`` 8 and 33,862 for the top. Trial
 syntheses of the tile at the other radices gave 26,617 cells at 4, 29,621 at 5,
-32,508 at 6, 35,951 at 7 and 44,324 at 10. The rule therefore points to
-``RADIX`` 4, and the design, the interface, the model, its case files and the
-testbench now use 4. The tile is still 21% over its estimate, most of it in the
-merger (15,301 cells, of which the FP32 adders and the tree's buffers are the
-bulk).
+32,508 at 6, 35,951 at 7 and 44,324 at 10. The rule therefore selects ``RADIX``
+4, which the design, the interface, the model with its case files, and the
+testbench now use. The tile is still 21% over its estimate. Most of the tile is
+the merger (15,301 cells), and most of the merger is the FP32 adders and the
+buffers of the tree.
 
 Planned size of each level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The specification's estimates give each level's total only. The table gives
+The specification's estimates give only a total for each level. The table gives
 the corrected planned size unit by unit, from the synthesized netlists of the
 frozen RTL at ``RADIX`` 4 (tile at 6e74bdc, top at c72fe73). Cells are all
 mapped cells, buffers included. Placement, the clock trees, hold repair and
@@ -256,58 +264,59 @@ taps add about 19% to the tile and 33% to the top.
      - 243
      - 16,000 estimated, twice as large; 43,444 routed
 
-The top's estimate did not count the collector's storage. The collector has no
-memory, so about 1,700 bits of result queues and beats are flip-flops with
-their multiplexers, and it is 61% of the top. Sign-off counts cells without
-buffers and ties against the locked limits' planned counts (44,000 for the
-tile and 32,000 for the top, twice each estimate) and passes a level up to one
-and a half times that. The top's count is 28,446 by that rule, under its
-planned 32,000. The outlines follow the synthesized sizes (see Floorplan).
+The estimate for the top did not count the storage in the collector. The
+collector uses no memory macro, and its result queues and beats (about 1,700
+bits) are built from flip-flops and multiplexers. It makes up 61% of the top.
+Sign-off counts cells without buffers and ties and compares them with the
+planned counts in the locked limits (44,000 for the tile and 32,000 for the
+top, twice each estimate). It passes a level of up to one and a half times that
+count. By that rule the top has 28,446 cells, under its planned 32,000. The
+outlines follow the synthesized sizes (see Floorplan).
 
 Merger
 ------
 
 The merger has one input for each queue. An input holds up to two queue words
 and hands their entries to a tree of ``RADIX - 1`` two-input nodes, each with a
-2-entry output buffer. The queues share the one read port of the register
-file, so the merger reads at most one queue word a cycle. The read order
-follows a round robin:
+2-entry output buffer. The queues share the single read port of the register
+file, and the merger therefore reads at most one queue word a cycle. Reads are
+ordered by a round robin:
 
 - An input reserves a place when a word is read for it and frees the place in
   the cycle in which the tree takes the word's last entry. Queue ``q`` requests
   a read in a cycle when its input has fewer than two places reserved at the
   start of the cycle and the word at the head of queue ``q`` has been written.
-- In every cycle with at least one request, the merger reads the first
+- In each cycle with at least one request, the merger reads the first
   requesting queue after the last queue read, counting upwards and wrapping
   from ``RADIX - 1`` to 0. A cycle with no request has no read.
 - The last queue read is that of the latest read. Reset sets it to 0, so the
   first read after reset prefers queue 1, then 2, 3 and 0.
 
 A queue that keeps requesting is therefore read within ``RADIX`` cycles. The
-order moves the cycles in which fetches and results leave the tile, but no
-result.
+order changes the cycles in which fetches and results leave the tile, but it
+does not change any result.
 
-The merger unit bench binds a reference model of this choice into
-``srm_merger`` and compares the queue and grant of every read with it. At the
-tile's ports, ``tile_read_order_tb`` gives queues 1 and 3 the lowest columns of
-its second row, so they request in the same cycle just after a read of queue 2.
-It checks that queue 3 is refetched first, where a fixed priority would read
-queue 1 first. The tile's sign-off runs this bench in its mutant and coverage
-checks.
+The merger unit bench binds a reference model of this read order into
+``srm_merger`` and compares the queue and grant of each read with it. At the
+tile ports, ``tile_read_order_tb`` gives queues 1 and 3 the lowest columns of
+its second row. Both queues then request in the same cycle, just after a read
+of queue 2. The bench checks that queue 3 is refetched first, where a fixed
+priority would read queue 1 first. Tile sign-off runs this bench in the mutant
+and coverage checks.
 
 Arithmetic
 ----------
 
 The engine flushes subnormals to zero and sums a group of equal columns in the
 even-odd order (``E + O``) given in Sugarbird-SRM interface, Arithmetic. The
-accumulation of equal columns is the binding recurrence of the merger. A
+accumulation of equal columns is the critical loop of the merger. A
 single-cycle FP32 add in that loop does not fit 1,066.7 ps at the slow corner
-in ASAP7 with margin, and a stall on every equal column would break the
+in ASAP7 with margin, and a stall on each equal column would miss the
 throughput target. The loop therefore runs on a two-stage adder, with even and
 odd positions on separate chains and one combining add at the end of the group.
-Flushing subnormals keeps the alignment and normalization in the two stages
-without a subnormal path in the multiplier or the adder. The order is fixed so
-that the reference model and the RTL agree bit for bit.
+Because subnormals are flushed, the alignment and normalization fit in the two
+stages, with no subnormal path in the multiplier or the adder. The order is
+fixed so that the reference model and the RTL agree bit for bit.
 
 Pipelines
 ---------
@@ -315,9 +324,9 @@ Pipelines
 Fetch
 ~~~~~
 
-The fetch has the same latency for every tile-bank pair, 7 cycles from the
-request register to the queue write against the bound of 9. Each source gets at
-most one grant a cycle, so at most one response a cycle reaches a tile and the
+The fetch latency is 7 cycles from the request register to the queue write for
+any tile-bank pair, against the bound of 9. Each source gets at most one grant
+a cycle. At most one response a cycle therefore reaches a tile, and the
 response side needs no arbitration.
 
 .. table:: Fetch registers by place
@@ -335,9 +344,10 @@ response side needs no arbitration.
    7     queue register-file write                 source tile              queue address
    ====  ========================================  =======================  ===============================================
 
-Two cycles go to the request and two to the response, as the specification
-allows. The longest leg is edge 1 to edge 2 from the spine middle to the
-farthest bank tile, which takes about 0.58 ns at SS with arbitration.
+Two cycles go to the request and two to the response, as the Sugarbird-SRM
+specification, Known risks, allows. The longest leg is edge 1 to edge 2, from
+the spine middle to the farthest bank tile. With arbitration it takes about
+0.58 ns at SS.
 
 Refill
 ~~~~~~
@@ -346,20 +356,20 @@ A refill is accepted in the west input register (edge 0), passes the middle
 refill register (edge 1) and the bank write register in the tile (edge 2), and
 is written into its SRAM at edge 3. That is 3 cycles against the bound of 5.
 
-The dispatcher releases rows without waiting for refills, and this order makes
-that safe. The earliest SRAM read for a row accepted at edge M is at M+6 (the
-dispatch input register, the middle stage, the tile descriptor register, the
-fetcher request, the crossbar and the bank read register come first). A refill
-accepted at edge N is written at N+3. A row accepted in the same cycle as a
-refill or later therefore sees it, with three cycles to spare. Any change to
-either pipeline must keep this order.
+The dispatcher releases rows without waiting for refills, and the order of the
+two pipelines makes this safe. The earliest SRAM read for a row accepted at
+edge M is at M+6 (the dispatch input register, the middle stage, the tile
+descriptor register, the fetcher request, the crossbar and the bank read
+register come first). A refill accepted at edge N is written at N+3. A row
+accepted in the same cycle as a refill or later therefore sees it, with three
+cycles to spare. Any change to either pipeline must keep this order.
 
-A refill write takes only the one 256x64 SRAM that it writes. The bank's
-arbiter holds back only a read that would reach that SRAM at the same edge. It
-knows this a cycle ahead from the word address in the middle refill register,
-and reads of the other three SRAMs go ahead. Blocking the whole bank instead
-would stall every source whose queue head waits on it, and in a cycle model of
-full-rate refills that dropped the engine from 8.0 to about 4.9 products a
+A refill write occupies only the 256x64 SRAM that it writes. The bank arbiter
+holds back only a read that would reach that SRAM at the same edge. It knows
+this one cycle ahead from the word address in the middle refill register, and
+reads of the other three SRAMs go ahead. Blocking the whole bank would instead
+stall each source whose queue head waits on that bank. In a cycle model with
+full-rate refills, this dropped the engine from 8.0 to about 4.9 products a
 cycle.
 
 Floorplan
@@ -376,33 +386,33 @@ The tile core is sized from the estimate:
 - At 53% utilization the core is (2,900 + 4,450) / 0.53, about 13,800 um2, or
   about 118 um square.
 
-The real outline follows the first synthesis. At ``RADIX`` 8 the tile's cells
-take 5,061 um2, so at 53% the core is 133.97 x 134.19 um (52.9% with the
+The real outline follows the first synthesis. At ``RADIX`` 8 the tile cells
+take 5,061 um2. At 53% this gives a core of 133.97 x 134.19 um (52.9% with the
 macros), about 16 um wider than the estimate.
 
 The bank SRAMs are placed in two columns of two along the west and east edges,
-starting at the north edge. Their pins (all on M4, on the macro's left side)
-face the middle, so the west column is mirrored. The register file is placed
-below the west column, which gives a stack of 42.0 + 42.0 + 28.0 = 112 um
-inside the 118 um height. The two partial-row SRAMs sit side by side at the
-south middle with their pins facing a common channel. Logic fills the middle.
-Every macro sits flush with the core edge, because rows shorter than about
-14 um beside a macro get no tap cell.
+starting at the north edge. Their pins (all on M4, on the left side of the
+macro) face the middle, and the west column is therefore mirrored. The register
+file is placed below the west column, which gives a stack of 42.0 + 42.0 + 28.0
+= 112 um inside the 118 um height. The two partial-row SRAMs sit side by side
+at the south middle with their pins facing a common channel. The standard cells
+fill the middle. Each macro is placed flush with the core edge, because rows
+shorter than about 14 um beside a macro get no tap cell.
 
-All 456 signal pins are on the north edge in the tile's own orientation. The
-84.6 um between the bank columns holds about 1,760 M5 tracks at the 48 nm pitch,
-which leaves about four tracks for every pin. The tile routes on M1 to M5, with
-its power pins on M5.
+All 456 signal pins are on the north edge of the unmirrored tile. The 84.6 um
+between the bank columns holds about 1,760 M5 tracks at the 48 nm pitch, which
+leaves about four tracks per pin. The tile routes on M1 to M5, and its power
+pins are on M5.
 
 Top
 ~~~
 
 The tiles are placed in four columns of pairs on either side of the spine. The
 south row (``u_tile_0``, 2, 4, 6 from west to east) is placed R0, and the north
-row (``u_tile_1``, 3, 5, 7) MX, so both rows face the spine with their pins in
-the same order from west to east. Channels between tiles in a row are at most
-10 um. The crossbar is placed at the middle of the spine, so that no request or
-response leg is longer than about half the die.
+row (``u_tile_1``, 3, 5, 7) MX. Both rows then face the spine, with their pins
+in the same order from west to east. Channels between tiles in a row are at
+most 10 um. The crossbar is placed at the middle of the spine, so that no
+request or response leg is longer than about half the die.
 
 The spine height comes from the signals that cross its middle from west to
 east.
@@ -421,84 +431,94 @@ east.
    total                                           about 1,300
    ==============================================  ===========
 
-The total grows to about 1,500 if the crossbar's west face takes all the west
-tiles' ports.
+The total grows to about 1,500 if the west face of the crossbar takes the ports
+of all the west tiles.
 
 The crossing wires use M4 and M6, the horizontal layers above the cell rows.
-The technology LEF (``$FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef``)
-gives M4 a pitch of 48 nm and M6 a pitch of 64 nm. A 40 um spine therefore
-holds 833 + 625 = 1,458 tracks, or about 1,100 at the router's 75% derating,
-which is short of the count. A spine of 55 um holds 1,146 + 859 = 2,005 tracks,
-about 1,500 after derating, so we plan a spine of about 55 um. The die is then
-4 x 118 + 3 x 10 = 502 um wide plus margins, or about 510 um, and
-2 x 118 + 55 = 291 um high. That gives about 510 x 290 um (1.76:1, against the
-specification's about 1.8:1). With the real tile the die is 578.88 x 332.10 um
-(1.74:1), with channels of 9.98 um and a spine of 55.08 um. A band of M6 over each row's spine-side rim is
-kept free of power via stacks for the overflow, and its width follows the first
-global route.
+The technology LEF
+(``$FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef``) gives M4 a pitch
+of 48 nm and M6 a pitch of 64 nm. A 40 um spine therefore holds 833 + 625 =
+1,458 tracks. At the router's 75% derating that is about 1,100, which is short
+of the count. A spine of 55 um holds 1,146 + 859 = 2,005 tracks, or about 1,500
+after derating, and we therefore plan a spine of about 55 um. The die is then 4
+x 118 + 3 x 10 = 502 um wide plus margins (about 510 um) and 2 x 118 + 55 = 291
+um high. This gives about 510 x 290 um (1.76:1), against the specification's
+aspect ratio of about 1.8:1. With the real tile the die is 578.88 x 332.10 um
+(1.74:1), with channels of 9.98 um and a spine of 55.08 um. Over the spine-side
+rim of each tile row, a band of M6 is kept free of power via stacks for the
+overflow. Its width follows the first global route.
 
-Top signals route on M2 to M7. M8 and M9 carry the power mesh, which is joined
-down to the tiles' M5 pins by via stacks.
+Top signals route on M2 to M7. M8 and M9 carry the power mesh, and via stacks
+join it down to the M5 power pins of the tiles.
 
 Power
 ~~~~~
 
-The top's grid is a mesh of straps on M8 (1.6 um, along the spine) and M9
-(6.4 um, across it). Each rail has a mesh strap every 40 um on both layers, and
-the two rails alternate 20 um apart. One M8 strap lies on the spine's centre
-line. The bands over the tile rows' rims then lie between 27.5 and 37.5 um from
-that line, between the straps at 20 and 40 um, so no M8 strap and no via stack
-lands in either band. Over both tile rows, four more M8 straps in each half
-pitch, alternating rails, give every tile M5 strap a landing of each rail every
-8 um, 574 a rail for each tile. Every tile's M5 power pins are joined to the M8
-straps above them by via stacks (M5 to M6 to M7 to M8) with eight rows of cuts,
-so that their M6 pads stay 0.6 um tall, under M6's 0.64 um maximum width.
+The power grid of the top is a mesh of straps on M8 (1.6 um wide, along the
+spine) and M9 (6.4 um wide, across it). On both layers each rail has a mesh
+strap every 40 um, and the two rails alternate 20 um apart. One M8 strap lies
+on the centre line of the spine. The bands over the rims of the tile rows then
+lie between 27.5 and 37.5 um from that line, between the straps at 20 and 40
+um. No M8 strap or via stack therefore lands in either band. Over both tile
+rows, four more M8 straps are added in each half pitch, with alternating rails.
+Each M5 strap of a tile then has a landing of each rail every 8 um, which is
+574 landings per rail for each tile. The M5 power pins of each tile are joined
+to the M8 straps above them by via stacks (M5 to M6 to M7 to M8) with eight
+rows of cuts. With eight rows the M6 pads stay 0.6 um tall, under the 0.64 um
+maximum width of M6.
 
-The spine's cells hang on M1 and M2 rails and on M5 straps of 0.216 um every
-2.976 um, which run up and down the spine to the M8 straps. Over the spine each
-rail gets two more M8 straps: the off-centre rail (VDD) at 10 um either side of
-the centre line, and the centre-line rail (VSS) 1.7 um inside the spine's
-edges. No spine cell is then more than about 10 um of M5 from an M8 strap of its
-rail. Each extra strap's stacks take the M6 tracks under it, about 25, so the
-spine gets no more than these four. The M5 straps stop 0.5 um from the tiles,
-inside the rows' 1 um halo, so that they reach the rail at the edge of the rows
-next to a tile.
+The spine cells are powered from M1 and M2 rails and from M5 straps 0.216 um
+wide at a 2.976 um pitch, which run north to south across the spine to the M8
+straps. Over the spine each rail gets two more M8 straps. The VDD straps lie 10
+um either side of the centre line, and the VSS straps, whose rail has the strap
+on the centre line, lie 1.7 um inside the spine edges. No spine cell is then
+more than about 10 um of M5 away from an M8 strap of its rail. The stacks of
+each extra strap take about 25 M6 tracks under it, and the spine therefore gets
+only these four. The M5 straps stop 0.5 um from the tiles, inside the 1 um halo
+of the rows, so that they reach the rail at the edge of the rows next to a
+tile.
 
-Each rail is fed from its own array of bumps at a 40 um pitch with 16 um pads.
-The two arrays interleave as a checkerboard, and every pad is centred on a
-crossing of an M8 and an M9 strap of its own rail. The M9 columns are centred on
-the core, and each side of the die gets one more column of the rail that would
-otherwise end 30 to 40 um from the edge (VSS at the west, VDD at the east), on a
-1.6 um M9 strap 6.6 um from the side, with its pads moved in to stay on the die.
-That gives 112 VDD and 98 VSS pads. Sign-off takes the bumps as
-source points on the M9 strap under each pad, five points 4 um apart across the
-pad. ``scripts/bumps.py`` derives the points from the die size and the mesh
-settings and writes ``signoff/srm_top.bumps.toml``, which the top's sign-off
-configuration includes. It must be run again whenever the die changes.
+Each rail is fed from a separate array of bumps at a 40 um pitch with 16 um
+pads. The two arrays interleave as a checkerboard, and each pad is centred on a
+crossing of an M8 and an M9 strap of the same rail. The M9 columns are centred
+on the core. On each side of the die, the rail whose columns would otherwise
+end 30 to 40 um from the edge (VSS at the west, VDD at the east) gets one more
+column. It is a 1.6 um M9 strap 6.6 um from the side, with its pads moved
+inward to stay on the die. This gives 112 VDD and 98 VSS pads. Sign-off takes
+the bumps as source points on the M9 strap under each pad, five points 4 um
+apart across the pad. ``scripts/bumps.py`` derives the points from the die size
+and the mesh settings and writes ``signoff/srm_top.bumps.toml``, which the
+sign-off configuration of the top includes. The script must be run again
+whenever the die changes.
 
 The IR-drop limit of 3% per rail is divided into 2% for the top and 1% inside
 the tile, because the drops of the two levels add. Macro power for the analysis
-is 3 mW for each 256x64 SRAM and 2 mW for each 64x64 register file, 20 mW a
-tile. Two scripts check the grid:
+is 3 mW for each 256x64 SRAM and 2 mW for each 64x64 register file, or 20 mW
+per tile. Two scripts check the grid:
 
-- ``scripts/check_tile_supply.tcl`` fails unless every M5 shape of every tile's
-  VDD and VSS pins carries a stack from an M8 strap of its net.
-- ``scripts/ir_drop.tcl`` checks that every source point lies on an M9 strap of
-  its rail, then runs OpenROAD's static analysis at TT from those points. Each
-  tile draws its own cells' power at the default activity plus the macro power,
-  and M8 and M9 take sign-off's 0.01 kohm/um. The worst top cell must stay
-  within 2%.
+- ``scripts/check_tile_supply.tcl`` fails unless each M5 shape of the VDD and
+  VSS pins of each tile carries a stack from an M8 strap of its net.
+- ``scripts/ir_drop.tcl`` checks that each source point lies on an M9 strap of
+  its rail and then runs the OpenROAD static analysis at TT from those points.
+  Each tile draws the power of its cells at the default activity plus the macro
+  power, and M8 and M9 use the sign-off resistance of 0.01 kohm/um. The worst
+  top cell must stay within 2%.
 
-The top's sign-off analysis takes each tile's current at the centres of the
-tile's M5 pin shapes, so the drop that it shows at a tile is mostly the tile's
-own straps under a lumped load. The tile rows are therefore judged by splitting
-the levels. ``scripts/ir_drop.tcl`` spreads each tile's current over its
-landings and judges the top's drop there against 2%, and the tile's own
-sign-off analysis is fed only at those landings (``scripts/tile_ir_sources.py``
-writes them from the top's grid, for both orientations, and checks that the
-placed top has its stacks at exactly those points). The sum for every tile copy
-and rail is held to 3%. On the present grid (6e338a2) the worst copy sums to
-1.22% on VDD and 1.48% on VSS (estimate, run record "Closure, first round").
+The sign-off analysis of the top places the current of each tile at the centres
+of its M5 pin shapes. The drop that it reports at a tile is therefore mostly
+that of the tile straps under a lumped load. For the tile rows the check is
+split between the levels:
+
+- ``scripts/ir_drop.tcl`` spreads the current of each tile over its landings
+  and holds the drop of the top at those landings to 2%.
+- The tile sign-off analysis is fed only at the same landings.
+  ``scripts/tile_ir_sources.py`` writes them from the top grid for both
+  orientations and checks that the stacks of the placed top are at those
+  points.
+- The sum for each tile copy and rail is held to 3%.
+
+On the present grid (6e338a2) the worst copy sums to 1.22% on VDD and 1.48% on
+VSS (an estimate, run record "Closure, first round").
 
 .. table:: Worst static drop at a top cell, TT, from the bumps (tiles at 54.7 mW each)
 
@@ -510,20 +530,21 @@ and rail is held to 3%. On the present grid (6e338a2) the worst copy sums to
    as above, M5 stopping 0.5 um from the tiles      9.9 mV (1.41%)   9.9 mV (1.42%)
    ===============================================  ===============  ===============
 
-The first row was measured on the previous netlist (492 mW in all), the others
-on the current one (484 mW). The first mesh missed because a spine cell sat up to 20 um (VDD) or 27 um (VSS)
-of thin M5 from an M8 strap of its rail, with the collector at the east end
-drawing the most current. Feeding every M9 strap instead of the bumps gave the
-same figure, so the mesh above M8 and the bumps were not the cause. The second
-step left the edge rows next to the tiles without a via, because the M5 straps
-stopped at the same 1 um as the rows. On the final grid the average drop is
-1.8 mV on VDD and 3.0 mV on VSS, and all 656 tile supply shapes carry a stack.
-The activity is OpenROAD's default, so the figure is an estimate until
-sign-off runs it with the workload's activity.
+The first row was measured on the previous netlist (492 mW in all) and the
+others on the current netlist (484 mW). The first mesh failed because a spine
+cell could be up to 20 um (VDD) or 27 um (VSS) of thin M5 away from an M8 strap
+of its rail, and the collector at the east end draws the most current. Feeding
+every M9 strap directly instead of the bumps gave the same figure, which ruled
+out the mesh above M8 and the bumps. The second step left the edge rows next to
+the tiles without a via, because the M5 straps stopped at the same 1 um as the
+rows. On the final grid the average drop is 1.8 mV on VDD and 3.0 mV on VSS,
+and all 656 tile supply shapes carry a stack. The analysis uses the default
+activity of OpenROAD. The figure is therefore an estimate until sign-off runs
+it with the activity of the workload.
 
-Under the stack-free M6 band, a tile's M5 straps carry current along their
-length from the nearest stack. The tile's own analysis would miss that drop if
-it were fed at every M5 pin, which is why it is fed at the landings alone.
+Under the stack-free M6 band, the M5 straps of a tile carry current along their
+length from the nearest stack. A tile analysis fed at every M5 pin would miss
+that drop, and the tile analysis is therefore fed at the landings only.
 
 Clocking and resets
 -------------------
@@ -545,93 +566,99 @@ each level may be SLVT.
 The two clocks are asynchronous. The only path between them is the
 ``TILE_ENABLE`` handshake through ``srm_sync``, whose data is held stable while
 it crosses. The constraints bound the delay of that path instead of cutting it,
-with the reason written beside them.
+and the reason is written next to them.
 
-Every register group with a load enable is clocked through
-``srm_clock_gate``, and whole idle units are gated as well. The synchronized
-reset of the domain forces every gate open, because a synchronous reset behind
-a closed gate is never taken. The SRAM and register-file clock pins are not
-gated. A gate with one macro pin as its only sink gets no tree and drives about
-230 ps of slew at TT against the 60 ps clock slew bar. The pins hang on the
-register tree instead, and the macros' chip and port enables stop the access.
+Each register group with a load enable is clocked through ``srm_clock_gate``,
+and whole idle units are gated as well. The synchronized reset of the domain
+forces all gates open, because a synchronous reset behind a closed gate would
+not be taken. The SRAM and register-file clock pins are not gated. A gate with
+a single macro pin as its only sink gets no tree and drives about 230 ps of
+slew at TT, against the clock slew limit of 60 ps. The macro clock pins are
+connected to the register clock tree instead, and the chip and port enables of
+the macros stop the access.
 
-``core_rst_n`` and ``ring_rst_n`` are synchronized in their own domains by two
-flip-flops, and every register has a synchronous reset, because ASAP7's scan
-flip-flops have no asynchronous reset. Each tile takes its reset from its own
-register in the spine, one cycle after the top. The minimum lengths cover the
-synchronizer, the tile register, the gate latch and one more edge. They, and
-what each reset does alone, are given in Sugarbird-SRM interface, Resets.
+``core_rst_n`` and ``ring_rst_n`` are each synchronized in their domain by two
+flip-flops. All registers use a synchronous reset, because the ASAP7 scan
+flip-flops have no asynchronous reset. Each tile takes its reset from a
+separate register in the spine, one cycle after the top. The minimum reset
+lengths cover the synchronizer, the tile register, the gate latch and one more
+edge. The lengths, and what each reset does alone, are given in Sugarbird-SRM
+interface, Resets.
 
-Scan chains stay within a level. Each tile has four chains and the top two,
-one for each clock domain, which gives the 34 chains of the top's scan ports.
+Scan chains stay within a level. Each tile has four chains and the top has two
+(one for each clock domain), which gives the 34 chains at the scan ports of the
+top.
 
 Clock tree of the tile
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The tool builds the tile's tree with leaf clusters no wider than 15 um, so that
-no leaf spans a memory. The memories' clock pins are taken off the tool's macro
-tree before it is built. Each then hangs on a copy of the nearest leaf buffer,
-fed from the tree level whose arrival comes nearest the registers' mean at SS.
-The script is ``flow/cts.tcl``.
+The tool builds the tile clock tree with leaf clusters no wider than 15 um, so
+that no leaf spans a memory. The memory clock pins are removed from the macro
+tree of the tool before the tree is built. Each memory clock pin is then driven
+by a copy of the nearest leaf buffer, fed from the tree level whose arrival is
+nearest the mean register arrival at SS. The script is ``flow/cts.tcl``.
 
-No tile layer crosses a memory from east to west, because M5, the only layer
-above the memories, runs north to south. The tool places a clock gate's leaf
-buffers on the branch points of its own grid, and it can leave a leaf buffer on
-one side of a partial-row memory and the leaf's registers on the other. The
-first routed tile had such a leaf, routed round the memory with 288 ps of slew
-at TT. Registers that lie across a memory from their leaf buffer therefore get a
-driver of their own at their centre, an ICGx4 copy of their clock gate (or a
-copy of the buffer on an ungated leaf). Fed from a leaf, such a copy clocked its
-registers one gate delay late, 95 ps over the mean at SS, so each copy is fed
-from the tree level whose arrival at its registers comes nearest the registers'
-mean, as the memories' copies are.
+No tile routing layer crosses a memory from east to west, because M5, the only
+layer above the memories, runs north to south. The tool places the leaf buffers
+of a clock gate on the branch points of its grid. It can therefore leave a leaf
+buffer on one side of a partial-row memory and the registers of that leaf on
+the other side. The first routed tile had such a leaf, routed around the memory
+with 288 ps of slew at TT. Registers that lie across a memory from their leaf
+buffer therefore get a separate driver at their centre. This driver is an ICGx4
+copy of their clock gate, or a copy of the buffer on an ungated leaf. When it
+was fed from a leaf, such a copy clocked its registers one gate delay late (95
+ps over the mean at SS). Each copy is therefore fed from the tree level whose
+arrival at its registers is nearest the mean register arrival, in the same way
+as the memory copies.
 
-The tile's registers are held to a window of 5% of the period (53.3 ps) on
-either side of their mean clock arrival, at every corner. Sign-off holds the
-registers on port paths to the same window, because the top's port budgets are
-counted from the mean arrival, and a port register outside it moves the top's
-share of the cycle. Applied to every register, the window keeps the tile's own
-paths within the skew that the hold margin and the top's budgets assume. The
-clock report (``scripts/clock_report.tcl``) measures it at SS, TT and FF with
-extracted parasitics and fails a register outside it. The first routed tile
-spanned 219 to 344 ps around a mean of 249 ps at SS and failed it.
+At each corner the tile registers are held to a window of 5% of the period
+(53.3 ps) on either side of their mean clock arrival. Sign-off holds the
+registers on port paths to the same window. The port budgets of the top are
+counted from the mean arrival, and a port register outside the window would
+shift the share of the cycle left to the top. Applied to all registers, the
+window keeps the internal tile paths within the skew assumed by the hold margin
+and the top budgets. The clock report (``scripts/clock_report.tcl``) measures
+the window at SS, TT and FF with extracted parasitics and fails any register
+outside it. The first routed tile spanned 219 to 344 ps around a mean of 249 ps
+at SS and failed the check.
 
 Last repairs after routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ECO stage (``flow/eco.tcl``, between detailed route and the final stage)
-mends the last setup misses at SS without touching a wire. It extracts the
-routed layout, and every cell on a failing path takes its SLVT twin, which has
-the same outline and pins and differs only in its implant layers. Hold misses
-and slew misses would need new cells and routing, and the stage does not take
-them.
+fixes the remaining setup violations at SS without changing any wire. It
+extracts the routed layout and swaps each cell on a failing path for its SLVT
+equivalent, which has the same outline and pins and differs only in the implant
+layers. Hold and slew violations would need new cells and routing, and the
+stage does not fix them.
 
 Clock tree of the top
 ~~~~~~~~~~~~~~~~~~~~~
 
-Most of the top's registers talk to a tile, so the tree is built around the
-tiles. ``core_clk`` enters at the west end of the spine. A trunk of placed
-BUFx12f buffers runs along the spine's centre line to the middle of the die and
-splits there as an H-tree over the four tile columns, so that every column sees
-the same cells and about the same wire from the root. Each of the eight tile
-clock pins gets its own BUFx24 driver beside it. Each column also has a tap for
-the top's own registers and clock gates nearest to it, and the tool builds the
-trees below the taps. ``ring_clk`` gets a buffer beside its port and a small tree
-of its own at the west end.
+Most registers of the top connect to a tile, and the tree is therefore built
+around the tiles. ``core_clk`` enters at the west end of the spine. A trunk of
+placed BUFx12f buffers runs along the centre line of the spine to the middle of
+the die. There it splits as an H-tree over the four tile columns, so that each
+column sees the same cells and about the same wire length from the root. Each
+of the eight tile clock pins has a dedicated BUFx24 driver beside it. Each
+column also has a tap for the nearest top registers and clock gates, and the
+tool builds the trees below the taps. ``ring_clk`` gets a buffer beside its
+port and a separate small tree at the west end.
 
-A tile's registers are clocked one tile insertion delay after its clock pin.
-The tile's Liberty view gives that delay as its ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs, and we take their midpoint at SS. Chains of BUFx2
-in front of each tap put the mean arrival of the column's registers at the tile
-pins' mean arrival plus that midpoint. Paths from top registers to tile pins and
-back then see only the spread of the two trees, not the tile's insertion. The
-script is ``flow/cts_top.tcl``, which ``flow/cts.tcl`` runs at the top.
+The registers in a tile are clocked one tile insertion delay after the tile
+clock pin. The tile Liberty view gives that delay as ``min_clock_tree_path``
+and ``max_clock_tree_path`` arcs, and we take their midpoint at SS. Chains of
+BUFx2 in front of each tap set the mean arrival of the column registers to the
+mean arrival at the tile pins plus that midpoint. Paths from top registers to
+tile pins and back then see only the spread of the two trees, not the tile
+insertion delay. The script is ``flow/cts_top.tcl``, which ``flow/cts.tcl``
+runs at the top level.
 
-The run below was made on the placed top against views of the placed tile
-(``TILE_VIEW_STAGE=6_place``), with estimated parasitics, by ``flow/cts.tcl``
-on the current netlist placed with the grid before its last step (the M5 halo
-given under Power). Arrivals are the mean of the early and late arrival, after
-timing repair.
+The run below used ``flow/cts.tcl`` on the placed top, against views of the
+placed tile (``TILE_VIEW_STAGE=6_place``) and with estimated parasitics. The
+netlist is the current one, placed with the grid as it was before its last step
+(the M5 halo described under Power). Arrivals are the mean of the early and
+late arrivals, after timing repair.
 
 .. table:: Top clock tree, placed top, placed tile's views
 
@@ -649,13 +676,14 @@ timing repair.
    ``ring_clk`` mean arrival (spread)            182 (5)   129 (1)   100 (3)
    ============================================  ========  ========  ========
 
-The alignment works as built: the four columns came within 5 ps of their target
-at SS, and the offset follows the tile's insertion at the other corners to
-within 19 ps. The trunk takes 313 ps at SS to the column buffers, and the
-column delay chains 10 to 12 BUFx2 (about 190 to 230 ps), which the 5% derates
-charge to every path between a tile and a top register. The top's register
-clock pins meet 60 ps at TT with 30 ps to spare. The functional SDC sets no
-clock-path max transition, so TT is the only slew bar.
+The alignment works as built. At SS the four columns came within 5 ps of their
+target, and at the other corners the offset follows the tile insertion delay to
+within 19 ps. The trunk takes 313 ps at SS to the column buffers. Each column
+delay chain has 10 to 12 BUFx2 (about 190 to 230 ps), and the 5% derates charge
+this delay to each path between a tile and a top register. The register clock
+pins of the top meet the 60 ps limit at TT with 30 ps to spare. The functional
+SDC sets no clock-path maximum transition, and TT is therefore the only slew
+limit.
 
 .. table:: Timing of the same run around the repair in the tree stage
 
@@ -673,31 +701,33 @@ The worst setup paths run from the top into a tile, from
 ``u_tile_0/bank_rd_data[11]`` (-10.2 ps at SS). Paths from a tile into the top
 have 217 ps to spare. The worst hold paths run the other way, from
 ``u_tile_2`` into ``u_xbar/rsp_data[291]_reg`` (-0.5 ps at SS) and from
-``u_tile_4`` into the collector (5.8 ps at FF), both behind hold buffers. Both
-come from the placed tile that the run was built against, not from the tree:
+``u_tile_4`` into the collector (5.8 ps at FF), both after hold buffering. Both
+results come from the placed tile that the run was built against, and not from
+the tree:
 
-- A tile without a tree spreads its registers over 0 to 452 ps at SS, so the
-  midpoint that we align to lies about 200 ps after the tile's port registers
-  near the pin. The top's registers then launch late into the tile and capture
-  late from it, which costs setup one way and hold the other. The worst hold
-  endpoint before repair was the collector's ``arrive_data[46]_reg``, fed from
-  a tile's result port.
-- The placed view loads each tile clock pin with the tile's whole clock net
-  (572 fF), so its driver shows 495 ps of slew at SS. The routed tile's pin
-  drives one root buffer.
+- A tile without a tree spreads its register arrivals over 0 to 452 ps at SS.
+  The midpoint that we align to then lies about 200 ps after the tile port
+  registers near the pin. The top registers therefore launch late into the tile
+  and capture late from it, which costs setup in one direction and hold in the
+  other. Before repair the worst hold endpoint was ``arrive_data[46]_reg`` in
+  the collector, fed from a tile result port.
+- The placed view loads each tile clock pin with the whole tile clock net (572
+  fF), and the driver therefore shows 495 ps of slew at SS. In the routed tile
+  the pin drives one root buffer.
 
-The hold repair is at the tool's limit here. A run on the previous netlist
-ended at -88.9 ps (SS) with 8,824 hold buffers, and a run on the final grid's
-placement stopped with RSZ-0060 (maximum buffer count) after 8,714 buffers at
--74.1 ps, so the tree stage does not complete against the placed tile's views.
-The tree is therefore to be judged again against the routed tile's views, the
-flow's default, before any change to the alignment.
+Here the hold repair reaches the limit of the tool. A run on the previous
+netlist ended at -88.9 ps (SS) with 8,824 hold buffers. A run on the placement
+with the final grid stopped with RSZ-0060 (maximum buffer count) after 8,714
+buffers at -74.1 ps. The tree stage therefore does not complete against the
+views of the placed tile. Before any change to the alignment, the tree will be
+evaluated again against the views of the routed tile, which is the default of
+the flow.
 
 Port budgets
 ------------
 
-The top's budgets are those of the specification, counted from the mean clock
-arrival.
+The port budgets of the top are those of the Sugarbird-SRM specification,
+Floorplan and targets, counted from the mean clock arrival.
 
 .. table:: Top port budgets
 
@@ -713,12 +743,13 @@ arrival.
 ``out_ready`` gets the activation budget, because its sender sits as close as
 the activation source.
 
-Every tile port is registered just inside the tile edge, in both directions.
-The tile therefore keeps a fixed share of the cycle at each port, and that share
-holds in all eight placements and in both orientations. From the pin to its
-first register the tile needs its input buffer, the wire to the register, setup
-and the difference in clock insertion. We give the tile 35% of the period at
-every port and the top the other 65%. These are the plan's budgets.
+Each tile port is registered just inside the tile edge, in both directions. The
+tile therefore keeps a fixed share of the cycle at each port, and that share
+holds in all eight placements and in both orientations. Between the pin and the
+first register, the tile needs an input buffer, the wire to the register, the
+setup time and the difference in clock insertion. We give the tile 35% of the
+period at each port and the top the remaining 65%. The table gives these
+planned tile budgets.
 
 .. table:: Tile port budgets
 
@@ -734,7 +765,7 @@ every port and the top the other 65%. These are the plan's budgets.
    =========  ========================  ====================  ==============================================
 
 The longest top leg is the crossbar leg from the spine middle to the farthest
-bank tile. The top's share less the 28 ps setup uncertainty leaves 665 ps. The
+bank tile. The top share less the 28 ps setup uncertainty leaves 665 ps. The
 leg takes about 0.58 ns at SS with arbitration, or about 0.61 ns with 5% OCV,
 which leaves about 55 ps.
 
@@ -742,10 +773,10 @@ Verification plan
 -----------------
 
 The reference model (Python) is written from Sugarbird-SRM interface and
-defines every result bit for bit, including the merge order and the cut rows.
+defines each result bit for bit, including the merge order and the cut rows.
 The self-checking top-level testbench is written from the same note, not from
-the RTL, and checks every output beat against the model. Its runs are selected
-by ``+test=``.
+the RTL, and checks each output beat against the model. Runs are selected with
+``+test=``.
 
 .. table:: Testbench runs
 
@@ -773,32 +804,33 @@ by ``+test=``.
                         started in every cycle of two ``TILE_ENABLE`` transfers (below)
    ===================  ====================================================================  ==================================
 
-The runs ``random``, ``boundary``, ``refill_race``, ``reset`` and ``ring`` start
-from a random state. Every register and memory is filled at random
-(``+verilator+rand+reset+2``, seeds 11 to 15 in ``design.json``), and the
-power-up reset, both resets at their minimum length, must clear it before the
-run's own checks. Such a run fails if the output registers read 0 before the
-first clock edge, since the random start would then not have taken effect. The
-other runs start from zeros.
+The runs ``random``, ``boundary``, ``refill_race``, ``reset`` and ``ring``
+start from a random state. All registers and memories are filled with random
+values (``+verilator+rand+reset+2``, seeds 11 to 15 in ``design.json``). The
+power-up reset, with both resets at their minimum length, must clear this state
+before the checks of the run begin. Such a run fails if the output registers
+read 0 before the first clock edge, because the random start would then not
+have taken effect. The other runs start from zeros.
 
 Resets across the TILE_ENABLE crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ``TILE_ENABLE`` handshake is a four-phase loop of six ``ring_clk`` cycles
-(24 ns) that runs all the time and carries the ring register's value on every
-turn. A reset can meet a transfer in any of its phases, and a core reset that
-ends while a transfer of an older value is still on offer must not take that
+(24 ns). It runs continuously and carries the value of the ring register on
+each turn. A reset can meet a transfer in any of its phases. A core reset that
+ends while a transfer of an older value is still offered must not take that
 value.
 
 Each step of ``reset_crossing`` begins with both resets and with ``ring_clk``
-aligned to ``core_clk``, so the handshake runs the same course in every step. A
-write of 0 follows, placed so that its data byte reaches the ring register on
-the edge that starts a transfer. That transfer still carries the old value 0xFF
-and the next one carries 0. The reset starts a fixed time after the data byte,
-one cycle of its own clock later in each step. The bench does not reach inside
-the design, so the phase that each step meets was read once from a monitor bound
-into ``srm_ring``. The four-state run finds the phases from the handshake's own
-registers and fails if it misses one.
+aligned to ``core_clk``, so that the handshake follows the same sequence in
+each step. A write of 0 follows. It is timed so that its data byte reaches the
+ring register on the edge that starts a transfer. That transfer still carries
+the old value 0xFF, and the next transfer carries 0. The reset starts a fixed
+time after the data byte, one cycle of its own clock later in each step. The
+bench does not probe signals inside the design. The phase met by each step was
+therefore read once from a monitor bound into ``srm_ring``. The four-state run
+finds the phases from the registers of the handshake and fails if it misses
+one.
 
 .. table:: Handshake phases met by the core reset steps (start after the data byte)
 
@@ -843,19 +875,20 @@ registers and fails if it misses one.
                     cases)                           as above; every phase met
    ===============  ===============================  =====================================================
 
-Every row is checked against the model. A quarter ring cycle is shorter than a
-``core_clk`` cycle, so the ring sweep also meets phases 2 and 6, which last one
-``core_clk`` cycle. The bench lets the core take a value in the first two
-``core_clk`` edges after ``ring_rst_n`` falls, the delay of the core's
-synchronizer of the ring reset. Sugarbird-SRM interface, Resets says only that
-the core takes no new value while ``ring_rst_n`` is asserted.
+Each row is checked against the model. A quarter ring cycle is shorter than a
+``core_clk`` cycle, and the ring sweep therefore also meets phases 2 and 6,
+which last one ``core_clk`` cycle. The bench lets the core take a value in the
+first two ``core_clk`` edges after ``ring_rst_n`` falls, which is the delay of
+the core synchronizer for the ring reset. Sugarbird-SRM interface, Resets,
+states only that the core takes no new value while ``ring_rst_n`` is asserted.
 
-With the guard against a transfer already under way at the end of a core reset
-(``primed`` in ``srm_ring``) removed from a copy of the RTL, ``reset_crossing``
-fails in its first six core reset steps and the four-state run in phases 1 and
-2 of the old value's transfer, while ``reset`` and ``ring`` pass.
+The guard against a transfer already under way at the end of a core reset
+(``primed`` in ``srm_ring``) was removed from a copy of the RTL. With that
+copy, ``reset_crossing`` fails in its first six core reset steps, and the
+four-state run fails in phases 1 and 2 of the transfer of the old value. The
+``reset`` and ``ring`` runs still pass.
 
-The project's own scripts cover what the ``signoff`` command does not measure:
+Project scripts cover what the ``signoff`` command does not measure:
 
 - ``tests/latency`` measures the fetch latency of all 64 tile-bank pairs and
   the refill latency to every bank against the bounds of 9 and 5 cycles.
@@ -875,18 +908,18 @@ The project's own scripts cover what the ``signoff`` command does not measure:
   lists the memory clock pins' slews at every corner.
 - ``scripts/check_level.py`` holds a final database to its utilization band,
   outline and aspect, channels between tiles and SLVT share.
-- ``scripts/check_tile_supply.tcl`` and ``scripts/ir_drop.tcl`` check that every
-  tile supply pin is joined from the top's mesh and that the top's own static
-  drop from the bumps stays within its 2%.
+- ``scripts/check_tile_supply.tcl`` and ``scripts/ir_drop.tcl`` check that each
+  tile supply pin is joined from the top mesh and that the static drop of the
+  top from the bumps stays within 2%.
 - ``scripts/check_floorplan.py`` holds the placed tile and the flow settings to
   the floorplan and scan targets (utilization, keep-outs, pin sides, macro
   orientation, chains and routing layers), in CI.
 
 ``make signoff`` rebuilds both levels from a clean checkout to GDS, runs the
-``signoff`` command on each and then every script above, and ends on one line a
-check. It runs outside CI. Sign-off is the ``signoff`` command, configured in
-``signoff/`` for the tile and for the top. Until a full run passes at both
-levels, every miss stays in ``signoff/pending`` with its figure.
+``signoff`` command on each level and then all the scripts above, and ends with
+one line per check. It runs outside CI. Sign-off is the ``signoff`` command,
+configured in ``signoff/`` for the tile and for the top. Until a full run
+passes at both levels, each miss stays in ``signoff/pending`` with its figure.
 
 RTL freeze
 ----------
