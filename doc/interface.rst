@@ -1,16 +1,13 @@
 Sugarbird-SRM interface
 =======================
 
-Sugarbird-SRM multiplies sparse activation rows by sparse weight rows held in its
-own banks and returns one merged, sorted output row for every activation row.
-This note gives what is seen at the ports of ``srm_top`` and ``srm_tile``, the
-beat formats, the configuration registers, the arithmetic, and the outcome
-wherever two requests meet on one address or resource. It is written so that a
-testbench can be built from it alone.
+Sugarbird-SRM multiplies sparse activation rows by sparse weight rows held in
+the engine's banks and returns one merged, sorted output row for each
+activation row.
 
-All numbers are decimal unless written with ``0x``. Bit fields are given as
-``[msb:lsb]``; a field that is not listed is reserved, must be driven 0 and is
-ignored on input. ``RADIX`` is 4.
+Numbers are decimal unless written with ``0x``. Bit fields are given as
+``[msb:lsb]``. A field that is not listed is reserved. It must be driven 0 and
+is ignored on input. ``RADIX`` is 4.
 
 Operation
 ---------
@@ -22,7 +19,7 @@ one bank. Refill beats write the store one word at a time.
 An activation row is a list of nonzeros. Each activation nonzero carries a BF16
 value and selects one weight row by bank, start word and length. The result row
 holds, for every column that occurs in any selected weight row, the sum over the
-activation nonzeros of ``a * w``. Columns come out in ascending order. Every
+activation nonzeros of ``a * w``. Columns come out in ascending order. Each
 accepted activation row produces exactly one output beat with ``out_last`` set,
 and no beat after it.
 
@@ -54,10 +51,10 @@ Parameters
 Ports of srm_top
 ----------------
 
-Every input is sampled on the rising edge of its clock. Every output is driven
-from a register, except that ``act_ready`` and ``refill_ready`` also pass an AND
-gate with the synchronized core reset, so that they fall within two edges of
-its assertion.
+All inputs are sampled on the rising edge of their clock, and all outputs are
+driven from registers. The exceptions are ``act_ready`` and ``refill_ready``,
+which also pass through an AND gate with the synchronized core reset so that
+they fall within two edges of its assertion.
 
 .. list-table::
    :header-rows: 1
@@ -179,17 +176,17 @@ its assertion.
      - scan chain outputs
 
 Scan chains 0 to 31 run through the tiles (chains ``4t`` to ``4t+3`` in
-``u_tile_t``), chain 32 through the top's ``core_clk`` registers and chain 33
-through its ``ring_clk`` registers. Before scan insertion, ``scan_out[31:0]``
-is wired from the tiles' own ``scan_out`` ports, which are 0 in the RTL, and
-``scan_out[33:32]`` is 0.
+``u_tile_t``). Chain 32 runs through the ``core_clk`` registers of the top and
+chain 33 through its ``ring_clk`` registers. Before scan insertion,
+``scan_out[31:0]`` is wired from the ``scan_out`` ports of the tiles, which are
+0 in the RTL, and ``scan_out[33:32]`` is 0.
 
 Activation beat
 ~~~~~~~~~~~~~~~
 
-A row is one or more beats; the beat with ``last`` set ends it. A beat carries
-0, 1 or 2 nonzeros. ``tag`` and ``row_nnz`` are read from the first beat of a
-row only.
+A row is one or more beats, and the beat with ``last`` set ends it. A beat
+carries 0, 1 or 2 nonzeros. ``tag`` and ``row_nnz`` are read from the first
+beat of a row only.
 
 .. list-table::
    :header-rows: 1
@@ -225,16 +222,17 @@ row only.
      - ``row_nnz``
      - nonzeros in the whole row, 0 to 63
 
-A weight row occupies words ``start`` to ``start + ceil(length / 2) - 1`` of its
-bank; the word address wraps at 1,024. Nonzero ``2k`` of the row is the low
-half of word ``start + k`` and nonzero ``2k + 1`` its high half. An odd length
-ignores the high half of the last word. The columns of a weight row must
-strictly ascend; a row that breaks this still merges deterministically, as the
-model defines, but its output is no longer sorted.
+A weight row occupies words ``start`` to ``start + ceil(length / 2) - 1`` of
+its bank, and the word address wraps at 1,024. Nonzero ``2k`` of the row is the
+low half of word ``start + k`` and nonzero ``2k + 1`` its high half. With an
+odd length the high half of the last word is ignored. The columns of a weight
+row must be in strictly ascending order. A row that breaks this rule still
+merges deterministically, as defined by the model, but its output is no longer
+sorted.
 
 ``row_nnz`` lets the dispatcher start a row only in a tile that can hold all of
 it. If it understates the row, the row is still processed correctly, but the
-dispatcher may wait on that tile mid-row and hold the activation stream.
+dispatcher may wait on that tile mid-row and hold up the activation stream.
 A ``row_nnz`` above the longest row (16) is taken as 16, and 0 as 1, because
 the tile keeps no more than 16 descriptors of a row and an empty row still
 takes one slot.
@@ -264,27 +262,27 @@ Refill beat
 Output beat
 ~~~~~~~~~~~
 
-Entry ``i`` (0 to 7) of ``out_data`` is ``[32i+15:32i]`` column and
-``[32i+31:32i+16]`` BF16 value. Entries ``0`` to ``out_count - 1`` are valid,
-the rest are 0. Every beat but the last of a row holds 8 entries. The last beat
-holds 0 to 8; a row with no result column (no nonzeros, or only empty weight
-rows) is one beat with ``out_count`` 0 and ``out_last`` 1.
+Entry ``i`` (0 to 7) of ``out_data`` holds the column in ``[32i+15:32i]`` and
+the BF16 value in ``[32i+31:32i+16]``. Entries ``0`` to ``out_count - 1`` are
+valid, and the rest are 0. All beats of a row except the last hold 8 entries.
+The last beat holds 0 to 8. A row with no result column (no nonzeros, or only
+empty weight rows) is one beat with ``out_count`` 0 and ``out_last`` 1.
 
-Beats of one row leave in column order. Beats of different rows interleave in
-any order; the order of rows at the output is free. ``out_tag`` tells them
-apart, so the sender must not have two rows with one tag in flight if it needs
-to match them.
+Beats of one row leave in column order. Beats of different rows can interleave
+in any order, and the order of rows at the output is free. Rows are told apart
+by ``out_tag``. A sender that needs to match results to rows must not have two
+rows with the same tag in flight.
 
 Configuration ring
 ~~~~~~~~~~~~~~~~~~
 
-The ring carries packets of three bytes, each byte with ``ring_in_frame`` 1:
-``hop``, ``command`` and ``data``. Every byte passes to ``ring_out_*`` two
-``ring_clk`` cycles after it enters. A node whose packet arrives with ``hop`` 0
-is the target: it performs the command and sends the packet on with ``hop``
-``0xFF``. Any other node sends it on with ``hop - 1``. Bytes of a frame after
-the third pass unchanged. A frame shorter than three bytes changes no register,
-but its hop byte is still sent on as above.
+The ring carries packets of three bytes (``hop``, ``command`` and ``data``),
+each byte with ``ring_in_frame`` at 1. Each byte appears on ``ring_out_*`` two
+``ring_clk`` cycles after it enters. A node that receives a packet with ``hop``
+0 is the target. It performs the command and sends the packet on with ``hop``
+``0xFF``. Any other node sends the packet on with ``hop - 1``. Bytes of a frame
+after the third pass unchanged. A frame shorter than three bytes changes no
+register, but its hop byte is still sent on as above.
 
 ``command[7]`` is 1 for a read and 0 for a write, and ``command[6:0]`` the
 register address. A write stores ``data`` in the register. A read replaces
@@ -315,17 +313,18 @@ register address. A write stores ``data`` in the register. A read replaces
      - 4
      - merge radix
 
-Other addresses read 0 and ignore writes. A tile whose bit is cleared finishes
-the rows that it holds. A new ``TILE_ENABLE`` value takes effect in the core
-domain at most 40 ns after the write's data byte enters the ring node. While
-``TILE_ENABLE`` is 0, ``act_ready`` is 0, also in the middle of a row; the rest
-of that row is accepted once a tile is enabled again.
+Reads of other addresses return 0, and writes to them are ignored. A tile whose
+bit is cleared finishes the rows that it holds. A new ``TILE_ENABLE`` value
+takes effect in the core domain at most 40 ns after the data byte of the write
+enters the ring node. While ``TILE_ENABLE`` is 0, ``act_ready`` is 0, also in
+the middle of a row. The rest of that row is accepted once a tile is enabled
+again.
 
 Ports of srm_tile
 -----------------
 
-Every port is registered just inside the tile, in both directions. All run on
-``core_clk``. Credits are single-cycle pulses, one per freed entry.
+Each port is registered just inside the tile, in both directions, and all ports
+run on ``core_clk``. Credits are single-cycle pulses, one per freed entry.
 
 .. list-table::
    :header-rows: 1
@@ -391,11 +390,15 @@ Every port is registered just inside the tile, in both directions. All run on
      - 1, 4, 4
      - scan
 
-Credit counters start full when reset ends: 16 descriptor slots at the
-dispatcher, 4 request entries at the tile, 5 result entries at the tile. The
-collector returns a result credit when it has placed the entry in a packing
-beat, and keeps one credit back for each closed beat that waits for the east
-port, so even a run of one-entry rows finds room.
+Credit counters start full when reset ends:
+
+- 16 descriptor slots at the dispatcher
+- 4 request entries at the tile
+- 5 result entries at the tile
+
+The collector returns a result credit when it has placed the entry in a packing
+beat. It keeps back one credit for each closed beat that waits for the east
+port, and a run of one-entry rows therefore still finds room.
 
 .. list-table:: Tile words
    :header-rows: 1
@@ -424,15 +427,16 @@ port, so even a run of one-entry rows finds room.
    * - ``res_data``
      - 67
      - ``[15:0]`` column, ``[47:16]`` FP32 sum, ``[63:48]`` tag, ``[64]`` last,
-       ``[65]`` error, ``[66]`` entry valid. The last entry of a row has last 1;
-       an empty row sends one entry with entry valid 0 and last 1.
+       ``[65]`` error, ``[66]`` entry valid. The last entry of a row has last 1.
+       An empty row sends one entry with entry valid 0 and last 1.
 
 A tile row uses ``max(1, n)`` descriptor slots for ``n`` nonzeros.
 
 Pipelines
 ---------
 
-Fetch, counted in ``core_clk`` edges from the fetcher's request register:
+The fetch pipeline, counted in ``core_clk`` edges from the request register of
+the fetcher, is as follows.
 
 .. list-table::
    :header-rows: 1
@@ -456,12 +460,12 @@ Fetch, counted in ``core_clk`` edges from the fetcher's request register:
    * - 7
      - queue register file write
 
-A fetch that waits in no queue therefore takes 7 cycles from its request
-register to its queue write, for every tile and bank. The bound is 9.
+A fetch that does not wait in a queue therefore takes 7 cycles from its request
+register to its queue write, for any tile and bank, against a bound of 9.
 
-Refill: edge 0 is the west input register that accepts the beat, edge 1 the
-middle refill register, edge 2 the bank write register in the tile and edge 3
-the SRAM write. The bound from the west pins is 5.
+In the refill pipeline, edge 0 is the west input register that accepts the
+beat, edge 1 the middle refill register, edge 2 the bank write register in the
+tile and edge 3 the SRAM write. The bound from the west pins is 5.
 
 Requests that meet
 ------------------
@@ -474,14 +478,14 @@ Requests that meet
    * - Refill and fetch of one word
      - A refill accepted at edge ``N`` is seen by every row whose first
        activation beat is accepted at edge ``N`` or later. A row accepted
-       earlier sees the old or the new word; the order is free.
+       earlier sees either the old or the new word, and the order is free.
    * - Refill and read of one SRAM in one cycle
      - Cannot happen. The arbiter of the bank holds back, for one cycle, any
        read that would reach the SRAM that the refill in the middle register
        writes. Reads of the bank's other three SRAMs go ahead.
    * - Two tiles read one bank in one cycle
-     - The bank's round-robin arbiter grants one; the other waits in its
-       request queue. Latency grows, results do not change.
+     - The round-robin arbiter of the bank grants one, and the other waits in
+       its request queue. Latency grows, but results do not change.
    * - Two refills of one word
      - The later beat wins.
    * - Queue write and read of one register-file word
@@ -489,54 +493,56 @@ Requests that meet
        written, and is written again only after it has been read and freed.
    * - Two queues of a tile ready for a register-file read in one cycle
      - The merger reads one, in the round-robin order given in Sugarbird-SRM
-       plan, Merger; the other waits. Latency changes, results do not.
+       plan, Merger, and the other waits. Latency changes, but results do not.
    * - Two result rows at the east port
-     - Round robin between tiles by beat; rows interleave.
+     - Beats are granted round robin between tiles, and rows interleave.
    * - Equal columns in the merge
-     - Summed in the fixed order below; entries of equal column leave the tree
-       in ascending input order, with the partial row first.
+     - Summed in the fixed order below. Entries of equal column leave the
+       tree in ascending input order, with the partial row first.
 
 Arithmetic
 ----------
 
 BF16 and FP32 are the IEEE 754 binary formats with 8 and 24 bits of
-significand. The engine flushes subnormals: a subnormal input reads as zero of
-its sign, and a result whose magnitude is below ``2^-126`` is zero of its sign.
-Every NaN result is the quiet NaN ``0x7FC00000`` (FP32) or ``0x7FC0`` (BF16).
+significand. The engine flushes subnormals. A subnormal input reads as a zero
+of the same sign, and a result whose magnitude is below ``2^-126`` becomes a
+zero of its sign. A NaN result is always the quiet NaN ``0x7FC00000`` (FP32) or
+``0x7FC0`` (BF16).
 
-- Product ``p = a * w``: the exact product of two BF16 values, which has at
-  most 16 significant bits and so needs no rounding. It is ``inf`` with the
-  sign of the product when its magnitude is ``2^128`` or more, and zero of that
-  sign when below ``2^-126``. ``inf * 0`` is NaN. A NaN operand gives NaN.
-- Sum ``x + y``: FP32 addition with round to nearest even, then flushed as
-  above. Overflow gives ``inf``. ``inf + -inf`` is NaN. An exact zero sum of
-  operands of unlike sign is ``+0``; ``-0 + -0`` is ``-0``.
-- Reduction of a group of equal columns ``g0`` to ``g(m-1)``, in ascending
-  input order: for ``m`` 1 the sum is ``g0``. Otherwise ``E`` is
+- The product ``p = a * w`` is the exact product of two BF16 values. It has at
+  most 16 significant bits and needs no rounding. It is ``inf`` with the sign
+  of the product when its magnitude is ``2^128`` or more, and zero of that sign
+  when below ``2^-126``. ``inf * 0`` is NaN, and a NaN operand gives NaN.
+- The sum ``x + y`` is FP32 addition with round to nearest even, flushed as
+  above. Overflow gives ``inf``, and ``inf + -inf`` is NaN. An exact zero sum
+  of operands of unlike sign is ``+0``, and ``-0 + -0`` is ``-0``.
+- A group of equal columns ``g0`` to ``g(m-1)``, in ascending input order, is
+  reduced as follows. For ``m`` 1 the sum is ``g0``. Otherwise ``E`` is
   ``((g0 + g2) + g4) + ...`` over the even positions, ``O`` is
   ``((g1 + g3) + g5) + ...`` over the odd positions, and the sum is ``E + O``.
-  The order lets a two-stage adder take one product a cycle.
-- Output: FP32 to BF16 with round to nearest even. A result that rounds to
-  ``2^128`` or more is ``inf``.
+  This order lets a two-stage adder take one product a cycle.
+- The output is converted from FP32 to BF16 with round to nearest even. A
+  result that rounds to ``2^128`` or more is ``inf``.
 
-In a later pass the partial row's entry is the first of its group.
+In a later pass the entry from the partial row is the first of its group.
 
 Passes and errors
 -----------------
 
-A row of at most ``RADIX`` nonzeros is one pass. A longer row is merged in
-passes. Pass 1 takes up to ``RADIX`` weight rows, every later pass up to
-``RADIX - 1`` new ones, with the partial row on input 0. The last pass sends
-its result to the output, so it needs no buffer. A pass before it writes the
-partial row to the buffer, and the next pass reads it back. Its capacity is 512
-entries for pass 1 of a two-pass row and 256 entries otherwise. Pass 1 is
-planned against 512 entries first; if the weight rows that fit leave more than
-``RADIX - 1`` for later passes, it is planned again against 256.
+A row of at most ``RADIX`` nonzeros is merged in one pass, and a longer row in
+several passes. Pass 1 takes up to ``RADIX`` weight rows. Each later pass takes
+up to ``RADIX - 1`` new ones, with the partial row on input 0. The last pass
+sends its result to the output and needs no buffer. Each earlier pass writes
+the partial row to the buffer, and the next pass reads it back. The buffer
+holds 512 entries for pass 1 of a two-pass row and 256 entries otherwise. Pass
+1 is first planned against 512 entries. If the weight rows that fit leave more
+than ``RADIX - 1`` for later passes, pass 1 is planned again against 256.
 
-The tile plans each non-final pass from the lengths of the weight rows: it
-takes the most weight rows, in order, for which the entries of the partial row
-(the count written by the previous pass, 0 before pass 1) plus their lengths
-fit the capacity. Weight rows of length 0 take an input and add nothing.
+The tile plans each non-final pass from the lengths of the weight rows. It
+takes the largest number of weight rows, in order, for which the entries of the
+partial row plus their lengths fit the capacity. The entries of the partial row
+are the count written by the previous pass, or 0 before pass 1. Weight rows of
+length 0 take an input and add nothing.
 
 A row is cut, and its last beat has ``out_error`` 1, in two cases:
 
@@ -551,8 +557,8 @@ Resets
 ------
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous inputs, each synchronized in
-its own domain by two flip-flops. All registers have synchronous reset. Each
-tile is reset from a register in the spine, one cycle after the top.
+its domain by two flip-flops. All registers have synchronous reset. Each tile
+is reset from a register in the spine, one cycle after the top.
 
 .. list-table::
    :header-rows: 1
