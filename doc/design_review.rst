@@ -1,13 +1,13 @@
 Sugarbird-SRM design review
 ===========================
 
-The architecture plan was reviewed before any design work by reviewers who had
-no part in it and read only the Sugarbird-SRM specification and the plan. They
-worked concrete cases through it and reported only faults they could show. The
-plan was fixed, and the fixed plan was reviewed again in the same way. Every
-fault that held is listed below with its fix and the test or run that covers
-it. Ids O, L and B mark faults found in ordinary operation, in limits, errors
-and mode changes, and in the budgets. Ids P mark the second review.
+Before any design work, Sugarbird-SRM plan was reviewed by reviewers who had no
+part in it and who read only the Sugarbird-SRM specification and that plan.
+They worked concrete cases through the plan and reported only faults that they
+could show. The plan was then corrected and reviewed again in the same way. The
+table gives each fault that held, with its fix and the test or run that covers
+it. Ids O, L and B mark faults in ordinary operation, in limits, errors and
+mode changes, and in the budgets. Ids P mark faults from the second review.
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +27,8 @@ and mode changes, and in the budgets. Ids P mark the second review.
        ``out_error``.
      - bench run ``multipass``
    * - L2. A closed clock gate held back the synchronous reset. A credit
-       counter gated off during reset kept its stale value, so the tile had no
-       credits and never fetched, and gated units kept X at power-up.
+       counter gated off during reset kept its stale value. The tile was left
+       with no credits and did not fetch, and gated units kept X at power-up.
      - serious
      - The synchronized reset forces every ``srm_clock_gate`` open, and the
        minimum reset length covers the latch and one more edge.
@@ -49,9 +49,9 @@ and mode changes, and in the budgets. Ids P mark the second review.
        a queue has 4 words (8 products) per 9-cycle loop, so a row of disjoint
        column ranges runs at 0.89 products a cycle, or 0.73 with contention.
      - moderate
-     - A queue needs at least 6 words, so fixed partitions cap ``RADIX`` at
-       10. A larger radix would need the queues to take their words from a
-       common free list.
+     - A queue needs at least 6 words, and fixed partitions therefore cap
+       ``RADIX`` at 10. A larger radix would need the queues to take their
+       words from a common free list.
      - bench run ``disjoint`` at ``RADIX`` 4 (figure
        ``disjoint_products_per_kcycle``, 7,708)
    * - B1. Gated macro clocks failed the clock slew bar. An ICGx1 with one
@@ -60,27 +60,29 @@ and mode changes, and in the budgets. Ids P mark the second review.
        The engine has 64 such pins.
      - serious
      - SRAM and register-file clock pins are not gated. Their chip and port
-       enables stop the access, and the pins hang on the register tree.
-     - sign-off clocks check and the project's own clock-pin slew report at
-       both levels. Not yet built, because the clock tree comes with the first
-       full layout.
+       enables stop the access, and the pins are connected to the register
+       clock tree.
+     - sign-off clocks check and the project clock-pin slew report at both
+       levels. Not yet built, because the clock tree comes with the first full
+       layout.
    * - B2. The spine was too narrow for the wires crossing its middle. About
        1,290 signals (1,480 if the crossbar's west face takes all west tiles'
        ports) met about 1,460 M4 and M6 tracks in a 40 um spine, or 1,100
        after derating.
      - moderate
-     - Spine of about 55 um (die about 510 x 290 um) and a band of M6 over
-       each row's spine-side rim kept free of power via stacks.
+     - Spine of about 55 um (die about 510 x 290 um), with a band of M6 over
+       the spine-side rim of each tile row kept free of power via stacks.
      - top global route with no overflow in the 55 um spine (run record
        "Top placement and global route"), and the crossing count in
        Sugarbird-SRM plan, Floorplan
    * - B3. The cell ceilings of twice each estimate (44,000 and 32,000) let
        sign-off pass a tile of up to 66,000 cells.
      - moderate
-     - None. The counts are estimates and the tile's size is set by
+     - None. The counts are estimates, and the size of the tile is set by
        ``RADIX``. A ceiling of twice the estimate catches only a design grown
        out of proportion, because synthesis settings alone move a count by
-       half. Each level's distance from its estimate is recorded instead.
+       half. The distance of each level from its estimate is recorded
+       instead.
      - cell counts of both levels at each synthesis in the run records (tile
        38,447 and top 33,862 at ``RADIX`` 8, tile 26,617 and top 33,924 at
        ``RADIX`` 4), and Sugarbird-SRM plan, Cell counts and the choice of
@@ -104,30 +106,37 @@ and mode changes, and in the budgets. Ids P mark the second review.
        with room for all of it. Longer rows are cut and flagged.
      - bench run ``multipass`` with its sustained multi-pass figure
        ``multipass_products_per_kcycle`` (1,962 at ``RADIX`` 4 against a
-       goal of 1,920 once each pass is planned during the one before it;
+       goal of 1,920 once each pass is planned during the previous one, and
        1,654 before that)
    * - P2. A row with an empty result (no nonzeros, or only empty weight
        rows) had no beat to carry its end to the output.
      - serious
-     - Every accepted row ends in exactly one beat with ``out_last``, with
-       ``out_count`` 0 for an empty result. The tile's result entry has an
-       entry-valid bit to carry it.
+     - Each accepted row ends in a single beat with ``out_last``, and
+       ``out_count`` is 0 for an empty result. The result entry of the tile
+       has an entry-valid bit to carry it.
      - bench run ``boundary`` (empty single-pass and multi-pass rows)
-   * - P3. IR drop along the tile's M5 straps under the stack-free M6 band can
-       be missed by both levels. The tile's own analysis feeds every M5 pin,
-       and the top sees the tile only as an abstract.
+   * - P3. IR drop along the M5 straps of the tile under the stack-free M6
+       band can be missed by both levels. The tile analysis feeds every M5
+       pin, and the top sees the tile only as an abstract.
      - moderate
-     - The tile's IR analysis is fed only at the M5 points where the top's via
-       stacks land, and the placed top is checked to have its stacks there.
+     - The IR analysis of the tile is fed only at the M5 points where the via
+       stacks of the top land, and the placed top is checked to have its
+       stacks there.
      - not built yet. It comes with the power-grid sign-off of both levels.
 
-The reviewers checked the following and found it sound: the refill order (the
-earliest read at M+6 against the write at N+3), 7 fetch cycles against the
-bound of 9, at most one grant and one response per source a cycle, the stagger
-of the reset release, column 0xFFFF under the 17-bit merge key, the order of
-equal columns across passes, the tile area (about 118 um square) and the macro
-stack within its height, the 34 scan chains, the east port's load on the
-workload (95% of beats at ``RADIX`` 8), the timing of every pipeline leg at SS
-(the longest, the crossbar leg with arbitration, about 0.58 ns), the top port
-budgets, the 456 tile pins against the free M5 tracks, and the IR drop at the
-top (about 1% at 1.9 W/mm2 with 40 um bumps).
+The reviewers also checked the following items and found no fault:
+
+- the refill order (the earliest read at M+6 against the write at N+3)
+- 7 fetch cycles against the bound of 9
+- at most one grant and one response per source a cycle
+- the stagger of the reset release
+- column 0xFFFF under the 17-bit merge key
+- the order of equal columns across passes
+- the tile area (about 118 um square) and the macro stack within its height
+- the 34 scan chains
+- the load on the east port from the workload (95% of beats at ``RADIX`` 8)
+- the timing of each pipeline leg at SS (the longest, the crossbar leg with
+  arbitration, about 0.58 ns)
+- the top port budgets
+- the 456 tile pins against the free M5 tracks
+- the IR drop at the top (about 1% at 1.9 W/mm2 with 40 um bumps)
