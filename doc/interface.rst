@@ -43,7 +43,7 @@ Parameters
      - ``4 * RADIX``, per tile
    * - longest row
      - 16 nonzeros
-     - longer rows are cut and flagged (see Errors)
+     - longer rows are cut and flagged (see Passes and errors)
    * - partial-row buffer
      - 512 entries
      - two SRAMs of 256 entries
@@ -143,7 +143,7 @@ they fall within two edges of its assertion.
      - out
      - 1
      - core
-     - row was cut (see Errors); meaningful only with ``out_last``
+     - row was cut (see Passes and errors); meaningful only with ``out_last``
    * - ``out_ready``
      - in
      - 1
