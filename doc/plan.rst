@@ -180,8 +180,10 @@ Planned size of each level
 The specification's estimates give only a total for each level. The table gives
 the corrected planned size unit by unit, from the synthesized netlists of the
 frozen RTL at ``RADIX`` 4 (tile at 6e74bdc, top at c72fe73). Cells are all
-mapped cells, buffers included. Placement, the clock trees, hold repair and
-taps add about 19% to the tile and 33% to the top.
+mapped cells, buffers included, and the tile's units count their macros. The
+routed counts are those of the tile of 2007fae and the top of bbc3fc6 (run
+record "Closure, first round"). Placement, the clock trees, hold repair and
+taps add about 21% to the tile and 38% to the top.
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +206,7 @@ taps add about 19% to the tile and 33% to the top.
      - 6,801
      - 1,184
      - 24
-     - the descriptor queue (``2 * RADIX`` nonzeros of about 50 bits) and the
+     - the descriptor queue (``4 * RADIX`` nonzeros of about 50 bits) and the
        pass planning
    * - tile
      - ``srm_fetcher``
@@ -220,16 +222,17 @@ taps add about 19% to the tile and 33% to the top.
      - the read arbiter and the 4:1 read multiplexer
    * - tile
      - port registers
-     - 577
+     - 573
      - 251
      - 3
      - every port registered inside the edge
    * - tile
      - total
-     - 26,701
+     - 26,697
      - 5,367
      - 105
-     - 22,000 estimated, 21% over; 31,691 routed
+     - 22,000 estimated, 21% over; 26,690 without the seven macros, 32,215
+       routed
    * - top
      - ``srm_collector``
      - 20,009
@@ -262,7 +265,7 @@ taps add about 19% to the tile and 33% to the top.
      - 32,622
      - 8,262
      - 243
-     - 16,000 estimated, twice as large; 43,444 routed
+     - 16,000 estimated, twice as large; 45,016 routed
 
 The estimate for the top did not count the storage in the collector. The
 collector uses no memory macro, and its result queues and beats (about 1,700
@@ -386,9 +389,14 @@ The tile core is sized from the estimate:
 - At 53% utilization the core is (2,900 + 4,450) / 0.53, about 13,800 um2, or
   about 118 um square.
 
-The real outline follows the first synthesis. At ``RADIX`` 8 the tile cells
-take 5,061 um2. At 53% this gives a core of 133.97 x 134.19 um (52.9% with the
-macros), about 16 um wider than the estimate.
+The real outline follows the synthesized netlist. ``flow/floorplan.tcl`` makes
+the core a square of the cell and macro area over 0.53, with its side rounded
+up to whole sites (0.054 um) and whole rows (0.27 um), and adds a margin of
+1.08 um on each side. At ``RADIX`` 4 the cells take about 3,500 um2 and the
+macros 4,448 um2, which gives a core of 122.53 x 122.58 um (52.9% with the
+macros) and a tile of 124.69 x 124.74 um (15,553 um2), about 5 um wider than
+the estimate. ``scripts/check_level.py`` measures that outline on the tile of
+2007fae.
 
 The bank SRAMs are placed in two columns of two along the west and east edges,
 starting at the north edge. Their pins (all on M4, on the left side of the
@@ -443,8 +451,12 @@ of the count. A spine of 55 um holds 1,146 + 859 = 2,005 tracks, or about 1,500
 after derating, and we therefore plan a spine of about 55 um. The die is then 4
 x 118 + 3 x 10 = 502 um wide plus margins (about 510 um) and 2 x 118 + 55 = 291
 um high. This gives about 510 x 290 um (1.76:1), against the specification's
-aspect ratio of about 1.8:1. With the real tile the die is 578.88 x 332.10 um
-(1.74:1), with channels of 9.98 um and a spine of 55.08 um. Over the spine-side
+aspect ratio of about 1.8:1. ``flow/floorplan.tcl`` builds the core from the
+real tile in the same way, rounded up to whole sites and rows, and adds a
+margin of 2.16 um. With the tile of 124.69 x 124.74 um the die is 533.09 x
+308.88 um (1.73:1) and the spine 55.08 um. The tile columns are snapped to the
+macro grid, which leaves channels of 9.954 um. ``scripts/check_level.py``
+measures the die and channels on the top of bbc3fc6. Over the spine-side
 rim of each tile row, a band of M6 is kept free of power via stacks for the
 overflow. Its width follows the first global route.
 
@@ -455,17 +467,20 @@ Power
 ~~~~~
 
 The power grid of the top is a mesh of straps on M8 (1.6 um wide, along the
-spine) and M9 (6.4 um wide, across it). On both layers each rail has a mesh
-strap every 40 um, and the two rails alternate 20 um apart. One M8 strap lies
-on the centre line of the spine. The bands over the rims of the tile rows then
-lie between 27.5 and 37.5 um from that line, between the straps at 20 and 40
-um. No M8 strap or via stack therefore lands in either band. Over both tile
-rows, four more M8 straps are added in each half pitch, with alternating rails.
-Each M5 strap of a tile then has a landing of each rail every 8 um, which is
-574 landings per rail for each tile. The M5 power pins of each tile are joined
-to the M8 straps above them by via stacks (M5 to M6 to M7 to M8) with eight
-rows of cuts. With eight rows the M6 pads stay 0.6 um tall, under the 0.64 um
-maximum width of M6.
+spine) and M9 (across it). M9 may be at most 2 um wide, and each M9 column is
+therefore a pair of 1.9 um straps at the edges of a 6.4 um band, 2.6 um apart.
+A third strap in the middle would be lost, because pdngen drops a strap closer
+than about 2.4 um to the next without a message. On both layers each rail has
+a mesh strap or column every 40 um, and the two rails alternate 20 um apart.
+One M8 strap lies on the centre line of the spine. The bands over the rims of
+the tile rows then lie between 27.5 and 37.5 um from that line, between the
+straps at 20 and 40 um. No M8 strap or via stack therefore lands in either
+band. Over both tile rows, four more M8 straps are added in each half pitch,
+with alternating rails. Each M5 strap of a tile then has a landing of each
+rail every 8 um, which is 574 landings per rail for each tile. The M5 power
+pins of each tile are joined to the M8 straps above them by via stacks (M5 to
+M6 to M7 to M8) with eight rows of cuts. With eight rows the M6 pads stay 0.6
+um tall, under the 0.64 um maximum width of M6.
 
 The spine cells are powered from M1 and M2 rails and from M5 straps 0.216 um
 wide at a 2.976 um pitch, which run north to south across the spine to the M8
@@ -480,16 +495,17 @@ tile.
 
 Each rail is fed from a separate array of bumps at a 40 um pitch with 16 um
 pads. The two arrays interleave as a checkerboard, and each pad is centred on a
-crossing of an M8 and an M9 strap of the same rail. The M9 columns are centred
-on the core. On each side of the die, the rail whose columns would otherwise
-end 30 to 40 um from the edge (VSS at the west, VDD at the east) gets one more
-column. It is a 1.6 um M9 strap 6.6 um from the side, with its pads moved
-inward to stay on the die. This gives 112 VDD and 98 VSS pads. Sign-off takes
-the bumps as source points on the M9 strap under each pad, five points 4 um
-apart across the pad. ``scripts/bumps.py`` derives the points from the die size
-and the mesh settings and writes ``signoff/srm_top.bumps.toml``, which the
-sign-off configuration of the top includes. The script must be run again
-whenever the die changes.
+crossing of an M8 strap and an M9 column of the same rail. The M9 columns are
+centred on the core. On each side of the die, the rail whose columns would
+otherwise end 30 to 40 um from the edge (VSS at the west, VDD at the east) gets
+one more column. It is a 1.6 um M9 strap 6.6 um from the side, with its pads
+moved inward to stay on the die. This gives 112 VDD and 98 VSS pads. Sign-off
+takes the bumps as source points on both M9 straps of the column under each pad
+(on the single strap of an edge column), five points 4 um apart along each
+strap. ``scripts/bumps.py`` derives the points from the die size and the mesh
+settings and writes ``signoff/srm_top.bumps.toml``, which the sign-off
+configuration of the top includes. The script must be run again whenever the
+die changes.
 
 The IR-drop limit of 3% per rail is divided into 2% for the top and 1% inside
 the tile, because the drops of the two levels add. Macro power for the analysis
@@ -517,8 +533,12 @@ split between the levels:
   points.
 - The sum for each tile copy and rail is held to 3%.
 
-On the present grid (6e338a2) the worst copy sums to 1.22% on VDD and 1.48% on
-VSS (an estimate, run record "Closure, first round").
+On the grid of 6e338a2, whose M9 columns were single 6.4 um straps, the worst
+copy sums to 1.22% on VDD and 1.48% on VSS (an estimate, run record "Closure,
+first round"). The routed top of bbc3fc6 has that grid, and sign-off DRC fails
+its M9 straps on the 2 um maximum width. The present grid of 7e49bc3 has been
+drawn on the top's floorplan and checked only for its straps, stacks and
+landings. Its IR drop and DRC are not yet measured on a routed top.
 
 .. table:: Worst static drop at a top cell, TT, from the bumps (tiles at 54.7 mW each)
 
@@ -526,7 +546,7 @@ VSS (an estimate, run record "Closure, first round").
    Grid                                             VDD              VSS
    ===============================================  ===============  ===============
    first mesh, M5 0.12 um every 5.952 um            61 mV (8.7%)     83 mV (11.8%)
-   M5 0.216 um every 2.976 um, four spine feeders   10 mV (1.4%)     65 mV (9.2%)
+   M5 0.216 um every 2.976 um, four spine feeders   10 mV (1.4%)     64 mV (9.2%)
    as above, M5 stopping 0.5 um from the tiles      9.9 mV (1.41%)   9.9 mV (1.42%)
    ===============================================  ===============  ===============
 
@@ -676,14 +696,18 @@ late arrivals, after timing repair.
    ``ring_clk`` mean arrival (spread)            182 (5)   129 (1)   100 (3)
    ============================================  ========  ========  ========
 
-The alignment works as built. At SS the four columns came within 5 ps of their
-target, and at the other corners the offset follows the tile insertion delay to
-within 19 ps. The trunk takes 313 ps at SS to the column buffers. Each column
-delay chain has 10 to 12 BUFx2 (about 190 to 230 ps), and the 5% derates charge
-this delay to each path between a tile and a top register. The register clock
-pins of the top meet the 60 ps limit at TT with 30 ps to spare. The functional
-SDC sets no clock-path maximum transition, and TT is therefore the only slew
-limit.
+The alignment works as built. ``flow/cts_top.tcl`` aligns each column on its
+own, with the late arrivals at SS and the estimated parasitics of the tree
+stage, against a target of the mean tile pin arrival plus the midpoint. In that
+step the four columns came within 5 ps of the target. The table gives the mean
+of all top registers from early and late arrivals after repair, which lies 214
+ps after the tile pins, 12 ps short of the 226 ps midpoint. At the other
+corners the offset follows the tile insertion delay to within 19 ps. The trunk
+takes 313 ps at SS to the column buffers. Each column delay chain has 10 to 12
+BUFx2 (about 190 to 230 ps), and the 5% derates charge this delay to each path
+between a tile and a top register. The register clock pins of the top meet the
+60 ps limit at TT with 30 ps to spare. The functional SDC sets no clock-path
+maximum transition, and TT is therefore the only slew limit.
 
 .. table:: Timing of the same run around the repair in the tree stage
 
@@ -825,12 +849,13 @@ Each step of ``reset_crossing`` begins with both resets and with ``ring_clk``
 aligned to ``core_clk``, so that the handshake follows the same sequence in
 each step. A write of 0 follows. It is timed so that its data byte reaches the
 ring register on the edge that starts a transfer. That transfer still carries
-the old value 0xFF, and the next transfer carries 0. The reset starts a fixed
-time after the data byte, one cycle of its own clock later in each step. The
-bench does not probe signals inside the design. The phase met by each step was
-therefore read once from a monitor bound into ``srm_ring``. The four-state run
-finds the phases from the registers of the handshake and fails if it misses
-one.
+the old value 0xFF, and the next transfer carries 0. In each step the reset
+starts a set time after the data byte. That time grows by one ``core_clk``
+cycle a step for a core reset and for both resets together, and by a quarter
+``ring_clk`` cycle (1 ns) a step for a ring reset. The bench does not probe
+signals inside the design. The phase met by each step was therefore read once
+from a monitor bound into ``srm_ring``. The four-state run finds the phases
+from the registers of the handshake and fails if it misses one.
 
 .. table:: Handshake phases met by the core reset steps (start after the data byte)
 
@@ -880,7 +905,9 @@ Each row is checked against the model. A quarter ring cycle is shorter than a
 which last one ``core_clk`` cycle. The bench lets the core take a value in the
 first two ``core_clk`` edges after ``ring_rst_n`` falls, which is the delay of
 the core synchronizer for the ring reset. Sugarbird-SRM interface, Resets,
-states only that the core takes no new value while ``ring_rst_n`` is asserted.
+states the same. A transfer that completes in the first two ``core_clk`` edges
+after the assertion still takes effect, and after that the core takes no new
+value until the release.
 
 The guard against a transfer already under way at the end of a core reset
 (``primed`` in ``srm_ring``) was removed from a copy of the RTL. With that
