@@ -44,7 +44,10 @@ mode changes, and in the budgets. Ids P mark faults from the second review.
        refill register.
      - bench runs ``workload_refill`` (figure
        ``refill_products_per_kcycle``, 8,000 on seed 1 and 7,573 to 8,009
-       over seeds 1 to 8) and ``refill_race``
+       over seeds 1 to 8) and ``refill_race``. A seed can read above the
+       peak of 8,000, because the figure counts the products of each row at
+       its completion over the cycles between two completions, and rows
+       already merging when that window opens bring products made before it.
    * - L3. At ``RADIX`` 13 and above a queue cannot cover its fetch loop. At 16
        a queue has 4 words (8 products) per 9-cycle loop, so a row of disjoint
        column ranges runs at 0.89 products a cycle, or 0.73 with contention.
@@ -62,9 +65,13 @@ mode changes, and in the budgets. Ids P mark faults from the second review.
      - SRAM and register-file clock pins are not gated. Their chip and port
        enables stop the access, and the pins are connected to the register
        clock tree.
-     - sign-off clocks check and the project clock-pin slew report at both
-       levels. Not yet built, because the clock tree comes with the first full
-       layout.
+     - sign-off clocks check, and ``scripts/clock_report.tcl`` at both
+       levels, which ``make signoff`` runs. It holds every register,
+       clock-gate and memory clock pin to 60 ps at TT and lists the memory
+       clock pins' slews at every corner. It passes on the tile of 2007fae
+       (worst register clock pin 43.2 ps at TT), whose sign-off run passes
+       too, and on the top of bbc3fc6 (worst clock pin 33.6 ps at TT), run
+       record "Closure, first round".
    * - B2. The spine was too narrow for the wires crossing its middle. About
        1,290 signals (1,480 if the crossbar's west face takes all west tiles'
        ports) met about 1,460 M4 and M6 tracks in a 40 um spine, or 1,100
@@ -122,7 +129,14 @@ mode changes, and in the budgets. Ids P mark faults from the second review.
      - The IR analysis of the tile is fed only at the M5 points where the via
        stacks of the top land, and the placed top is checked to have its
        stacks there.
-     - not built yet. It comes with the power-grid sign-off of both levels.
+     - ``scripts/tile_ir_sources.py`` writes the tile's feed points from
+       the top's grid for both orientations and, with ``--check``, fails
+       unless the stacks of the routed top land on them. The tile's sign-off
+       IR check is fed at those points, and ``scripts/ir_drop.tcl`` adds the
+       top's drop at the landings to each copy's tile drop against 3%.
+       ``make signoff`` runs all three. On the top of bbc3fc6 the landing
+       check passes (9,184 landings) and every copy sums to at most 1.48%
+       (an estimate), run record "Closure, first round".
 
 The reviewers also checked the following items and found no fault:
 
