@@ -30,6 +30,18 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set routed_masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# NETS NAMED AFTER INSTANCES
+# As in the final stage, a clock net that shares its buffer's name loses its parasitics in
+# the SPEF reader. This left the top's trunk without wire load here, and its swaps were
+# chosen on a setup slack 17 ps better than the final stage's. The names change only in
+# this session, and the final stage renames the nets of the written database.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} { continue }
+  $net rename ${name}_net
+}
+
 # ROUTED PARASITICS
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
