@@ -97,11 +97,13 @@ signoff_level() {
 report = json.load(open(sys.argv[1]))
 print(" ".join(name for name, check in report["checks"].items() if check["status"] not in ("pass", "n/a")))' \
     "$out/report.json" 2>/dev/null)
-  if [ "$verdict" = "SIGNOFF PASS" ]; then
-    record PASS "signoff_$level" "$verdict"
-  else
-    record FAIL "signoff_$level" "${verdict:-no verdict} ${failing:+(not passed: $failing)}"
-  fi
+  # The verdict line goes on with the level's counts, as in "SIGNOFF PASS srm_tile: 28 passed".
+  case $verdict in
+    "SIGNOFF PASS" | "SIGNOFF PASS "*)
+      record PASS "signoff_$level" "$verdict" ;;
+    *)
+      record FAIL "signoff_$level" "${verdict:-no verdict} ${failing:+(not passed: $failing)}" ;;
+  esac
 }
 signoff_level srm_tile "$tile_out" $built_tile
 signoff_level srm_top "$top_out" $built_top
