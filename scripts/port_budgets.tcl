@@ -72,8 +72,9 @@ if {![info exists ::env(BUDGET_SESSION)]} {
     }
 
     # BUDGETS
-    # Every [[timing.port]] entry whose name matches a pin binds it, and the tightest wins,
-    # since a named entry after "*" can only tighten it.
+    # Every [[timing.port]] entry whose name matches a pin binds it. A named entry after "*"
+    # can only tighten the tile's side, so the top's leg gets the largest maximum and the
+    # smallest minimum of the matching entries.
     set script {
 import sys
 sys.path.insert(0, "scripts")
@@ -158,7 +159,7 @@ for entry in port_entries(sys.argv[1]):
         if {$value eq "-"} {
           continue
         }
-        if {$bound eq "" || ($side eq "max" ? $value < $bound : $value > $bound)} {
+        if {$bound eq "" || ($side eq "max" ? $value > $bound : $value < $bound)} {
           set bound $value
         }
       }

@@ -53,15 +53,16 @@ def port_entries(path):
     return entries + config.get("timing", {}).get("port", [])
 
 
-# A named entry after "*" can only tighten it, so the tightest matching entry binds.
+# A named entry after "*" can only tighten the tile's side, so the top's leg gets the largest
+# maximum and the smallest minimum of the matching entries.
 def budget(entries, name, direction):
     key = "input_ns" if direction == "input" else "output_ns"
     low, high = None, None
     for entry in entries:
         if key in entry and fnmatch.fnmatchcase(name, entry["name"]):
             minimum, maximum = entry[key]
-            low = minimum if low is None else max(low, minimum)
-            high = maximum if high is None else min(high, maximum)
+            low = minimum if low is None else min(low, minimum)
+            high = maximum if high is None else max(high, maximum)
     if low is None:
         sys.exit(f"tile_pins: no budget for {name}")
     return f"{low * 1000:.0f} / {high * 1000:.0f}"
