@@ -43,3 +43,15 @@ set_input_delay {*}$core -max $top_share $spine_inputs
 set_input_delay {*}$core -min 0 $spine_inputs
 set_output_delay {*}$core -max $top_share $spine_outputs
 set_output_delay {*}$core -min 0 $spine_outputs
+
+# LONG LEGS OF THE TOP
+# As in functional operation.
+set_input_delay {*}$core -max 835 [get_ports {bank_rd_data[*]}]
+set_input_delay {*}$core -max 720 [get_ports {bank_wr_valid bank_wr_addr[*] bank_wr_data[*]}]
+set_output_delay {*}$core -max 885 [get_ports {bank_rsp_valid bank_rsp_data[68] bank_rsp_data[69] bank_rsp_data[70]}]
+set_output_delay {*}$core -max 835 [get_ports {res_data[*]}]
+set_output_delay {*}$core -min -25 [get_ports {bank_rsp_data[*]}]
+set_output_delay {*}$core -min -20 [get_ports disp_credit]
+set_output_delay {*}$core -min -45 [get_ports {req_valid req_data[*]}]
+set_output_delay {*}$core -min -56 [get_ports {res_valid res_data[*]}]
+

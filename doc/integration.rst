@@ -126,12 +126,31 @@ west to east and at the same offsets from its west edge.
 Budgets
 ~~~~~~~
 
-Of the 1,066.7 ps cycle, the top takes 693 ps at every tile port and the tile
-keeps 373 ps (Sugarbird-SRM plan, Port budgets). The minimum is 0, so the top
-must not change a tile input before the reference edge, nor need a tile output
-held past it. The figures stand under ``[[timing.port]]`` in
-``signoff/srm_tile.toml``, and the tile's SDC applies them to every port but
-``core_clk`` and ``scan_en``.
+Of the 1,066.7 ps cycle, the top takes 693 ps at a tile port and the tile keeps
+373 ps (Sugarbird-SRM plan, Port budgets), with a minimum of 0, apart from the
+long legs of the top below. Both sides of each of these were measured on routed
+databases, and the budget lies between them (Sugarbird-SRM plan, Port budgets).
+The figures stand under ``[[timing.port]]`` in ``signoff/srm_tile.toml``, and
+the tile's SDC applies them to every port but ``core_clk`` and ``scan_en``.
+
+.. table:: Budgets of the top's long legs (ps)
+
+   ==============================================  =========  =======  =======
+   Ports                                           Direction  Minimum  Maximum
+   ==============================================  =========  =======  =======
+   ``bank_rd_data``                                input      0        835
+   ``bank_wr_*`` (valid, address, data)            input      0        720
+   ``bank_rsp_valid``                              output     0        885
+   ``bank_rsp_data[70:68]``                        output     -25      885
+   ``bank_rsp_data[67:0]``                         output     -25      693
+   ``res_data``                                    output     -56      835
+   ``res_valid``                                   output     -56      693
+   ``req_valid``, ``req_data``                     output     -45      693
+   ``disp_credit``                                 output     -20      693
+   ==============================================  =========  =======  =======
+
+A negative minimum means that the tile holds the output for that long after the
+reference edge, and the top may capture it that early.
 
 A budget counts from the tile's reference register, the register clock pin
 nearest the mean clock arrival of the tile's registers, which
@@ -171,58 +190,47 @@ in ``func``), the supply pins, the reserved inputs that the top ties low
 leaves open (``req_data[23:17]``, ``bank_rsp_data[71]``). Every pin's leg is
 written to ``build/checks/port_budgets/pins.SS.txt`` and ``pins.FF.txt``.
 
-The routed top of 711a094 was built against the views of the routed tile of
-f6d6450, the tile before the final one, whose pins and outline are the same.
-Run on that top with those views and the top's extraction by sign-off, the
-script (5b75593) fails on both sides of the budget in every copy:
+On the top of the whole run at b94ec2d after its ECO (a4e48f1), built against
+the released tile, with the top's extraction by sign-off, the script fails on
+one pin of 3,480:
 
-.. table:: Worst pin of each copy against the tile's budgets (ps), top of 711a094
+.. table:: Worst pin of each copy against the tile's budgets (ps), top of a4e48f1
 
    ======  =====  ============  ======  =====================  ======  =====  ======  ======
    Corner  Check  Copy          Orient  Pin                    Dir.    Leg    Budget  Slack
    ======  =====  ============  ======  =====================  ======  =====  ======  ======
-   SS      setup  ``u_tile_0``  R0      ``bank_rsp_data[69]``  output  857.4  693     -164.4
-   SS      setup  ``u_tile_1``  MX      ``bank_rd_data[11]``   input   872.1  693     -179.1
-   SS      setup  ``u_tile_2``  R0      ``bank_rd_data[12]``   input   850.8  693     -157.8
-   SS      setup  ``u_tile_3``  MX      ``bank_rd_data[9]``    input   784.1  693     -91.1
-   SS      setup  ``u_tile_4``  R0      ``bank_rd_data[3]``    input   858.4  693     -165.4
-   SS      setup  ``u_tile_5``  MX      ``bank_rd_data[11]``   input   868.8  693     -175.8
-   SS      setup  ``u_tile_6``  R0      ``bank_rsp_data[69]``  output  868.9  693     -175.9
-   SS      setup  ``u_tile_7``  MX      ``bank_rd_data[11]``   input   866.8  693     -173.8
-   FF      hold   ``u_tile_0``  R0      ``res_data[23]``       output  -43.8  0       -43.8
-   FF      hold   ``u_tile_1``  MX      ``res_data[18]``       output  -46.3  0       -46.3
-   FF      hold   ``u_tile_2``  R0      ``res_data[21]``       output  -63.3  0       -63.3
-   FF      hold   ``u_tile_3``  MX      ``req_data[14]``       output  -59.2  0       -59.2
-   FF      hold   ``u_tile_4``  R0      ``res_data[3]``        output  -62.3  0       -62.3
-   FF      hold   ``u_tile_5``  MX      ``res_data[12]``       output  -63.9  0       -63.9
-   FF      hold   ``u_tile_6``  R0      ``res_data[13]``       output  -34.4  0       -34.4
-   FF      hold   ``u_tile_7``  MX      ``res_data[10]``       output  -52.3  0       -52.3
+   SS      setup  ``u_tile_0``  R0      ``bank_rd_data[7]``    input   827.8  835     7.2
+   SS      setup  ``u_tile_1``  MX      ``bank_rd_data[7]``    input   822.8  835     12.2
+   SS      setup  ``u_tile_2``  R0      ``bank_rd_data[3]``    input   787.3  835     47.7
+   SS      setup  ``u_tile_3``  MX      ``bank_rd_data[8]``    input   769.5  835     65.5
+   SS      setup  ``u_tile_4``  R0      ``bank_rd_valid``      input   681.8  693     11.2
+   SS      setup  ``u_tile_5``  MX      ``bank_rd_data[3]``    input   820.2  835     14.8
+   SS      setup  ``u_tile_6``  R0      ``bank_rd_data[12]``   input   829.2  835     5.8
+   SS      setup  ``u_tile_7``  MX      ``bank_rsp_data[70]``  output  891.9  885     -6.9
+   FF      hold   ``u_tile_0``  R0      ``disp_credit``        output  -7.2   -20     12.8
+   FF      hold   ``u_tile_1``  MX      ``res_data[9]``        output  -43.1  -56     12.9
+   FF      hold   ``u_tile_2``  R0      ``res_data[1]``        output  -48.4  -56     7.6
+   FF      hold   ``u_tile_3``  MX      ``req_data[14]``       output  -33.2  -45     11.8
+   FF      hold   ``u_tile_4``  R0      ``res_data[62]``       output  -40.0  -56     16.0
+   FF      hold   ``u_tile_5``  MX      ``res_data[50]``       output  -41.3  -56     14.7
+   FF      hold   ``u_tile_6``  R0      ``scan_out[1]``        output  19.6   0       19.6
+   FF      hold   ``u_tile_7``  MX      ``res_data[7]``        output  -43.3  -56     12.7
    ======  =====  ============  ======  =====================  ======  =====  ======  ======
 
-In those views the tile's reference is
-``u_merger/u_reduce.u_combine.stage_large[10]_reg`` at SS (185.3 ps early,
-223.2 ps late) and ``beat_data[13]_reg`` at FF (114.3 ps and 136.0 ps). Of the
-3,480 timed pins (435 a copy), 201 miss at SS and 536 at FF:
+In these views the tile's reference is
+``u_merger/u_partial_0.write_data[24]_reg`` at SS (186.6 ps early, 223.2 ps
+late) and a slot register of the merger's first leaf at FF (114.7 ps and
+136.1 ps). The one miss is the response source bit 70 of ``u_tile_7`` into
+the enable of a response gate of the crossbar. The tile met 885 ps there and
+missed 900 ps by 5.9 ps, so this group has no window yet (Sugarbird-SRM plan,
+Port budgets). The same path passes flat timing across both levels with
++20.6 ps.
 
-- setup: the bank read inputs (``bank_rd_data``, 131 pins), which the refill's
-  write registers reach through the crossbar's read multiplexers, the bank
-  responses into the enables of the crossbar's response clock gates
-  (``bank_rsp_*``, 30) and the results into the collector's beat slots
-  (``res_data``, 40);
-- hold: the results into the collector (``res_*``, 465 pins) and the requests
-  into the crossbar's source queues (``req_*``, 64), with five ``bank_rsp_data``
-  and two ``disp_credit`` pins. The top's capturing registers are clocked after
-  the tile's reference, so the top needs these outputs held 34 to 64 ps past
-  it.
-
-These paths still meet the top's own timing against the tile's Liberty, which
-holds the tile's real delay to its first register rather than its budget
-(``u_tile_1/bank_rd_data[11]`` has +11.1 ps of setup slack at SS, and
-``u_tile_0/res_data[66]`` +43.8 ps of hold slack at FF). The budgets therefore
-do not hold in any placement. A tile that used its whole share at one of these
-ports would fail in the top, and the flat timing of both levels
-(``scripts/flat_timing.tcl``) remains the check of the pair until the top's
-legs are brought within 693 ps and its capturing clocks back to the reference.
+The first budgets (693 ps and 0 ps at every port) failed 201 pins at SS and
+536 at FF on the top of 711a094, and reached setup -225.6 ps and hold
+-48.4 ps on the top of the whole run. The top's own timing passed them
+all, because it holds the tile's real delay to its first register rather than
+its budget.
 
 Without the top's SS parasitics the script stops before any session, with
 ``FAIL no input .../parasitics/SS.spef`` and exit code 1. On the same top, a
@@ -272,8 +280,8 @@ timing exceptions.
 
 The tile's SDC has ``core_clk`` alone. Every tile port, ``core_rst_n`` and the
 scan ports included, gets 693 ps of input or output delay (the top's 65% of the
-period), which the top must meet in all eight placements (see Ports of
-srm_tile). In ``shift`` the ports keep their functional budgets, except the
+period), apart from the long legs of the top, and the top must meet these
+budgets in all eight placements (see Ports of srm_tile). In ``shift`` the ports keep their functional budgets, except the
 top's scan ports (see Scan).
 
 Clock of the tile
@@ -561,11 +569,11 @@ chain's length and inversion to ``build/<level>/reports/scan_chains.txt``.
 Status and open items
 ---------------------
 
-The design is not signed off. The tile of 2007fae gives SIGNOFF PASS in its
-recorded run and in its release run. The top of bbc3fc6 is routed with no
-marker, extracted and streamed to GDS, and was built against the views of the
-tile of 1919b46. The figures are from the run record "Closure, first round:
-tile tree, top grid, repair margins and views".
+The design is not signed off. ``make signoff`` ran as a whole at b94ec2d. It
+rebuilt the tile exactly as released (SIGNOFF PASS) and the top against it. The
+top then went through one ECO round on its routed database (a4e48f1) and gives
+SIGNOFF OPEN, with IR as the one open check. The figures are from the run
+record "Whole run and the top's ECO".
 
 ==========================================  ==========================================
 Figure                                      Value
@@ -573,10 +581,12 @@ Figure                                      Value
 tile, setup and hold WNS, sign-off          +7.7 ps at SS, +4.4 ps at FF
 tile, worst register clock pin at TT        43.2 ps (bar 60 ps)
 tile, registers around the mean at SS       230.7 to 293.1 ps around 249.1 ps
-top, setup and hold WNS, final              +13.0 ps at SS, +3.0 ps at FF
-flat timing, both levels                    setup +13.0 ps at SS, hold +3.0 ps at FF
-flat timing, across the tiles               setup +31.7 ps, hold +15.6 ps
-IR split, worst tile copy                   1.22% VDD, 1.48% VSS in all (estimate)
+top, setup and hold WNS, sign-off           +6.4 ps at SS, +0.5 ps at FF
+top, worst register clock pin at TT         35.0 ps (bar 60 ps)
+flat timing, both levels                    setup +6.4 ps at SS, hold +0.5 ps at FF
+flat timing, across the tiles               setup +20.6 ps, hold +14.4 ps
+IR split, worst tile copy                   1.28% VDD, 1.73% VSS in all (estimate)
+port budgets, worst pin                     -6.9 ps at SS, +7.6 ps at FF
 ==========================================  ==========================================
 
 Every SS and FF figure on a path into or out of a memory rests on the
@@ -584,16 +594,14 @@ memories' typical-only model with the 10% derate, and is an estimate.
 
 Open items:
 
-- The top is to be built again against the released tile's views. Its LEF of
-  the tile differs from the released one in the occupied-area obstructions.
-- The routed top's 6.4 um M9 straps break M9's 2 um maximum width (26 shapes).
-  The grid of 7e49bc3 makes each M9 column two 1.9 um straps and puts the bump
-  feed points on both, which the next routed top will show.
-- The top's sign-off IR figure is 2.46% on VDD and 2.40% on VSS at tile nodes,
-  where the analysis lumps each tile's current at its M5 pin centres. The split
-  check passes.
-- The tile's port budgets (the top's leg 693 ps, hold 0 ps) do not hold at the
-  top (setup -172.9 ps at SS, hold -51.4 ps at FF), though the same paths pass
-  in the top's own timing and flat. They are to be set again per port group.
-- ``make signoff`` has not run as a whole. The memories have no layout and only
-  a typical timing model.
+- The top's sign-off IR figure is 2.52% on VDD and 2.46% on VSS. The analysis
+  gives each tile's current to one node for each M5 pin shape, at the shape's
+  centre, so the whole current enters on one row across the tile. This is a
+  tool row in ``signoff/pending``, and the split check
+  (``scripts/ir_drop.tcl``) stands in and passes.
+- The response source bits and ``bank_rsp_valid`` have no window between the
+  top's leg (891.9 ps) and what the tile meets (885 ps, not 900 ps).
+- The new budgets change the tile's constraints, so the tile and then the top
+  are to be rebuilt in the next whole run of ``make signoff``. The hold margin
+  of the top (0.5 ps at FF) is thin. The memories have no layout and only a
+  typical timing model.

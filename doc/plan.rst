@@ -793,6 +793,56 @@ bank tile. The top share less the 28 ps setup uncertainty leaves 665 ps. The
 leg takes about 0.58 ns at SS with arbitration, or about 0.61 ns with 5% OCV,
 which leaves about 55 ps.
 
+The routed tops showed that one share for every port does not describe the
+design. In some placements four groups of ports need more than 693 ps at the
+top, and the registers at the tile's edge use far less than 373 ps at those
+ports. The top's hold legs into the dispatcher, the crossbar's source queues and
+the collector are short, so the top also needs some tile outputs held after the
+edge. We measured both sides, the top's legs on the routed tops of bbc3fc6 and
+of the whole run at b94ec2d (in all eight copies), and the tile's side on the
+routed tile of 2007fae. Each budget was then moved into the window between
+them. The tile's side is the largest top share that the tile meets (693 ps plus
+its slack at SS) or, for hold, the earliest change that it guarantees (its hold
+slack at FF).
+
+.. table:: Long legs of the top (ps)
+
+   ==============================================  ======  ===============  =========  ======
+   Ports                                           Check   Top leg (worst)  Tile side  Budget
+   ==============================================  ======  ===============  =========  ======
+   ``bank_rd_data``                                setup   829.2            848.3      835
+   ``bank_wr_*`` (valid, address, data)            setup   690.9            744.4      720
+   ``bank_rsp_valid``, ``bank_rsp_data[70:68]``    setup   891.9            895.5      885
+   ``res_data``                                    setup   811.4            850.5      835
+   ``bank_rsp_data``                               hold    2.4              -48.9      -25
+   ``disp_credit``                                 hold    -7.2             -99.5      -20
+   ``req_valid``, ``req_data``                     hold    -34.4            -52.7      -45
+   ``res_valid``, ``res_data``                     hold    -51.4            -47.0      -56
+   ==============================================  ======  ===============  =========  ======
+
+A bank read passes the crossbar's arbitration, which the refill's middle
+register holds back. The response source bits steer the crossbar's response
+gates, and results travel to the collector at the east end. The top's leg must
+stay at or below the budget's maximum and at or above its minimum, and the tile
+is built to the budget. Where the budget lies beyond the tile's measured side,
+as for the results' hold, the tile's repair works to the budget.
+
+Two groups have almost no window:
+
+- The bank read data. The tile's read registers are clocked from a gated
+  branch that arrives about 30 ps after the reference at FF, so they need that
+  much more hold delay at the pin. A budget of 845 ps left five of these inputs
+  3.5 ps short of hold at FF, because the tile's repair keeps 10 ps of setup
+  margin on top of the budget.
+- The response source bits and ``bank_rsp_valid``. The top's leg reached
+  891.9 ps, and a tile built to 900 ps missed setup by 5.9 ps at
+  ``bank_rsp_valid`` in its clock tree stage. The budget stays at 885 ps, which
+  the tile meets, and the top's leg is over it. The top's path runs from the
+  pin through the source decode, whose nets fan out to 24 and 69 loads, into
+  the enables of the eight response gates, and that is where the next fix lies.
+
+Both tries are in the run record "Whole run and the top's ECO".
+
 Verification plan
 -----------------
 

@@ -48,13 +48,55 @@ stage = "layout"
 reason = "the scan stage swaps the flops for scan flops and stitches the four chains after synthesis"
 
 # Every port is registered just inside the tile, and the top takes 65% of the
-# functional cycle for its leg in all eight placements.
+# functional cycle for its leg in all eight placements, apart from the long legs
+# below, as the tile's constraints set them.
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.693]
 output_ns = [0.0, 0.693]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+[[timing.port]]
+name = "bank_rd_data*"
+input_ns = [0.0, 0.835]
+
+[[timing.port]]
+name = "bank_wr_*"
+input_ns = [0.0, 0.72]
+
+[[timing.port]]
+name = "bank_rsp_data*"
+output_ns = [-0.025, 0.693]
+
+# The response source bits are bank_rsp_data[70:68]; ? stands for a bracket.
+[[timing.port]]
+name = "bank_rsp_valid"
+output_ns = [0.0, 0.885]
+
+[[timing.port]]
+name = "bank_rsp_data?6[89]?"
+output_ns = [0.0, 0.885]
+
+[[timing.port]]
+name = "bank_rsp_data?70?"
+output_ns = [0.0, 0.885]
+
+[[timing.port]]
+name = "disp_credit"
+output_ns = [-0.02, 0.693]
+
+[[timing.port]]
+name = "req_*"
+output_ns = [-0.045, 0.693]
+
+[[timing.port]]
+name = "res_valid"
+output_ns = [-0.056, 0.693]
+
+[[timing.port]]
+name = "res_data*"
+output_ns = [-0.056, 0.835]
 
 # The crossbar carries 24-bit requests and 72-bit responses, as the specification
 # sets them. The tile drives the bits above its fields low and never reads them.
