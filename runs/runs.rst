@@ -153,3 +153,30 @@ run that decided something is in this folder under the date and subject.
      - 0
      - 26 (M9.W.5)
      - 533.09 x 308.88 um, 81.6%
+   * - tile, whole run
+     - b94ec2d
+     - final, GDS, sign-off (PASS)
+     - +7.7
+     - 0.0
+     - +4.5
+     - 0
+     - 0
+     - 124.69 x 124.74 um, 60.2%
+   * - top, whole run, against the released tile
+     - b94ec2d
+     - final, GDS, sign-off (FAIL: slack; IR open)
+     - -11.4
+     - -11.4
+     - -1.2
+     - 0
+     - 0
+     - 533.09 x 308.88 um, 81.6%
+   * - top, ECO on the whole run's routed top
+     - a4e48f1
+     - final, GDS, sign-off (OPEN: IR, tool row)
+     - +6.4
+     - 0.0
+     - +0.5
+     - 0
+     - 0
+     - 533.09 x 308.88 um, 81.6%

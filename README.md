@@ -11,52 +11,70 @@ the result collector and a configuration ring.
 
 ![The routed engine](runs/images/srm_engine.png)
 
-The routed engine (top of bbc3fc6): the eight tiles as outlines, and the
-spine's cells by unit, the dispatcher in blue, the refill path in magenta, the
-ring and reset synchronizers in yellow, the crossbar in red, the collector in
-green, and clock and repair buffers in grey. `make engine-picture` draws it.
+The routed engine (top of the whole run at b94ec2d after its ECO at a4e48f1):
+the eight tiles as outlines, and the spine's cells by unit, the dispatcher in
+blue, the refill path in magenta, the ring and reset synchronizers in yellow,
+the crossbar in red, the collector in green, and clock and repair buffers in
+grey. `make engine-picture` draws it.
 
-The design is **not signed off**. The RTL is frozen at commit c72fe73. The tile
-of 2007fae gives SIGNOFF PASS, in its recorded run and in its release run. The
-top of bbc3fc6 is routed with no marker and passes flat timing across both
-levels, but it was built against the tile of 1919b46, and its whole sign-off
-run fails on the M9 straps' maximum width (fixed in the grid of 7e49bc3, not
-yet routed) and leaves the IR check open. The port budgets of the tile do not
-hold at the top. Every miss is listed in `signoff/pending` with its figure, and
-the run records in `runs/` give the state of each level.
+The design is **not signed off**. The RTL is frozen at commit c72fe73. `make
+signoff` ran as a whole from a clean checkout at b94ec2d. It rebuilt the tile
+exactly as released (SIGNOFF PASS) and the top against it, and ended with 13
+steps passed and 4 failed: the top's timing (-11.4 ps of setup), the port
+budgets, and two faults of our own scripts, both fixed since. After an ECO
+round on that routed top (a4e48f1), the top's sign-off run gives SIGNOFF OPEN:
+every check passes but IR, whose row in `signoff/pending` is a tool row (see
+below), and flat timing passes. The port budgets, now set per port group, fail
+on one pin of 3,480 by 6.9 ps. The next whole run must show this from a clean
+checkout, with the tile built to the new budgets. Every
+miss is listed in `signoff/pending` with its figure, and the run records in
+`runs/` give the state of each level.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, tile | 937.5 MHz (1,066.7 ps) at SS, 5% OCV | setup +7.7 ps, hold +4.4 ps; SIGNOFF PASS | closure, first round (2007fae) |
-| Clock, top | as above | setup +13.0 ps, hold +3.0 ps at FF against the tile's Liberty | closure, first round (bbc3fc6) |
-| Flat timing, both levels | as above | setup +13.0 ps at SS, hold +3.0 ps at FF; across the tiles +31.7 ps and +15.6 ps | `scripts/flat_timing.tcl` on the top of bbc3fc6 with the tiles of 1919b46 and of 2007fae |
-| Clock pin slew | 60 ps at TT | tile 43.2 ps, top 33.6 ps, memory clock pins 26 ps | `scripts/clock_report.tcl` (2007fae, bbc3fc6) |
+| Clock, tile | 937.5 MHz (1,066.7 ps) at SS, 5% OCV | setup +7.7 ps, hold +4.4 ps; SIGNOFF PASS | whole run (b94ec2d), same tile as 2007fae |
+| Clock, top | as above | setup +6.4 ps, hold +0.5 ps at FF against the tile's Liberty; SIGNOFF OPEN (IR) | ECO on the whole run's top (a4e48f1) |
+| Flat timing, both levels | as above | setup +6.4 ps at SS, hold +0.5 ps at FF; across the tiles +20.6 ps and +14.4 ps | `scripts/flat_timing.tcl` (a4e48f1) |
+| Clock pin slew | 60 ps at TT | tile 43.2 ps, top 34.9 ps | `scripts/clock_report.tcl` (whole run, b94ec2d) |
 | Register window of the tile | within 5% of the period (53.3 ps) of the mean | 230.7 to 293.1 ps around 249.1 ps at SS | `scripts/clock_report.tcl` (2007fae) |
 | Throughput | 8 products a cycle, goal 7,600 per 1,000 cycles | 7,774 | bench `workload` (c72fe73) |
 | Throughput with full-rate refill | recorded | 8,000 | bench `workload_refill` (c72fe73) |
 | Multi-pass workload | goal 1,920 (bound 2,560) | 1,962 | bench `multipass` (6e74bdc) |
 | Disjoint column ranges | recorded | 7,708 | bench `disjoint` (c72fe73) |
-| Fetch latency, every tile-bank pair | at most 9 cycles | 7 cycles, all 64 pairs | `make latency` (c72fe73) |
-| Refill to the farthest bank | at most 5 cycles | 3 cycles, every bank SRAM | `make latency` (c72fe73) |
-| Resets | each alone and together at minimum length, in every phase of the crossing, from a random start | pass, 152 crossing steps, 48 four-state cases, 5 random-start runs | bench `reset_crossing`, `make xcheck` (77f38e4) |
-| Tile size | about 22,000 cells | 26,690 cells at `RADIX` 4 (32,215 routed) | synthesis (6e74bdc) |
-| Top size | about 16,000 cells | 32,622 cells (45,016 routed) | synthesis (c72fe73) |
-| SLVT share | at most 35% per level | tile 4.2%, top 5.7% (routed) | `scripts/check_level.py` (2007fae, bbc3fc6) |
-| Tile outline | 53% at start, near square, at most 15,600 um2 | 52.9%, 124.69 x 124.74 um (15,553 um2); 60.2% routed | `scripts/check_level.py` (2007fae) |
-| Top outline | about 1.8:1, at most 165,000 um2 | 533.09 x 308.88 um (1.73:1, 164,661 um2), 81.6% routed | `scripts/check_level.py` (bbc3fc6) |
-| Channels between tiles | at most 10 um | 9.954 um | `scripts/check_level.py` (bbc3fc6) |
-| Spine routing | no overflow | no overflow at global route; 25,019 markers to 0 in 9 iterations | routed top (bbc3fc6) |
+| Fetch latency, every tile-bank pair | at most 9 cycles | 7 cycles, all 64 pairs | `make latency` (whole run, b94ec2d) |
+| Refill to the farthest bank | at most 5 cycles | 3 cycles, every bank SRAM | `make latency` (whole run, b94ec2d) |
+| Resets | each alone and together at minimum length, in every phase of the crossing, from a random start | pass, 152 crossing steps, 48 four-state cases, 5 random-start runs | bench `reset_crossing`, `make xcheck` (77f38e4, b94ec2d) |
+| Tile size | about 22,000 cells | 26,690 cells at `RADIX` 4 (32,215 routed) | synthesis (6e74bdc), whole run |
+| Top size | about 16,000 cells | 32,622 cells (45,327 routed) | synthesis (c72fe73), whole run |
+| SLVT share | at most 35% per level | tile 4.2%, top 5.8% (routed) | `scripts/check_level.py` (whole run, b94ec2d) |
+| Tile outline | 53% at start, near square, at most 15,600 um2 | 52.9%, 124.69 x 124.74 um (15,553 um2); 60.2% routed | `scripts/check_level.py` (b94ec2d) |
+| Top outline | about 1.8:1, at most 165,000 um2 | 533.09 x 308.88 um (1.73:1, 164,661 um2), 81.6% routed | `scripts/check_level.py` (b94ec2d) |
+| Channels between tiles | at most 10 um | 9.954 um | `scripts/check_level.py` (b94ec2d) |
+| Spine routing | no overflow | no overflow at global route; 25,364 markers to 0 in 8 iterations | whole run (b94ec2d) |
 | Layers | tile M1-M5, top to M7, M8-M9 power | set by the flow's routing layers | routed top and tile |
-| Static IR drop | 3% per rail (2% top, 1% tile) | tile fed at the top's landings 0.74% VDD, 0.72% VSS (sign-off); every tile copy at most 1.48% in all (estimate); the top's sign-off figure 2.46% at a tile node, open | `scripts/ir_drop.tcl` (bbc3fc6), tile sign-off (2007fae) |
-| Port budgets, all eight placements | hold in every placement | setup -172.9 ps at SS, hold -51.4 ps at FF, every copy | `scripts/port_budgets.tcl` (bbc3fc6) |
-| Coverage | 90% of lines and branches | tile 99.7% and 99.7%, top 100% and 100% | `signoff run` (2007fae, bbc3fc6) |
-| Mutants | sign-off's bars | tile 30 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | `signoff run` (2007fae, bbc3fc6) |
+| Static IR drop | 3% per rail (2% top, 1% tile) | each tile copy at most 1.28% VDD and 1.73% VSS in all, the top's cells at most 1.23% and 1.48%; sign-off's own figure 2.52% (tool row) | `scripts/ir_drop.tcl` (whole run, b94ec2d) |
+| Port budgets, all eight placements | hold in every placement | budgets set per port group: on the top after its ECO one pin of 3,480 over, `u_tile_7/bank_rsp_data[70]` at 891.9 ps against 885 ps (-6.9 ps); hold +7.6 ps; the tile built to them: setup +10.3 ps and hold +2.3 ps at global route, not yet signed off | `scripts/port_budgets.tcl` (a4e48f1) |
+| Coverage | 90% of lines and branches | tile 99.7% and 99.7%, top 100% and 100% | `signoff run` (whole run, b94ec2d) |
+| Mutants | sign-off's bars | tile 30 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | `signoff run` (whole run, b94ec2d) |
 
 Figures come from the run records in `runs/`, which name the commit of each
 run. The throughput goals are held by `signoff run` through the locked limits.
 Figures that rest on the memories' abstract, typical-only models are estimates.
+
+## The IR check of the top
+
+The sign-off command's IR analysis gives a hardened block's supply current to
+one node for each of its pin shapes, at the shape's centre. Each tile's supply
+pins are full-height M5 straps, so the tile's whole current enters the top's
+grid on one row across the tile's middle, and the command reads 2.52% there
+against the top's 2%. Its own output shows the one node (run record "Whole run
+and the top's ECO"). This stands in `signoff/pending` as a tool row, and
+`scripts/ir_drop.tcl`, run by `make signoff`, stands in for the check. It
+spreads each tile's current over the landings of the top's stacks, adds the
+tile's own drop when fed only there, and holds each tile copy to 3% and the
+top's cells to 2%.
 
 ## Release 1.0
 
@@ -64,20 +82,13 @@ Release 1.0 is the commit that carries this section. It hands over the best
 routed databases of each level, copied by `make handoff-files` into
 `build/handoff/<level>/` with their checksums:
 
-- the tile of 2007fae, **signed off**: `signoff run signoff/srm_tile.toml
-  --release` gives SIGNOFF PASS, 29 checks;
-- the top of bbc3fc6, **not signed off**. It was built against the views of the
-  tile of 1919b46, so its LEF of the tile differs from the released tile's in
-  one obstruction rectangle on each layer, and its GDS holds the tile of
-  1919b46. Its release run gives SIGNOFF FAIL with 25 checks passed: macros,
-  LVS and DRC on the tile in its GDS, which is not the released one, DRC on the
-  M9 width rule, IR, and the record of its cell area. Its sign-off run against
-  the views it was built with fails the M9 width rule and leaves IR open, and
-  the port budgets fail. Each item is in `signoff/pending`.
-
-The next round builds the top against the released tile with the grid of
-7e49bc3, sets the port budgets again per port group, and runs `make signoff` as
-a whole.
+- the tile of 2007fae, rebuilt unchanged by the whole run at b94ec2d, **signed
+  off**: `signoff run signoff/srm_tile.toml --release` gives SIGNOFF PASS, 29
+  checks;
+- the top of the whole run after its ECO at a4e48f1, **not signed off**: its
+  sign-off run gives SIGNOFF OPEN with IR as the one open check, a tool row,
+  and its release run (`--release`, where nothing may be open) SIGNOFF FAIL with
+  28 checks passed and IR failed.
 
 ## What is closed and what is open
 
@@ -85,7 +96,8 @@ Closed:
 
 - specification (`doc/plan.rst`, `doc/interface.rst`), review table
   (`doc/design_review.rst`), integration notes (`doc/integration.rst`, with
-  the tile's pin order), reference model (`model/`, 154 tests);
+  the tile's pin order and port budgets), reference model (`model/`, 154
+  tests);
 - the whole RTL at full size and `RADIX` 4, all 56 macros instantiated, clock
   gating throughout, scan ports declared; RTL frozen;
 - the self-checking top-level testbench (eleven runs, five from a random start
@@ -99,21 +111,19 @@ Closed:
   at both levels, an ECO stage of threshold-voltage swaps after routing, views
   of both levels, `make handoff` and `make signoff`;
 - the tile: routed, GDS, SIGNOFF PASS, release PASS;
-- flat timing across both levels, the top's clock tree, and the IR drop split
+- the top: routed against the released tile, GDS, every sign-off check but IR;
+  flat timing across both levels, the top's clock tree, and the IR drop split
   between the levels.
 
 Open (each in `signoff/pending` with its figure):
 
-- the top is to be built again against the released tile's views;
-- the top's M9 straps of 6.4 um break M9's 2 um maximum width on the routed
-  top; the grid of 7e49bc3 makes each column two 1.9 um straps, not yet routed;
-- the top's sign-off IR figure (2.46% VDD, 2.40% VSS) is taken at tile nodes
-  where the analysis lumps each tile's current at its M5 pin centres; the split
-  check passes;
-- the tile's port budgets (693 ps for the top's leg, 0 ps of hold) do not hold
-  at the top, though the same paths pass in the top's own timing and flat; the
-  budgets are to be set again per port group;
-- `make signoff` as a whole has not run.
+- IR at the top, a tool row: the sign-off analysis lumps each tile's current on
+  one row of nodes, and `scripts/ir_drop.tcl` stands in;
+- the port budgets: the response source bits and `bank_rsp_valid` have no
+  window yet, since the top's leg reaches 891.9 ps and the tile meets 885 ps but
+  not 900 ps;
+- `make signoff` as a whole must run again, since the figures of the top above
+  come from an ECO round on the routed database of the last whole run.
 
 ## Using the repository
 
