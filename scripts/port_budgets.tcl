@@ -74,7 +74,7 @@ if {![info exists ::env(BUDGET_SESSION)]} {
     # BUDGETS
     # Every [[timing.port]] entry whose name matches a pin binds it. A named entry after "*"
     # can only tighten the tile's side, so the top's leg gets the largest maximum and the
-    # smallest minimum of the matching entries.
+    # smallest minimum of the matching entries. Sign-off reads a bracket in a name as itself.
     set script {
 import sys
 sys.path.insert(0, "scripts")
@@ -152,7 +152,7 @@ for entry in port_entries(sys.argv[1]):
       set index [expr {($direction eq "input" ? 1 : 3) + ($side eq "max" ? 1 : 0)}]
       set bound ""
       foreach entry $budgets {
-        if {![string match [lindex $entry 0] $pin]} {
+        if {![string match [string map {[ \\[ ] \\]} [lindex $entry 0]] $pin]} {
           continue
         }
         set value [lindex $entry $index]

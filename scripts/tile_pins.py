@@ -54,12 +54,13 @@ def port_entries(path):
 
 
 # A named entry after "*" can only tighten the tile's side, so the top's leg gets the largest
-# maximum and the smallest minimum of the matching entries.
+# maximum and the smallest minimum of the matching entries. Sign-off reads a bracket in a name
+# as itself, so a bit is named as bank_rsp_data[70].
 def budget(entries, name, direction):
     key = "input_ns" if direction == "input" else "output_ns"
     low, high = None, None
     for entry in entries:
-        if key in entry and fnmatch.fnmatchcase(name, entry["name"]):
+        if key in entry and fnmatch.fnmatchcase(name, entry["name"].replace("[", "[[]")):
             minimum, maximum = entry[key]
             low = minimum if low is None else min(low, minimum)
             high = maximum if high is None else max(high, maximum)

@@ -69,17 +69,21 @@ input_ns = [0.0, 0.72]
 name = "bank_rsp_data*"
 output_ns = [-0.025, 0.693]
 
-# The response source bits are bank_rsp_data[70:68]; ? stands for a bracket.
+# The response source bits are bank_rsp_data[70:68].
 [[timing.port]]
 name = "bank_rsp_valid"
 output_ns = [0.0, 0.885]
 
 [[timing.port]]
-name = "bank_rsp_data?6[89]?"
+name = "bank_rsp_data[68]"
 output_ns = [0.0, 0.885]
 
 [[timing.port]]
-name = "bank_rsp_data?70?"
+name = "bank_rsp_data[69]"
+output_ns = [0.0, 0.885]
+
+[[timing.port]]
+name = "bank_rsp_data[70]"
 output_ns = [0.0, 0.885]
 
 [[timing.port]]

@@ -83,8 +83,10 @@ routed databases of each level, copied by `make handoff-files` into
 `build/handoff/<level>/` with their checksums:
 
 - the tile of 2007fae, rebuilt unchanged by the whole run at b94ec2d, **signed
-  off**: `signoff run signoff/srm_tile.toml --release` gives SIGNOFF PASS, 29
-  checks;
+  off** against the port budgets of that commit (693 ps and 0 ps at every
+  port): `signoff run signoff/srm_tile.toml --release` gives SIGNOFF PASS, 29
+  checks. The budgets set per port group since then change the tile's
+  constraints, and the tile built to them is not yet signed off;
 - the top of the whole run after its ECO at a4e48f1, **not signed off**: its
   sign-off run gives SIGNOFF OPEN with IR as the one open check, a tool row,
   and its release run (`--release`, where nothing may be open) SIGNOFF FAIL with
