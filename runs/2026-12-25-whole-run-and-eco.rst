@@ -168,9 +168,9 @@ smallest minimum of the matching entries.
        RSZ-0060), so the stage stopped
    * - ``bank_rd_data`` 835, response source and valid 885, ``disp_credit``
        -20
-     - routed and final: setup +13.8, hold +0.7 at FF, 32,412 cells; sign-off's
-       timing, constraint and clock checks pass once the response source bits
-       are named as ``bank_rsp_data[68]`` to ``[70]`` (the command reads a
+     - routed and final: setup +13.8, hold +0.7 at FF, 32,412 cells; a whole
+       sign-off run gives SIGNOFF PASS (28 passed) once the response source
+       bits are named as ``bank_rsp_data[68]`` to ``[70]`` (the command reads a
        bracket in a name as itself, so the ``?`` patterns first matched nothing)
 
 The first try lost hold at the bank read registers. Their clock comes from a

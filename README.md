@@ -55,7 +55,7 @@ miss is listed in `signoff/pending` with its figure, and the run records in
 | Spine routing | no overflow | no overflow at global route; 25,364 markers to 0 in 8 iterations | whole run (b94ec2d) |
 | Layers | tile M1-M5, top to M7, M8-M9 power | set by the flow's routing layers | routed top and tile |
 | Static IR drop | 3% per rail (2% top, 1% tile) | each tile copy at most 1.28% VDD and 1.73% VSS in all, the top's cells at most 1.23% and 1.48%; sign-off's own figure 2.52% (tool row) | `scripts/ir_drop.tcl` (whole run, b94ec2d) |
-| Port budgets, all eight placements | hold in every placement | budgets set per port group: on the top after its ECO one pin of 3,480 over, `u_tile_7/bank_rsp_data[70]` at 891.9 ps against 885 ps (-6.9 ps); hold +7.6 ps; the tile built to them (routed outside a whole run): setup +13.8 ps, hold +0.7 ps, not yet signed off as a whole | `scripts/port_budgets.tcl` (a4e48f1) |
+| Port budgets, all eight placements | hold in every placement | budgets set per port group: on the top after its ECO one pin of 3,480 over, `u_tile_7/bank_rsp_data[70]` at 891.9 ps against 885 ps (-6.9 ps); hold +7.6 ps; the tile built to them, routed outside a whole run: setup +13.8 ps, hold +0.7 ps, SIGNOFF PASS (28 checks) | `scripts/port_budgets.tcl` (a4e48f1) |
 | Coverage | 90% of lines and branches | tile 99.7% and 99.7%, top 100% and 100% | `signoff run` (whole run, b94ec2d) |
 | Mutants | sign-off's bars | tile 30 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | `signoff run` (whole run, b94ec2d) |
 
@@ -86,7 +86,8 @@ routed databases of each level, copied by `make handoff-files` into
   off** against the port budgets of that commit (693 ps and 0 ps at every
   port): `signoff run signoff/srm_tile.toml --release` gives SIGNOFF PASS, 29
   checks. The budgets set per port group since then change the tile's
-  constraints, and the tile built to them is not yet signed off;
+  constraints. The tile built to them gives SIGNOFF PASS (28 checks) in a run
+  outside `make signoff`, and the next whole run is to confirm it;
 - the top of the whole run after its ECO at a4e48f1, **not signed off**: its
   sign-off run gives SIGNOFF OPEN with IR as the one open check, a tool row,
   and its release run (`--release`, where nothing may be open) SIGNOFF FAIL with
