@@ -19,7 +19,7 @@ STAMPS = $(BUILD)/stamps
 TILE_VIEWS ?= $(BUILD_ROOT)/srm_tile/abstract
 export TILE_VIEWS
 VIEWS = $(TILE_VIEWS)/srm_tile.lef $(TILE_VIEWS)/srm_tile_ss.lib $(TILE_VIEWS)/srm_tile_tt.lib \
-	$(TILE_VIEWS)/srm_tile_ff.lib
+	$(TILE_VIEWS)/srm_tile_ff.lib $(TILE_VIEWS)/srm_tile_reference_ss.txt
 
 include flow/$(LEVEL).mk
 
@@ -97,7 +97,9 @@ $(eval $(call stage,6_place.odb,place,$(BUILD)/5_gpl.odb))
 $(eval $(call stage,7_cts.odb,cts,$(BUILD)/6_place.odb,flow/report.tcl flow/cts_top.tcl flow/tile_clock_paths.tcl))
 $(eval $(call stage,8_grt.odb,grt,$(BUILD)/7_cts.odb,flow/report.tcl))
 $(eval $(call stage,9_route.odb,route,$(BUILD)/8_grt.odb,flow/report.tcl))
-$(eval $(call stage,9_eco.odb,eco,$(BUILD)/9_route.odb,flow/report.tcl))
+# The top's ECO times its legs against the tile's port budgets in signoff/srm_tile.toml.
+ECO_INPUTS_srm_top = signoff/srm_tile.toml scripts/tile_pins.py
+$(eval $(call stage,9_eco.odb,eco,$(BUILD)/9_route.odb,flow/report.tcl $(ECO_INPUTS_$(LEVEL))))
 $(eval $(call stage,10_final.odb,final,$(BUILD)/9_eco.odb,flow/report.tcl))
 
 # GDS

@@ -646,11 +646,27 @@ Last repairs after routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ECO stage (``flow/eco.tcl``, between detailed route and the final stage)
-fixes the remaining setup violations at SS without changing any wire. It
-extracts the routed layout and swaps each cell on a failing path for its SLVT
-equivalent, which has the same outline and pins and differs only in the implant
-layers. Hold and slew violations would need new cells and routing, and the
-stage does not fix them.
+mends the last misses without changing any wire. It extracts the routed layout
+and swaps cells for their twins in another threshold voltage, which have the
+same outline and pins and differ only in the implant layers, so the routing and
+the parasitics stay valid. It works in four steps:
+
+- setup at SS: each cell on a failing path takes its SLVT twin;
+- port budgets, at the top only: the top times the tile copies by their Liberty
+  views, whose arcs are the tile's real ones, so wherever the tile is faster than
+  its share the top's own timing lets a leg run past the budget. For these
+  rounds the copies' arcs at SS are set to what the budgets leave the tile (an
+  output appears at the reference register's late arrival plus the cycle less
+  its budget; an input must arrive by its budget after that register's clock),
+  failing paths take SLVT twins with a margin of 5 ps, and the real arcs come
+  back. The reference register's arrival is written with each tile view;
+- hold at SS and FF: cells on failing paths take their RVT twin where their own
+  setup slack stays above 30 ps;
+- slew and clock pin slew: drivers of failing nets, and clock buffers that drive
+  a clock pin over 55 ps at FF, take their SLVT twin.
+
+A miss that needs new cells would need new routing, and the stage does not
+mend it.
 
 Clock tree of the top
 ~~~~~~~~~~~~~~~~~~~~~
@@ -837,9 +853,12 @@ Two groups have almost no window:
 - The response source bits and ``bank_rsp_valid``. The top's leg reached
   891.9 ps, and a tile built to 900 ps missed setup by 5.9 ps at
   ``bank_rsp_valid`` in its clock tree stage. The budget stays at 885 ps, which
-  the tile meets, and the top's leg is over it. The top's path runs from the
-  pin through the source decode, whose nets fan out to 24 and 69 loads, into
-  the enables of the eight response gates, and that is where the next fix lies.
+  the tile meets. The top's path runs from the pin through the source decode,
+  whose nets fan out to 24 and 69 loads, into the enables of the eight response
+  gates, mostly in LVT and RVT cells, since the top's own timing gave it 53 ps
+  of slack against the tile's real arcs. The ECO stage's budget step (above)
+  now times these legs against the budgets: on the routed top of the whole run
+  at b94ec2d it swapped 23 cells of two such paths to SLVT.
 
 Both tries are in the run record "Whole run and the top's ECO".
 

@@ -49,6 +49,17 @@ if {[info exists ::env(VIEW_CORNER)]} {
   }
   write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 
+  # BUDGET REFERENCE
+  # The port budgets count from the register that the SDC picks for core_clk. Its arrivals in
+  # this corner go with the view, so that the top's ECO can time its legs against the budgets.
+  set chosen [array names ::clock_arrival::chosen core_clk,*]
+  if {[llength $chosen] != 1} { error "the constraints picked [llength $chosen] reference registers for core_clk" }
+  set pin $::clock_arrival::chosen([lindex $chosen 0])
+  set out [open $views/${level}_reference_$corner.txt w]
+  puts $out [format "REFERENCE %s early %.3f late %.3f" [get_full_name $pin] \
+    [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+  close $out
+
   # Each data input carries that edge as its limit, which the top's repair and sign-off keep.
   set lib [open $views/${level}_$corner.lib]
   set text [read $lib]

@@ -99,23 +99,116 @@ proc hold_wns {} {
 
 # SETUP
 # Cells on failing paths at SS take their SLVT twin.
-set setup_swaps 0
-for {set round 1} {$round <= 10} {incr round} {
-  set paths [find_timing_paths -path_delay max -scenes ss -slack_max 0 \
-    -group_path_count 200 -endpoint_path_count 1]
-  if {![llength $paths]} { break }
-  set swaps {}
-  dict for {name cell} [path_cells $paths] {
-    set faster [twin $cell SL]
-    if {$faster ne ""} { dict set swaps $name $faster }
+proc setup_rounds {label} {
+  set count 0
+  for {set round 1} {$round <= 10} {incr round} {
+    set paths [find_timing_paths -path_delay max -scenes ss -slack_max 0 \
+      -group_path_count 200 -endpoint_path_count 1]
+    if {![llength $paths]} { break }
+    set swaps {}
+    dict for {name cell} [path_cells $paths] {
+      set faster [twin $cell SL]
+      if {$faster ne ""} { dict set swaps $name $faster }
+    }
+    if {![dict size $swaps]} { break }
+    dict for {name lib_cell} $swaps {
+      replace_cell [get_cells $name] $lib_cell
+    }
+    incr count [dict size $swaps]
+    puts [format "ECO %s round %d: %d failing endpoints, %d cells to SLVT, setup WNS %s ps" \
+      $label $round [llength $paths] [dict size $swaps] [setup_wns]]
   }
-  if {![dict size $swaps]} { break }
-  dict for {name lib_cell} $swaps {
-    replace_cell [get_cells $name] $lib_cell
+  return $count
+}
+set setup_swaps [setup_rounds setup]
+
+# PORT BUDGETS
+# The top times the tile copies by their Liberty views, which give each output the tile's
+# real clock-to-output and each input its real setup. Where the tile is faster than its
+# share, the top's own timing lets a leg run past the budget that sign-off holds it to
+# (one response source bit was 6.9 ps over with 53 ps of slack). For the rounds below,
+# the copies' arcs at SS are set to what the budgets leave the tile: an output appears at
+# the reference register's late arrival plus the cycle less its budget, and an input must
+# arrive by its budget after that register's clock. The cells of paths that then fail
+# take their SLVT twins, with a margin of budget_margin_ps, and the real arcs come back.
+# The reference comes from the view's own session, which can pick another register near the
+# mean than the budget check does (0.6 ps later on the tile of 2007fae); the margin covers it.
+set budget_swaps 0
+if {$level eq "srm_top"} {
+  set budget_margin_ps 5.0
+  set file [open $tile_views/srm_tile_reference_ss.txt]
+  set text [read $file]
+  close $file
+  if {![regexp {^REFERENCE \S+ early \S+ late (\S+)} $text -> reference_late]} {
+    error "ECO unparsed reference in $tile_views/srm_tile_reference_ss.txt"
   }
-  incr setup_swaps [dict size $swaps]
-  puts [format "ECO setup round %d: %d failing endpoints, %d cells to SLVT, setup WNS %s ps" \
-    $round [llength $paths] [dict size $swaps] [setup_wns]]
+  set file [open constraints/$level.func.sdc]
+  set text [read $file]
+  close $file
+  if {![regexp -line {^set_clock_uncertainty -setup (\S+) } $text -> uncertainty] ||
+      ![regexp -line {^set_timing_derate -late (\S+) -cell_delay$} $text -> derate]} {
+    error "ECO no setup uncertainty or late cell derate in constraints/$level.func.sdc"
+  }
+  set period [get_property [get_clocks core_clk] period]
+
+  # The widest window of the entries that match a pin, as sign-off reads them.
+  set script {
+import sys
+sys.path.insert(0, "scripts")
+from tile_pins import port_entries
+for entry in port_entries(sys.argv[1]):
+    print("PORT", entry["name"], entry.get("input_ns", ["-", "-"])[1], entry.get("output_ns", ["-", "-"])[1])
+}
+  set budgets {}
+  foreach line [split [string trim [exec python3 -c $script signoff/srm_tile.toml]] \n] {
+    if {![regexp {^PORT (\S+) (\S+) (\S+)$} $line -> pattern in_max out_max]} {
+      error "ECO unparsed budget line '$line'"
+    }
+    lappend budgets [list [string map {[ \\[ ] \\]} $pattern] $in_max $out_max]
+  }
+  proc budget_max {budgets name index} {
+    set bound ""
+    foreach entry $budgets {
+      set value [lindex $entry $index]
+      if {$value eq "-" || ![string match [lindex $entry 0] $name]} { continue }
+      if {$bound eq "" || $value > $bound} { set bound $value }
+    }
+    return $bound
+  }
+
+  set assigned 0
+  foreach copy [get_cells -filter "ref_name == srm_tile" *] {
+    set copy [get_full_name $copy]
+    foreach pin [get_pins $copy/*] {
+      set name [get_property $pin lib_pin_name]
+      set direction [get_property $pin direction]
+      if {$direction ni {input output} || [get_property $pin is_register_clock]} { continue }
+      set budget [budget_max $budgets $name [expr {$direction eq "input" ? 1 : 2}]]
+      if {$budget eq ""} { continue }
+      set budget [expr {1000 * $budget}]
+      # Supply pins, which the view lists as inputs, and pins of the ring clock have no arc.
+      if {[catch {get_timing_edges -from $copy/core_clk -to $copy/$name} edges] || ![llength $edges]} { continue }
+      if {$direction eq "output"} {
+        set delay [expr {($reference_late + $period - $budget - $uncertainty + $budget_margin_ps) / $derate}]
+        set_assigned_delay -cell -scene ss -max -from $copy/core_clk -to $copy/$name $delay
+      } else {
+        set check [expr {$period - $uncertainty - $reference_late - $budget + $budget_margin_ps}]
+        set_assigned_check -setup -scene ss -max -from $copy/core_clk -to $copy/$name $check
+      }
+      incr assigned
+    }
+  }
+  if {!$assigned} { error "ECO no tile arc took a budget" }
+  puts [format "ECO budgets: %d tile arcs at SS set from the budgets, reference late arrival %.1f ps, setup WNS %s ps" \
+    $assigned $reference_late [setup_wns]]
+  set budget_swaps [setup_rounds budgets]
+  set paths [find_timing_paths -path_delay max -scenes ss -slack_max 0 -group_path_count 20 -endpoint_path_count 1]
+  foreach path $paths {
+    puts [format "ECO budget miss left: %s, %.1f ps" [get_full_name [get_property $path endpoint]] \
+      [get_property $path slack]]
+  }
+  sta::remove_delay_slew_annotations
+  puts [format "ECO %d cells to SLVT for the port budgets, setup WNS %s ps with the real arcs" $budget_swaps [setup_wns]]
 }
 
 # HOLD
@@ -210,7 +303,7 @@ dict for {name lib_cell} $swaps {
   replace_cell [get_cells $name] $lib_cell
 }
 set clock_swaps [dict size $swaps]
-puts "ECO $setup_swaps cells to SLVT for setup, $hold_swaps to RVT for hold, $slew_swaps to SLVT for slew, $clock_swaps clock buffers to SLVT for clock pin slew"
+puts "ECO $setup_swaps cells to SLVT for setup, $budget_swaps for the port budgets, $hold_swaps to RVT for hold, $slew_swaps to SLVT for slew, $clock_swaps clock buffers to SLVT for clock pin slew"
 
 # A swap must not move a cell. It is checked here, since the router does not run again.
 check_placement -verbose
