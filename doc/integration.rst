@@ -93,11 +93,12 @@ results         ``out_valid``, ``out_data[255:0]``,           east  ``core_clk``
 ring out        ``ring_out_data[7:0]``, ``ring_out_frame``    east  ``ring_clk``          1.8 ns
 ==============  ============================================  ====  ============  ======  ======
 
-The delays are the share of the cycle taken outside the block, counted from
-the mean clock arrival at the level's own registers (``at_mean_arrival`` takes
-the register clock pin nearest that mean as reference). Every minimum delay is
-0. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs see 5 fF. ``out_ready`` has the
-activation budget, because its sender sits as close as the activation source.
+The delays are the share of the cycle taken outside the block. They count from
+the mean clock arrival at the level's own registers, and ``at_mean_arrival``
+takes the register clock pin nearest that mean as the reference. Every minimum
+delay is 0. Inputs are driven by ``BUFx2_ASAP7_75t_R``, and outputs see 5 fF.
+``out_ready`` has the activation budget, because its sender sits as close as
+the activation source.
 Every output leaves a register, except that ``act_ready`` and ``refill_ready``
 also pass an AND gate with the synchronized core reset.
 
@@ -127,9 +128,9 @@ Budgets
 ~~~~~~~
 
 Of the 1,066.7 ps cycle, the top takes 693 ps at a tile port and the tile keeps
-373 ps (Sugarbird-SRM plan, Port budgets), with a minimum of 0, apart from the
-long legs of the top below. Both sides of each of these were measured on routed
-databases, and the budget lies between them (Sugarbird-SRM plan, Port budgets).
+373 ps, with a minimum of 0. The long legs of the top in the table below have
+budgets of their own. Both sides of each long leg were measured on routed
+databases, and its budget lies between them (Sugarbird-SRM plan, Port budgets).
 The figures stand under ``[[timing.port]]`` in ``signoff/srm_tile.toml``, and
 the tile's SDC applies them to every port but ``core_clk`` and ``scan_en``.
 
@@ -152,17 +153,17 @@ the tile's SDC applies them to every port but ``core_clk`` and ``scan_en``.
 A negative minimum means that the tile holds the output for that long after the
 reference edge, and the top may capture it that early.
 
-A budget counts from the tile's reference register, the register clock pin
-nearest the mean clock arrival of the tile's registers, which
-``at_mean_arrival`` picks. As in the tile's own timing, the reference's late
+A budget counts from the tile's reference register. This is the register clock
+pin nearest the mean clock arrival of the tile's registers, as picked by
+``at_mean_arrival``. As in the tile's own timing, the reference's late
 arrival counts on the setup side and its early arrival on the hold side. The
 budgets carry no clock uncertainty, because the tile's own checks apply it on
 both sides of a port.
 
 ``scripts/port_budgets.tcl`` measures the top's leg at every pin of every copy,
 setup at SS and hold at FF, on the extracted top with the tiles timed by their
-Liberty views. ``make signoff`` runs it on its own sign-off folder, and on its
-own it runs as::
+Liberty views. ``make signoff`` runs it in the sign-off folder of the top. To
+run it alone::
 
     make port-budgets OUT=build/signoff/srm_top TILE_VIEWS=FOLDER
 
@@ -280,9 +281,9 @@ timing exceptions.
 
 The tile's SDC has ``core_clk`` alone. Every tile port, ``core_rst_n`` and the
 scan ports included, gets 693 ps of input or output delay (the top's 65% of the
-period), apart from the long legs of the top, and the top must meet these
-budgets in all eight placements (see Ports of srm_tile). In ``shift`` the ports keep their functional budgets, except the
-top's scan ports (see Scan).
+period), apart from the long legs of the top. The top must meet these budgets
+in all eight placements (see Ports of srm_tile). In ``shift`` every port keeps
+its functional budget, except the top's scan ports (see Scan).
 
 Clock of the tile
 ~~~~~~~~~~~~~~~~~
@@ -322,9 +323,9 @@ Every data input of the tile's Liberty view carries a ``max_transition`` of
 80 ps, and the view is timed with an 80 ps edge at those inputs
 (``flow/abstract.tcl``). A view timed with a sharp edge had made a bank read
 61 ps faster than the flat timing of both levels, where the spine's net brought
-249 ps to the tile pin. The top's nets into the tiles must therefore stay within
-80 ps at every tile input but ``core_clk``, and the top's repair and sign-off
-take that limit from the view. OpenSTA does not take a pin limit in the SDC, so
+a slew of 249 ps to the tile pin. The top's nets into the tiles must therefore
+stay within 80 ps at every tile input but ``core_clk``, and the top's repair
+and sign-off take that limit from the view. OpenSTA does not take a pin limit in the SDC, so
 the limit lives in the view alone.
 
 The top's views are written by the same script, so ``srm_top``'s Liberty
@@ -344,14 +345,14 @@ interface, Resets.
 ==============  ==============================  ====================================================
 Reset           Minimum length                  What it does alone
 ==============  ==============================  ====================================================
-``core_rst_n``  8 rising edges of ``core_clk``  clears all traffic in flight and the core copy of
-                                                ``TILE_ENABLE``; the banks keep their contents, but
-                                                a refill caught in the pipeline may be lost; the
-                                                ring is not touched
-``ring_rst_n``  8 rising edges of ``ring_clk``  returns the ring registers to their reset values and
-                                                restarts the ``TILE_ENABLE`` crossing; rows in
-                                                flight are not touched
-both            both lengths                    as each alone
+``core_rst_n``  8 rising edges of ``core_clk``  Clears all traffic in flight and the core copy of
+                                                ``TILE_ENABLE``. The banks keep their contents, but
+                                                a refill caught in the pipeline may be lost. The
+                                                ring is not touched.
+``ring_rst_n``  8 rising edges of ``ring_clk``  Returns the ring registers to their reset values
+                                                and restarts the ``TILE_ENABLE`` crossing. Rows in
+                                                flight are not touched.
+both            both lengths                    As each alone.
 ==============  ==============================  ====================================================
 
 The minimum lengths cover the synchronizer, the tile's reset register, the clock
@@ -372,9 +373,9 @@ After ``core_rst_n`` is released:
 
 After ``ring_rst_n`` is released, the reset value of ``TILE_ENABLE`` (0xFF)
 reaches the core domain within 12 rising edges of ``ring_clk``. While the ring
-reset is asserted the core takes no new value, except that a transfer completing
-in the first two ``core_clk`` edges after the assertion still takes effect, and
-``ring_out_frame`` is 0.
+reset is asserted, ``ring_out_frame`` is 0 and the core takes no new value. The
+one exception is a transfer that completes in the first two ``core_clk`` edges
+after the assertion, which still takes effect.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``act_ready`` and ``refill_ready`` fall within two ``core_clk`` edges of the
@@ -395,36 +396,37 @@ tile   M1 and M2 rails, M5 straps of 0.12 um over the whole height (a VDD  M5 st
        and a VSS strap every 2.976 um, 41 of each), memory supply stripes  41 a rail
        on M4 joined to M5
 top    M1 and M2 rails, M5 straps of 0.216 um every 2.976 um over the      M9 straps
-       spine, M8 straps of 1.6 um along the spine and M9 straps of 6.4 um
-       across it
+       spine, M8 straps of 1.6 um along the spine, and M9 columns of
+       6.4 um across it, each two straps of 1.9 um
 =====  ==================================================================  =============
 
-The top's grid above M5 (commit 6e338a2):
+The top's grid above M5 dates from commit 6e338a2, and its M9 columns were
+split into two straps at 7e49bc3.
 
-- M9: each rail has a strap every 40 um, the two rails 20 um apart, and the 26
-  straps are centred on the core. The mesh ends in ``VDD`` at the west and
-  ``VSS`` at the east, so one more strap of the missing rail, 1.6 um wide and
-  centred 6.6 um in from the die's side, is added at each side (``VSS`` west,
-  ``VDD`` east), with bumps of its own.
-- M8 mesh: each rail every 40 um, the two rails 20 um apart, with a ``VSS``
-  strap on the spine's centre line.
-- M8 tile feeders: four more straps in each half pitch over both tile rows,
-  alternating rails, so that each rail has a strap every 8 um over the tiles.
-- M8 spine feeders: ``VDD`` 10 um either side of the centre line, ``VSS``
-  1.7 um inside the spine's edges.
+- On M9, each rail has a column every 40 um, the two rails 20 um apart, and the
+  26 columns are centred on the core. Each column is two straps of 1.9 um at
+  the edges of its 6.4 um. The mesh ends in ``VDD`` at the west and ``VSS`` at
+  the east. One more strap of the missing rail, 1.6 um wide and centred 6.6 um
+  in from the die's side, is therefore added at each side (``VSS`` west,
+  ``VDD`` east) with bumps of its own.
+- The M8 mesh has a strap of each rail every 40 um, the two rails 20 um apart,
+  with a ``VSS`` strap on the spine's centre line.
+- Over both tile rows, four more M8 straps in each half pitch alternate between
+  the rails, so that each rail has a strap every 8 um over the tiles.
+- Over the spine, more M8 straps of ``VDD`` lie 10 um either side of the centre
+  line, and of ``VSS`` 1.7 um inside the spine's edges.
 - Via stacks join every M5 strap, the tiles' supply pins included, to each M8
   strap of its rail that crosses it. Each stack has eight rows of cuts at
   0.078 um, which keeps its M6 pads at 0.6 um, under M6's maximum width of
-  0.64 um. The M8-to-M9
-  vias have cuts at 0.114 um, and the stacks from the M2 rails to the M5 straps
-  have at most two columns of cuts, which keeps their M3 pads to about two
-  tracks.
+  0.64 um. The M8-to-M9 vias have cuts at 0.114 um.
+- The stacks from the M2 rails to the M5 straps have at most two columns of
+  cuts, which keeps their M3 pads to about two tracks.
 
-Every M5 strap of a tile therefore gets a landing of each rail every 8 um, 14 a
-strap and 574 a rail on every tile, at the same points in both rows (y 4.28 to
-112.28 um in the tile's own orientation). The landings are the tile's only
-supply feed, and none lies in the M6 band over the row's spine-side rim (see
-Layers and floorplan). Two scripts hold the top to them:
+Every M5 strap of a tile therefore gets a landing of its rail every 8 um. That
+makes 14 a strap and 574 a rail on every tile, at the same points in both rows
+(y 4.28 to 112.28 um in the tile's own orientation). The landings are the
+tile's only supply feed, and none lies in the M6 band over the row's spine-side
+rim (see Layers and floorplan). Two scripts hold the top to them:
 
 - ``scripts/check_tile_supply.tcl`` fails unless every M5 shape of every tile's
   supply pins carries a stack from an M8 strap of its net.
@@ -438,20 +440,21 @@ Bumps
 
 Each rail is fed from its own array of bumps. The two arrays interleave as a
 checkerboard, and every pad is centred on a crossing of an M8 mesh strap and an
-M9 strap of its own rail. The die is 533.088 x 308.88 um.
+M9 column of its own rail. The die is 533.088 x 308.88 um.
 
 ==============  ===============================================================
 Item            Value
 ==============  ===============================================================
 pitch           40 um in each rail's array, 20 um between the rails
 pad             16 um square
-``VDD``         112 pads: columns at x 16.544 to 496.544 um and the east edge,
-                rows at y 14.44 to 294.44 um
-``VSS``         98 pads: columns at the west edge and x 36.544 to 516.544 um,
-                rows at y 34.44 to 274.44 um
+``VDD``         112 pads in columns at x 16.544 to 496.544 um and at the east
+                edge, and in rows at y 14.44 to 294.44 um
+``VSS``         98 pads in columns at the west edge and at x 36.544 to
+                516.544 um, and in rows at y 34.44 to 274.44 um
 edge columns    strap centred 6.6 um in from the die's side, pad moved in to
                 stay on the die (``VSS`` at x 8.0 um, ``VDD`` at 525.088 um)
-feed points     five a pad, 4 um apart along the M9 strap under it
+feed points     five on each M9 strap under a pad, 4 um apart, which makes ten
+                a pad and five at an edge pad
 file            ``signoff/srm_top.bumps.toml``, included by the top's sign-off
                 configuration
 generator       ``scripts/bumps.py``, from the die size in a DEF of the top and
@@ -515,8 +518,8 @@ top    M2 to M7                    M4 to M7  west and east, M4 and M6  M1, M2, M
 The keep-outs are these:
 
 - The tile's LEF obstructs M1 to M5 over its whole area but for its pins, so
-  the top's signals cross a tile only on M6 and M7. It reaches the signal pins on M5 at
-  the north edge and the supply through the stacks from M8.
+  the top's signals cross a tile only on M6 and M7. The top reaches the signal
+  pins on M5 at the north edge and the supply through the stacks from M8.
 - No M8 strap and no via stack lies in a 10 um band over each tile row's
   spine-side rim (the tile's northmost 10 um in its own orientation), which is
   kept for the spine's signal overflow on M6. ``flow/pdn.tcl`` stops when an M8
