@@ -76,15 +76,15 @@ output_ns = [0.0, 0.885]
 
 [[timing.port]]
 name = "bank_rsp_data[68]"
-output_ns = [0.0, 0.885]
+output_ns = [-0.025, 0.885]
 
 [[timing.port]]
 name = "bank_rsp_data[69]"
-output_ns = [0.0, 0.885]
+output_ns = [-0.025, 0.885]
 
 [[timing.port]]
 name = "bank_rsp_data[70]"
-output_ns = [0.0, 0.885]
+output_ns = [-0.025, 0.885]
 
 [[timing.port]]
 name = "disp_credit"
