@@ -37,7 +37,9 @@ config.read_lef_with_def = False
 # ( 60990 * ) ( 60993 * 0 ). The DEF reader joins the stub to the segment before it and ends
 # the joined path at the stub without the segment's own extension, so the GDS lost 6 nm of
 # M2 that the database has. A stub shorter than half the narrowest wire (9 nm) lies inside
-# that extension, so it is dropped from a copy of the DEF, which keeps the geometry.
+# that extension, so it is dropped from a copy of the DEF, which keeps the geometry. A stub
+# that is a whole segment, as in NEW M2 ( 426930 133425 ) ( 426933 * 0 ), has no segment to
+# join and stays: dropping it left a point, and the GDS lost the segment.
 with open(def_file) as source:
     text = source.read()
 units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -55,6 +57,8 @@ def drop_stub(match):
     elif stub_x == "*" and "*" not in (y, stub_y):
         length = abs(int(stub_y) - int(y))
     if length is None or length * 1000 >= 9 * units:
+        return match.group(0)
+    if not match.string[max(0, match.start() - 200):match.start()].rstrip().endswith(")"):
         return match.group(0)
     stubs += 1
     return f"( {x} {y} )"
