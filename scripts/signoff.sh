@@ -117,7 +117,11 @@ if [ $built_tile = 1 ] && [ $built_top = 1 ]; then
   step signoff_srm_tile_mx 2h signoff run signoff/srm_tile.toml -D orientation=mx --only ir --out "$tile_mx_out"
   status=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["checks"]["ir"]["status"])' \
     "$tile_mx_out/report.json" 2>/dev/null)
-  drops=$(grep -E '^ +(pass|fail) drop/' "$logs/signoff_srm_tile_mx.log" | sed 's/^ *//' | paste -sd ';')
+  # The command prints passed items only with -v, so the drops come from its report.
+  drops=$(python3 -c 'import json, sys
+items = json.load(open(sys.argv[1]))["checks"]["ir"]["items"]
+print("; ".join(item["name"] + " " + item["text"].split(" (")[0] for item in items))' \
+    "$tile_mx_out/report.json" 2>/dev/null)
   if [ "$status" = pass ]; then
     record PASS signoff_srm_tile_mx "$drops"
   else
