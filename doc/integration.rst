@@ -191,41 +191,40 @@ in ``func``), the supply pins, the reserved inputs that the top ties low
 leaves open (``req_data[23:17]``, ``bank_rsp_data[71]``). Every pin's leg is
 written to ``build/checks/port_budgets/pins.SS.txt`` and ``pins.FF.txt``.
 
-On the top of the whole run at b94ec2d after its ECO (a4e48f1), built against
-the released tile, with the top's extraction by sign-off, the script fails on
-one pin of 3,480:
+On the top of the second whole run (2669e42), built against the tile built to
+these budgets, with the top's extraction by sign-off, every pin passes:
 
-.. table:: Worst pin of each copy against the tile's budgets (ps), top of a4e48f1
+.. table:: Worst pin of each copy against the tile's budgets (ps), second whole run
 
-   ======  =====  ============  ======  =====================  ======  =====  ======  ======
+   ======  =====  ============  ======  =====================  ======  =====  ======  =====
    Corner  Check  Copy          Orient  Pin                    Dir.    Leg    Budget  Slack
-   ======  =====  ============  ======  =====================  ======  =====  ======  ======
-   SS      setup  ``u_tile_0``  R0      ``bank_rd_data[7]``    input   827.8  835     7.2
-   SS      setup  ``u_tile_1``  MX      ``bank_rd_data[7]``    input   822.8  835     12.2
-   SS      setup  ``u_tile_2``  R0      ``bank_rd_data[3]``    input   787.3  835     47.7
-   SS      setup  ``u_tile_3``  MX      ``bank_rd_data[8]``    input   769.5  835     65.5
-   SS      setup  ``u_tile_4``  R0      ``bank_rd_valid``      input   681.8  693     11.2
-   SS      setup  ``u_tile_5``  MX      ``bank_rd_data[3]``    input   820.2  835     14.8
-   SS      setup  ``u_tile_6``  R0      ``bank_rd_data[12]``   input   829.2  835     5.8
-   SS      setup  ``u_tile_7``  MX      ``bank_rsp_data[70]``  output  891.9  885     -6.9
-   FF      hold   ``u_tile_0``  R0      ``disp_credit``        output  -7.2   -20     12.8
-   FF      hold   ``u_tile_1``  MX      ``res_data[9]``        output  -43.1  -56     12.9
-   FF      hold   ``u_tile_2``  R0      ``res_data[1]``        output  -48.4  -56     7.6
-   FF      hold   ``u_tile_3``  MX      ``req_data[14]``       output  -33.2  -45     11.8
-   FF      hold   ``u_tile_4``  R0      ``res_data[62]``       output  -40.0  -56     16.0
-   FF      hold   ``u_tile_5``  MX      ``res_data[50]``       output  -41.3  -56     14.7
-   FF      hold   ``u_tile_6``  R0      ``scan_out[1]``        output  19.6   0       19.6
-   FF      hold   ``u_tile_7``  MX      ``res_data[7]``        output  -43.3  -56     12.7
-   ======  =====  ============  ======  =====================  ======  =====  ======  ======
+   ======  =====  ============  ======  =====================  ======  =====  ======  =====
+   SS      setup  ``u_tile_0``  R0      ``bank_rd_data[4]``    input   808.1  835     26.9
+   SS      setup  ``u_tile_1``  MX      ``bank_rd_data[0]``    input   818.5  835     16.5
+   SS      setup  ``u_tile_2``  R0      ``bank_rd_data[4]``    input   808.2  835     26.8
+   SS      setup  ``u_tile_3``  MX      ``bank_rd_data[6]``    input   788.4  835     46.6
+   SS      setup  ``u_tile_4``  R0      ``bank_rd_data[2]``    input   796.3  835     38.7
+   SS      setup  ``u_tile_5``  MX      ``bank_rd_data[6]``    input   811.8  835     23.2
+   SS      setup  ``u_tile_6``  R0      ``disp_data[76]``      input   674.8  693     18.2
+   SS      setup  ``u_tile_7``  MX      ``bank_rsp_data[20]``  output  684.3  693     8.7
+   FF      hold   ``u_tile_0``  R0      ``disp_credit``        output  -9.5   -20     10.5
+   FF      hold   ``u_tile_1``  MX      ``disp_credit``        output  -4.1   -20     15.9
+   FF      hold   ``u_tile_2``  R0      ``res_data[1]``        output  -47.3  -56     8.7
+   FF      hold   ``u_tile_3``  MX      ``req_data[12]``       output  -39.2  -45     5.8
+   FF      hold   ``u_tile_4``  R0      ``res_data[0]``        output  -38.8  -56     17.2
+   FF      hold   ``u_tile_5``  MX      ``res_data[6]``        output  -40.3  -56     15.7
+   FF      hold   ``u_tile_6``  R0      ``rsp_data[58]``       input   14.1   0       14.1
+   FF      hold   ``u_tile_7``  MX      ``rsp_data[37]``       input   20.7   0       20.7
+   ======  =====  ============  ======  =====================  ======  =====  ======  =====
 
-In these views the tile's reference is
-``u_merger/u_partial_0.write_data[24]_reg`` at SS (186.6 ps early, 223.2 ps
-late) and a slot register of the merger's first leaf at FF (114.7 ps and
-136.1 ps). The one miss is the response source bit 70 of ``u_tile_7`` into
-the enable of a response gate of the crossbar. The tile met 885 ps there and
-missed 900 ps by 5.9 ps, so this group has no window yet (Sugarbird-SRM plan,
-Port budgets). The same path passes flat timing across both levels with
-+20.6 ps.
+In these views the tile's reference is a slot register of the merger's first
+level at SS (197.0 ps early, 235.8 ps late) and an entry register of the
+merger's third pass at FF (120.4 ps and 142.8 ps). The top's own timing uses
+the tile's real arcs, which are faster than the budgets at most pins, so the
+top's ECO stage times its legs against the budgets as well (Sugarbird-SRM plan,
+Last repairs after routing). In this run it moved 200 cells on 30 such paths to
+SLVT. Before that step, on the top of the first whole run, the response source
+bit 70 of ``u_tile_7`` reached 891.9 ps against 885 ps.
 
 The first budgets (693 ps and 0 ps at every port) failed 201 pins at SS and
 536 at FF on the top of 711a094, and reached setup -225.6 ps and hold
@@ -572,24 +571,25 @@ chain's length and inversion to ``build/<level>/reports/scan_chains.txt``.
 Status and open items
 ---------------------
 
-The design is not signed off. ``make signoff`` ran as a whole at b94ec2d. It
-rebuilt the tile exactly as released (SIGNOFF PASS) and the top against it. The
-top then went through one ECO round on its routed database (a4e48f1) and gives
-SIGNOFF OPEN, with IR as the one open check. The figures are from the run
-record "Whole run and the top's ECO".
+The design is not signed off. The second whole run of ``make signoff``
+(2669e42) rebuilt the tile to its per-group budgets (SIGNOFF PASS) and the top
+against it, and every project script passed. The top's GDS lacked one piece of
+M2 that the GDS writer had dropped. With both GDS files written again by
+752581c, the top gives SIGNOFF OPEN (28 checks passed), with IR as the one
+open check. The figures are from the run record "Second whole run".
 
 ==========================================  ==========================================
 Figure                                      Value
 ==========================================  ==========================================
-tile, setup and hold WNS, sign-off          +7.7 ps at SS, +4.4 ps at FF
-tile, worst register clock pin at TT        43.2 ps (bar 60 ps)
-tile, registers around the mean at SS       230.7 to 293.1 ps around 249.1 ps
-top, setup and hold WNS, sign-off           +6.4 ps at SS, +0.5 ps at FF
-top, worst register clock pin at TT         35.0 ps (bar 60 ps)
-flat timing, both levels                    setup +6.4 ps at SS, hold +0.5 ps at FF
-flat timing, across the tiles               setup +20.6 ps, hold +14.4 ps
+tile, setup and hold WNS, sign-off          +14.0 ps at SS, +0.6 ps at FF
+tile, worst register clock pin at TT        46.0 ps (bar 60 ps)
+tile, registers around the mean at SS       225.5 to 302.0 ps around 261.1 ps
+top, setup and hold WNS, sign-off           +13.7 ps at SS, +0.2 ps at FF
+top, worst register clock pin at TT         38.4 ps (bar 60 ps)
+flat timing, both levels                    setup +13.7 ps at SS, hold +0.2 ps at FF
+flat timing, across the tiles               setup +56.0 ps, hold +22.0 ps
 IR split, worst tile copy                   1.28% VDD, 1.73% VSS in all (estimate)
-port budgets, worst pin                     -6.9 ps at SS, +7.6 ps at FF
+port budgets, worst pin                     +8.7 ps at SS, +5.8 ps at FF
 ==========================================  ==========================================
 
 Every SS and FF figure on a path into or out of a memory rests on the
@@ -602,9 +602,6 @@ Open items:
   centre, so the whole current enters on one row across the tile. This is a
   tool row in ``signoff/pending``, and the split check
   (``scripts/ir_drop.tcl``) stands in and passes.
-- The response source bits and ``bank_rsp_valid`` have no window between the
-  top's leg (891.9 ps) and what the tile meets (885 ps, not 900 ps).
-- The new budgets change the tile's constraints, so the tile and then the top
-  are to be rebuilt in the next whole run of ``make signoff``. The hold margin
-  of the top (0.5 ps at FF) is thin. The memories have no layout and only a
-  typical timing model.
+- No whole run has been made at 752581c, which fixed the GDS writer.
+- The hold margin of the top (0.2 ps at FF) is thin. The memories have no
+  layout and only a typical timing model.

@@ -857,8 +857,9 @@ Two groups have almost no window:
   whose nets fan out to 24 and 69 loads, into the enables of the eight response
   gates, mostly in LVT and RVT cells, since the top's own timing gave it 53 ps
   of slack against the tile's real arcs. The ECO stage's budget step (above)
-  now times these legs against the budgets: on the routed top of the whole run
-  at b94ec2d it swapped 23 cells of two such paths to SLVT.
+  now times these legs against the budgets. On the routed top of the first
+  whole run it swapped 23 cells of two such paths to SLVT, and in the second
+  whole run (2669e42) 200 cells on 30 paths, after which every pin passes.
 
 Both tries are in the run record "Whole run and the top's ECO".
 

@@ -180,3 +180,30 @@ run that decided something is in this folder under the date and subject.
      - 0
      - 0
      - 533.09 x 308.88 um, 81.6%
+   * - tile, second whole run, per-group budgets
+     - 2669e42
+     - final, GDS, sign-off (PASS)
+     - +14.0
+     - 0.0
+     - +0.6
+     - 0
+     - 0
+     - 124.69 x 124.74 um, 60.3%
+   * - top, second whole run, ECO with budget step
+     - 2669e42
+     - final, GDS, sign-off (FAIL: drc, lvs; IR open)
+     - +13.7
+     - 0.0
+     - +0.2
+     - 0
+     - 1 (GDS missing an M2 piece)
+     - 533.09 x 308.88 um, 81.6%
+   * - top, second whole run, GDS written again
+     - 752581c
+     - GDS, sign-off (OPEN: IR, tool row)
+     - +13.7
+     - 0.0
+     - +0.2
+     - 0
+     - 0
+     - 533.09 x 308.88 um, 81.6%

@@ -11,53 +11,53 @@ the result collector and a configuration ring.
 
 ![The routed engine](runs/images/srm_engine.png)
 
-The routed engine (top of the whole run at b94ec2d after its ECO at a4e48f1):
-the eight tiles as outlines, and the spine's cells by unit, the dispatcher in
-blue, the refill path in magenta, the ring and reset synchronizers in yellow,
-the crossbar in red, the collector in green, and clock and repair buffers in
-grey. `make engine-picture` draws it.
+The routed engine (top of the whole run at 2669e42): the eight tiles as
+outlines, and the spine's cells by unit, the dispatcher in blue, the refill
+path in magenta, the ring and reset synchronizers in yellow, the crossbar in
+red, the collector in green, and clock and repair buffers in grey. `make
+engine-picture` draws it.
 
-The design is **not signed off**. The RTL is frozen at commit c72fe73. `make
-signoff` ran as a whole from a clean checkout at b94ec2d. It rebuilt the tile
-exactly as released (SIGNOFF PASS) and the top against it, and ended with 13
-steps passed and 4 failed: the top's timing (-11.4 ps of setup), the port
-budgets, and two faults of our own scripts, both fixed since. After an ECO
-round on that routed top (a4e48f1), the top's sign-off run gives SIGNOFF OPEN:
-every check passes but IR, whose row in `signoff/pending` is a tool row (see
-below), and flat timing passes. The port budgets, now set per port group, fail
-on one pin of 3,480 by 6.9 ps. The next whole run must show this from a clean
-checkout, with the tile built to the new budgets. Every
-miss is listed in `signoff/pending` with its figure, and the run records in
-`runs/` give the state of each level.
+The design is **not signed off**: the top's IR check is open as a tool row.
+The RTL is frozen at commit c72fe73. The second whole run of `make signoff`,
+from a clean checkout at 2669e42, rebuilt the tile to its per-group port budgets
+(SIGNOFF PASS) and the top against it, and every project script passed: flat
+timing, the port budgets of all eight tile copies, the IR split between the
+levels, scan shift, clock reports, outlines, latency and four-state runs. The
+top's sign-off failed on one 12 nm piece of M2 that our GDS writer had dropped,
+and on IR. 752581c fixes the writer. With both GDS files written again from the
+run's databases, the top gives SIGNOFF OPEN (28 checks passed), with IR as the
+one open check, a tool row (see below). A whole run at 752581c has not been
+made. Every miss is listed in `signoff/pending` with its figure, and the run
+records in `runs/` give the state of each level.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, tile | 937.5 MHz (1,066.7 ps) at SS, 5% OCV | setup +7.7 ps, hold +4.4 ps; SIGNOFF PASS | whole run (b94ec2d), same tile as 2007fae |
-| Clock, top | as above | setup +6.4 ps, hold +0.5 ps at FF against the tile's Liberty; SIGNOFF OPEN (IR) | ECO on the whole run's top (a4e48f1) |
-| Flat timing, both levels | as above | setup +6.4 ps at SS, hold +0.5 ps at FF; across the tiles +20.6 ps and +14.4 ps | `scripts/flat_timing.tcl` (a4e48f1) |
-| Clock pin slew | 60 ps at TT | tile 43.2 ps, top 34.9 ps | `scripts/clock_report.tcl` (whole run, b94ec2d) |
-| Register window of the tile | within 5% of the period (53.3 ps) of the mean | 230.7 to 293.1 ps around 249.1 ps at SS | `scripts/clock_report.tcl` (2007fae) |
+| Clock, tile | 937.5 MHz (1,066.7 ps) at SS, 5% OCV | setup +14.0 ps, hold +0.6 ps; SIGNOFF PASS | second whole run (2669e42) |
+| Clock, top | as above | setup +13.7 ps, hold +0.2 ps at FF against the tile's Liberty; SIGNOFF OPEN (IR, tool row) | second whole run (2669e42), GDS of 752581c |
+| Flat timing, both levels | as above | setup +13.7 ps at SS, hold +0.2 ps at FF; across the tiles +56.0 ps and +22.0 ps | `scripts/flat_timing.tcl` (second whole run, 2669e42) |
+| Clock pin slew | 60 ps at TT | tile 46.0 ps, top 38.4 ps | `scripts/clock_report.tcl` (second whole run, 2669e42) |
+| Register window of the tile | within 5% of the period (53.3 ps) of the mean | 225.5 to 302.0 ps around 261.1 ps at SS | `scripts/clock_report.tcl` (second whole run, 2669e42) |
 | Throughput | 8 products a cycle, goal 7,600 per 1,000 cycles | 7,774 | bench `workload` (c72fe73) |
 | Throughput with full-rate refill | recorded | 8,000 | bench `workload_refill` (c72fe73) |
 | Multi-pass workload | goal 1,920 (bound 2,560) | 1,962 | bench `multipass` (6e74bdc) |
 | Disjoint column ranges | recorded | 7,708 | bench `disjoint` (c72fe73) |
-| Fetch latency, every tile-bank pair | at most 9 cycles | 7 cycles, all 64 pairs | `make latency` (whole run, b94ec2d) |
-| Refill to the farthest bank | at most 5 cycles | 3 cycles, every bank SRAM | `make latency` (whole run, b94ec2d) |
-| Resets | each alone and together at minimum length, in every phase of the crossing, from a random start | pass, 152 crossing steps, 48 four-state cases, 5 random-start runs | bench `reset_crossing`, `make xcheck` (77f38e4, b94ec2d) |
-| Tile size | about 22,000 cells | 26,690 cells at `RADIX` 4 (32,215 routed) | synthesis (6e74bdc), whole run |
-| Top size | about 16,000 cells | 32,622 cells (45,327 routed) | synthesis (c72fe73), whole run |
-| SLVT share | at most 35% per level | tile 4.2%, top 5.8% (routed) | `scripts/check_level.py` (whole run, b94ec2d) |
-| Tile outline | 53% at start, near square, at most 15,600 um2 | 52.9%, 124.69 x 124.74 um (15,553 um2); 60.2% routed | `scripts/check_level.py` (b94ec2d) |
-| Top outline | about 1.8:1, at most 165,000 um2 | 533.09 x 308.88 um (1.73:1, 164,661 um2), 81.6% routed | `scripts/check_level.py` (b94ec2d) |
-| Channels between tiles | at most 10 um | 9.954 um | `scripts/check_level.py` (b94ec2d) |
-| Spine routing | no overflow | no overflow at global route; 25,364 markers to 0 in 8 iterations | whole run (b94ec2d) |
+| Fetch latency, every tile-bank pair | at most 9 cycles | 7 cycles, all 64 pairs | `make latency` (second whole run, 2669e42) |
+| Refill to the farthest bank | at most 5 cycles | 3 cycles, every bank SRAM | `make latency` (second whole run, 2669e42) |
+| Resets | each alone and together at minimum length, in every phase of the crossing, from a random start | pass, 152 crossing steps, 48 four-state cases, 5 random-start runs | bench `reset_crossing` (77f38e4), `make xcheck` (second whole run, 2669e42) |
+| Tile size | about 22,000 cells | 26,690 cells at `RADIX` 4 (32,412 routed) | synthesis (6e74bdc), second whole run |
+| Top size | about 16,000 cells | 32,622 cells (44,875 routed) | synthesis (c72fe73), second whole run |
+| SLVT share | at most 35% per level | tile 4.1%, top 6.3% (routed) | `scripts/check_level.py` (second whole run, 2669e42) |
+| Tile outline | 53% at start, near square, at most 15,600 um2 | 52.9%, 124.69 x 124.74 um (15,553 um2); 60.3% routed | `scripts/check_level.py` (2669e42) |
+| Top outline | about 1.8:1, at most 165,000 um2 | 533.09 x 308.88 um (1.73:1, 164,661 um2), 81.6% routed | `scripts/check_level.py` (2669e42) |
+| Channels between tiles | at most 10 um | 9.954 um | `scripts/check_level.py` (2669e42) |
+| Spine routing | no overflow | no overflow at global route; 23,988 markers to 0 in 9 iterations | second whole run (2669e42) |
 | Layers | tile M1-M5, top to M7, M8-M9 power | set by the flow's routing layers | routed top and tile |
-| Static IR drop | 3% per rail (2% top, 1% tile) | each tile copy at most 1.28% VDD and 1.73% VSS in all, the top's cells at most 1.23% and 1.48%; sign-off's own figure 2.52% (tool row) | `scripts/ir_drop.tcl` (whole run, b94ec2d) |
-| Port budgets, all eight placements | hold in every placement | budgets set per port group: on the top after its ECO one pin of 3,480 over, `u_tile_7/bank_rsp_data[70]` at 891.9 ps against 885 ps (-6.9 ps); hold +7.6 ps; the tile built to them, routed outside a whole run: setup +13.8 ps, hold +0.7 ps, SIGNOFF PASS (28 checks) | `scripts/port_budgets.tcl` (a4e48f1) |
-| Coverage | 90% of lines and branches | tile 99.7% and 99.7%, top 100% and 100% | `signoff run` (whole run, b94ec2d) |
-| Mutants | sign-off's bars | tile 30 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | `signoff run` (whole run, b94ec2d) |
+| Static IR drop | 3% per rail (2% top, 1% tile) | each tile copy at most 1.28% VDD and 1.73% VSS in all, the top's cells at most 1.23% and 1.47%; sign-off's own figure 2.52% (tool row) | `scripts/ir_drop.tcl` (second whole run, 2669e42) |
+| Port budgets, all eight placements | hold in every placement | pass on all 3,480 pins: setup +8.7 ps at `u_tile_7/bank_rsp_data[20]`, hold +5.8 ps at `u_tile_3/req_data[12]` | `scripts/port_budgets.tcl` (second whole run, 2669e42) |
+| Coverage | 90% of lines and branches | tile 99.7% and 99.7%, top 100% and 100% | `signoff run` (second whole run, 2669e42) |
+| Mutants | sign-off's bars | tile 30 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | `signoff run` (second whole run, 2669e42) |
 
 Figures come from the run records in `runs/`, which name the commit of each
 run. The throughput goals are held by `signoff run` through the locked limits.
@@ -69,8 +69,8 @@ The sign-off command's IR analysis gives a hardened block's supply current to
 one node for each of its pin shapes, at the shape's centre. Each tile's supply
 pins are full-height M5 straps, so the tile's whole current enters the top's
 grid on one row across the tile's middle, and the command reads 2.52% there
-against the top's 2%. Its own output shows the one node (run record "Whole run
-and the top's ECO"). This stands in `signoff/pending` as a tool row, and
+against the top's 2%. Its own output shows the one node (run record "Second
+whole run"). This stands in `signoff/pending` as a tool row, and
 `scripts/ir_drop.tcl`, run by `make signoff`, stands in for the check. It
 spreads each tile's current over the landings of the top's stacks, adds the
 tile's own drop when fed only there, and holds each tile copy to 3% and the
@@ -78,20 +78,16 @@ top's cells to 2%.
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this section. It hands over the best
-routed databases of each level, copied by `make handoff-files` into
-`build/handoff/<level>/` with their checksums:
+Release 1.0 is the commit that carries this section. It hands over the routed
+databases of the second whole run (2669e42), with both GDS files written again
+by 752581c, copied by `make handoff-files` into `build/handoff/<level>/` with
+their checksums:
 
-- the tile of 2007fae, rebuilt unchanged by the whole run at b94ec2d, **signed
-  off** against the port budgets of that commit (693 ps and 0 ps at every
-  port): `signoff run signoff/srm_tile.toml --release` gives SIGNOFF PASS, 29
-  checks. The budgets set per port group since then change the tile's
-  constraints. The tile built to them gives SIGNOFF PASS (28 checks) in a run
-  outside `make signoff`, and the next whole run is to confirm it;
-- the top of the whole run after its ECO at a4e48f1, **not signed off**: its
-  sign-off run gives SIGNOFF OPEN with IR as the one open check, a tool row,
-  and its release run (`--release`, where nothing may be open) SIGNOFF FAIL with
-  28 checks passed and IR failed.
+- the tile, **signed off**: `signoff run signoff/srm_tile.toml --release` gives
+  SIGNOFF PASS, 29 checks, on the GDS of 752581c;
+- the top, **not signed off**: its sign-off run gives SIGNOFF OPEN, 28 checks
+  passed and IR open as a tool row, and its release run (`--release`, where
+  nothing may be open) gives SIGNOFF FAIL, 29 checks passed and IR failed.
 
 ## What is closed and what is open
 
@@ -113,20 +109,25 @@ Closed:
 - the flow's stages from synthesis to GDS under make, with designed clock trees
   at both levels, an ECO stage of threshold-voltage swaps after routing, views
   of both levels, `make handoff` and `make signoff`;
-- the tile: routed, GDS, SIGNOFF PASS, release PASS;
-- the top: routed against the released tile, GDS, every sign-off check but IR;
-  flat timing across both levels, the top's clock tree, and the IR drop split
-  between the levels.
+- the flow's ECO stage times the top's legs against the tile's port budgets,
+  and the port budgets hold in all eight placements;
+- the tile: built to the per-group budgets in a whole run, GDS, SIGNOFF PASS,
+  release PASS;
+- the top: built against that tile in the same run, GDS, every sign-off check
+  but IR; flat timing across both levels, the top's clock tree, and the IR
+  drop split between the levels.
 
 Open (each in `signoff/pending` with its figure):
 
 - IR at the top, a tool row: the sign-off analysis lumps each tile's current on
   one row of nodes, and `scripts/ir_drop.tcl` stands in;
-- the port budgets: the response source bits and `bank_rsp_valid` have no
-  window yet, since the top's leg reaches 891.9 ps and the tile meets 885 ps but
-  not 900 ps;
-- `make signoff` as a whole must run again, since the figures of the top above
-  come from an ECO round on the routed database of the last whole run.
+- a whole `make signoff` at 752581c or later, so that one clean run shows the
+  top's GDS clean as well. The top's detailed route takes 80 to 100 minutes of
+  a whole run of about four hours. Its first iteration leaves about 24,000
+  markers, most of them on M2 (end-of-line keep-out, shorts and spacing), and
+  that was not worked on;
+- the top's hold margin at FF is 0.2 ps, thin against the view-to-flat
+  difference, though flat timing passes.
 
 ## Using the repository
 
