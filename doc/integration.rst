@@ -571,12 +571,12 @@ chain's length and inversion to ``build/<level>/reports/scan_chains.txt``.
 Status and open items
 ---------------------
 
-The design is not signed off. The second whole run of ``make signoff``
-(2669e42) rebuilt the tile to its per-group budgets (SIGNOFF PASS) and the top
-against it, and every project script passed. The top's GDS lacked one piece of
-M2 that the GDS writer had dropped. With both GDS files written again by
-752581c, the top gives SIGNOFF OPEN (28 checks passed), with IR as the one
-open check. The figures are from the run record "Second whole run".
+The design is not signed off. The third whole run of ``make signoff``
+(5d9846a) rebuilt both levels from a clean checkout. The tile gives SIGNOFF
+PASS, the top gives SIGNOFF OPEN (28 checks passed) with IR as the one open
+check, and every project script passed. The run repeats the second whole run
+(2669e42) byte for byte apart from the GDS writer's fix, so the pin table above
+holds for it too. The figures are from the run record "Third whole run".
 
 ==========================================  ==========================================
 Figure                                      Value
@@ -602,6 +602,8 @@ Open items:
   centre, so the whole current enters on one row across the tile. This is a
   tool row in ``signoff/pending``, and the split check
   (``scripts/ir_drop.tcl``) stands in and passes.
-- No whole run has been made at 752581c, which fixed the GDS writer.
+- The top's detailed route takes about 100 minutes, most of its markers in
+  the collector's crowded part of the spine. This was diagnosed and not worked
+  on.
 - The hold margin of the top (0.2 ps at FF) is thin. The memories have no
   layout and only a typical timing model.

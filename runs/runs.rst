@@ -207,3 +207,21 @@ run that decided something is in this folder under the date and subject.
      - 0
      - 0
      - 533.09 x 308.88 um, 81.6%
+   * - tile, third whole run
+     - 5d9846a
+     - final, GDS, sign-off (PASS)
+     - +14.0
+     - 0.0
+     - +0.6
+     - 0
+     - 0
+     - 124.69 x 124.74 um, 60.3%
+   * - top, third whole run
+     - 5d9846a
+     - final, GDS, sign-off (OPEN: IR, tool row)
+     - +13.7
+     - 0.0
+     - +0.2
+     - 0
+     - 0
+     - 533.09 x 308.88 um, 81.6%

@@ -11,53 +11,52 @@ the result collector and a configuration ring.
 
 ![The routed engine](runs/images/srm_engine.png)
 
-The routed engine (top of the whole run at 2669e42): the eight tiles as
-outlines, and the spine's cells by unit, the dispatcher in blue, the refill
-path in magenta, the ring and reset synchronizers in yellow, the crossbar in
-red, the collector in green, and clock and repair buffers in grey. `make
-engine-picture` draws it.
+The routed engine (top of the whole runs at 2669e42 and 5d9846a, which are the
+same): the eight tiles as outlines, and the spine's cells by unit, the
+dispatcher in blue, the refill path in magenta, the ring and reset
+synchronizers in yellow, the crossbar in red, the collector in green, and clock
+and repair buffers in grey. `make engine-picture` draws it.
 
 The design is **not signed off**: the top's IR check is open as a tool row.
-The RTL is frozen at commit c72fe73. The second whole run of `make signoff`,
-from a clean checkout at 2669e42, rebuilt the tile to its per-group port budgets
-(SIGNOFF PASS) and the top against it, and every project script passed: flat
-timing, the port budgets of all eight tile copies, the IR split between the
-levels, scan shift, clock reports, outlines, latency and four-state runs. The
-top's sign-off failed on one 12 nm piece of M2 that our GDS writer had dropped,
-and on IR. 752581c fixes the writer. With both GDS files written again from the
-run's databases, the top gives SIGNOFF OPEN (28 checks passed), with IR as the
-one open check, a tool row (see below). A whole run at 752581c has not been
-made. Every miss is listed in `signoff/pending` with its figure, and the run
-records in `runs/` give the state of each level.
+The RTL is frozen at commit c72fe73. The third whole run of `make signoff`, from
+a clean checkout at 5d9846a, rebuilt both levels from nothing in 3 h 56 min.
+The tile gives SIGNOFF PASS. The top gives SIGNOFF OPEN, with 28 checks passed
+(drc and lvs among them) and IR as the one open check, a tool row (see below).
+Every project script passed: flat timing, the port budgets of all eight tile
+copies, the IR split between the levels, scan shift, clock reports, outlines,
+latency and four-state runs. The run repeats the second whole run (2669e42)
+byte for byte, apart from the GDS writer's fix. Every miss is listed in
+`signoff/pending` with its figure, and the run records in `runs/` give the
+state of each level.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, tile | 937.5 MHz (1,066.7 ps) at SS, 5% OCV | setup +14.0 ps, hold +0.6 ps; SIGNOFF PASS | second whole run (2669e42) |
-| Clock, top | as above | setup +13.7 ps, hold +0.2 ps at FF against the tile's Liberty; SIGNOFF OPEN (IR, tool row) | second whole run (2669e42), GDS of 752581c |
-| Flat timing, both levels | as above | setup +13.7 ps at SS, hold +0.2 ps at FF; across the tiles +56.0 ps and +22.0 ps | `scripts/flat_timing.tcl` (second whole run, 2669e42) |
-| Clock pin slew | 60 ps at TT | tile 46.0 ps, top 38.4 ps | `scripts/clock_report.tcl` (second whole run, 2669e42) |
-| Register window of the tile | within 5% of the period (53.3 ps) of the mean | 225.5 to 302.0 ps around 261.1 ps at SS | `scripts/clock_report.tcl` (second whole run, 2669e42) |
+| Clock, tile | 937.5 MHz (1,066.7 ps) at SS, 5% OCV | setup +14.0 ps, hold +0.6 ps; SIGNOFF PASS | third whole run (5d9846a) |
+| Clock, top | as above | setup +13.7 ps, hold +0.2 ps at FF against the tile's Liberty; SIGNOFF OPEN (IR, tool row) | third whole run (5d9846a) |
+| Flat timing, both levels | as above | setup +13.7 ps at SS, hold +0.2 ps at FF; across the tiles +56.0 ps and +22.0 ps | `scripts/flat_timing.tcl` (third whole run, 5d9846a) |
+| Clock pin slew | 60 ps at TT | tile 46.0 ps, top 38.4 ps | `scripts/clock_report.tcl` (third whole run, 5d9846a) |
+| Register window of the tile | within 5% of the period (53.3 ps) of the mean | 225.5 to 302.0 ps around 261.1 ps at SS | `scripts/clock_report.tcl` (third whole run, 5d9846a) |
 | Throughput | 8 products a cycle, goal 7,600 per 1,000 cycles | 7,774 | bench `workload` (c72fe73) |
 | Throughput with full-rate refill | recorded | 8,000 | bench `workload_refill` (c72fe73) |
 | Multi-pass workload | goal 1,920 (bound 2,560) | 1,962 | bench `multipass` (6e74bdc) |
 | Disjoint column ranges | recorded | 7,708 | bench `disjoint` (c72fe73) |
-| Fetch latency, every tile-bank pair | at most 9 cycles | 7 cycles, all 64 pairs | `make latency` (second whole run, 2669e42) |
-| Refill to the farthest bank | at most 5 cycles | 3 cycles, every bank SRAM | `make latency` (second whole run, 2669e42) |
-| Resets | each alone and together at minimum length, in every phase of the crossing, from a random start | pass, 152 crossing steps, 48 four-state cases, 5 random-start runs | bench `reset_crossing` (77f38e4), `make xcheck` (second whole run, 2669e42) |
-| Tile size | about 22,000 cells | 26,690 cells at `RADIX` 4 (32,412 routed) | synthesis (6e74bdc), second whole run |
-| Top size | about 16,000 cells | 32,622 cells (44,875 routed) | synthesis (c72fe73), second whole run |
-| SLVT share | at most 35% per level | tile 4.1%, top 6.3% (routed) | `scripts/check_level.py` (second whole run, 2669e42) |
-| Tile outline | 53% at start, near square, at most 15,600 um2 | 52.9%, 124.69 x 124.74 um (15,553 um2); 60.3% routed | `scripts/check_level.py` (2669e42) |
-| Top outline | about 1.8:1, at most 165,000 um2 | 533.09 x 308.88 um (1.73:1, 164,661 um2), 81.6% routed | `scripts/check_level.py` (2669e42) |
-| Channels between tiles | at most 10 um | 9.954 um | `scripts/check_level.py` (2669e42) |
-| Spine routing | no overflow | no overflow at global route; 23,988 markers to 0 in 9 iterations | second whole run (2669e42) |
+| Fetch latency, every tile-bank pair | at most 9 cycles | 7 cycles, all 64 pairs | `make latency` (third whole run, 5d9846a) |
+| Refill to the farthest bank | at most 5 cycles | 3 cycles, every bank SRAM | `make latency` (third whole run, 5d9846a) |
+| Resets | each alone and together at minimum length, in every phase of the crossing, from a random start | pass, 152 crossing steps, 48 four-state cases, 5 random-start runs | bench `reset_crossing` (77f38e4), `make xcheck` (third whole run, 5d9846a) |
+| Tile size | about 22,000 cells | 26,690 cells at `RADIX` 4 (32,412 routed) | synthesis (6e74bdc), third whole run |
+| Top size | about 16,000 cells | 32,622 cells (44,875 routed) | synthesis (c72fe73), third whole run |
+| SLVT share | at most 35% per level | tile 4.1%, top 6.3% (routed) | `scripts/check_level.py` (third whole run, 5d9846a) |
+| Tile outline | 53% at start, near square, at most 15,600 um2 | 52.9%, 124.69 x 124.74 um (15,553 um2); 60.3% routed | `scripts/check_level.py` (5d9846a) |
+| Top outline | about 1.8:1, at most 165,000 um2 | 533.09 x 308.88 um (1.73:1, 164,661 um2), 81.6% routed | `scripts/check_level.py` (5d9846a) |
+| Channels between tiles | at most 10 um | 9.954 um | `scripts/check_level.py` (5d9846a) |
+| Spine routing | no overflow | no overflow at global route; 23,988 markers to 0 in 9 iterations | third whole run (5d9846a) |
 | Layers | tile M1-M5, top to M7, M8-M9 power | set by the flow's routing layers | routed top and tile |
-| Static IR drop | 3% per rail (2% top, 1% tile) | each tile copy at most 1.28% VDD and 1.73% VSS in all, the top's cells at most 1.23% and 1.47%; sign-off's own figure 2.52% (tool row) | `scripts/ir_drop.tcl` (second whole run, 2669e42) |
-| Port budgets, all eight placements | hold in every placement | pass on all 3,480 pins: setup +8.7 ps at `u_tile_7/bank_rsp_data[20]`, hold +5.8 ps at `u_tile_3/req_data[12]` | `scripts/port_budgets.tcl` (second whole run, 2669e42) |
-| Coverage | 90% of lines and branches | tile 99.7% and 99.7%, top 100% and 100% | `signoff run` (second whole run, 2669e42) |
-| Mutants | sign-off's bars | tile 30 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | `signoff run` (second whole run, 2669e42) |
+| Static IR drop | 3% per rail (2% top, 1% tile) | each tile copy at most 1.28% VDD and 1.73% VSS in all, the top's cells at most 1.23% and 1.47%; sign-off's own figure 2.52% (tool row) | `scripts/ir_drop.tcl` (third whole run, 5d9846a) |
+| Port budgets, all eight placements | hold in every placement | pass on all 3,480 pins: setup +8.7 ps at `u_tile_7/bank_rsp_data[20]`, hold +5.8 ps at `u_tile_3/req_data[12]` | `scripts/port_budgets.tcl` (third whole run, 5d9846a) |
+| Coverage | 90% of lines and branches | tile 99.7% and 99.7%, top 100% and 100% | `signoff run` (third whole run, 5d9846a) |
+| Mutants | sign-off's bars | tile 30 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | `signoff run` (third whole run, 5d9846a) |
 
 Figures come from the run records in `runs/`, which name the commit of each
 run. The throughput goals are held by `signoff run` through the locked limits.
@@ -69,7 +68,7 @@ The sign-off command's IR analysis gives a hardened block's supply current to
 one node for each of its pin shapes, at the shape's centre. Each tile's supply
 pins are full-height M5 straps, so the tile's whole current enters the top's
 grid on one row across the tile's middle, and the command reads 2.52% there
-against the top's 2%. Its own output shows the one node (run record "Second
+against the top's 2%. Its own output shows the one node (run record "Third
 whole run"). This stands in `signoff/pending` as a tool row, and
 `scripts/ir_drop.tcl`, run by `make signoff`, stands in for the check. It
 spreads each tile's current over the landings of the top's stacks, adds the
@@ -79,12 +78,12 @@ top's cells to 2%.
 ## Release 1.0
 
 Release 1.0 is the commit that carries this section. It hands over the routed
-databases of the second whole run (2669e42), with both GDS files written again
-by 752581c, copied by `make handoff-files` into `build/handoff/<level>/` with
-their checksums:
+databases of the third whole run (5d9846a), which are those of the second whole
+run with the GDS writer's fix, copied by `make handoff-files` into
+`build/handoff/<level>/` with their checksums:
 
 - the tile, **signed off**: `signoff run signoff/srm_tile.toml --release` gives
-  SIGNOFF PASS, 29 checks, on the GDS of 752581c;
+  SIGNOFF PASS, 29 checks, on this run's databases;
 - the top, **not signed off**: its sign-off run gives SIGNOFF OPEN, 28 checks
   passed and IR open as a tool row, and its release run (`--release`, where
   nothing may be open) gives SIGNOFF FAIL, 29 checks passed and IR failed.
@@ -117,15 +116,15 @@ Closed:
   but IR; flat timing across both levels, the top's clock tree, and the IR
   drop split between the levels.
 
-Open (each in `signoff/pending` with its figure):
+Open:
 
-- IR at the top, a tool row: the sign-off analysis lumps each tile's current on
-  one row of nodes, and `scripts/ir_drop.tcl` stands in;
-- a whole `make signoff` at 752581c or later, so that one clean run shows the
-  top's GDS clean as well. The top's detailed route takes 80 to 100 minutes of
-  a whole run of about four hours. Its first iteration leaves about 24,000
-  markers, most of them on M2 (end-of-line keep-out, shorts and spacing), and
-  that was not worked on;
+- IR at the top, a tool row in `signoff/pending`: the sign-off analysis lumps
+  each tile's current on one row of nodes, and `scripts/ir_drop.tcl` stands in;
+- the top's detailed route takes about 100 minutes of a whole run of about
+  four hours. Its first iteration leaves about 24,000 markers, most of them on
+  M2. The 6,367 left after the second all lie in the spine, 60% of them in
+  the collector's part, where cells are 64 to 82% dense (run record "Third
+  whole run"). That cause was not worked on;
 - the top's hold margin at FF is 0.2 ps, thin against the view-to-flat
   difference, though flat timing passes.
 
