@@ -154,3 +154,100 @@ The reviewers also checked the following items and found no fault:
 - the top port budgets
 - the 456 tile pins against the free M5 tracks
 - the IR drop at the top (about 1% at 1.9 W/mm2 with 40 um bumps)
+
+Release 1.1
+-----------
+
+The change of release 1.1 (the unsorted-row flag, made as an ECO on the
+released top) was reviewed in the same way by a reviewer who had no part in it
+and who read the Sugarbird-SRM specification, the plan's section "Release 1.1:
+unsorted rows", the interface and the change. The reviewer worked row
+boundaries, empty and one-entry rows, back-pressure on ``out_ready`` with full
+hold queues, descents inside and between beats, reset in mid-row, cut and
+unsorted rows, multi-pass rows and the order of one tile's rows through the
+RTL, a scratch bench of the collector alone and the model, and timed the
+placed ECO with estimated parasitics. The table gives each fault that held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 32 24
+
+   * - Case
+     - Severity
+     - Fix, or the reason for none
+     - Test or run
+   * - R1. The ECO copied the whole fan-in cone of each changed register, so
+       each beat's error flag got its own copy of the output arbiter's grant
+       logic, fed from ``out_ready``, the ``first`` register and every lane's
+       beat state. On the placed ECO with estimated parasitics the worst path,
+       from ``g_lane[6].read_select_reg`` through a buffer of fanout 61 and the
+       copied grant logic to ``g_lane[1].g_half[0].error_reg``, read -1.0 ps
+       at SS, where release 1.0 had +139.6 ps.
+     - serious
+     - The cone copy stops at every net whose values, simulated on the same
+       random values at the registers, block pins and ports of both netlists,
+       equal those of a database net, and joins that net instead. The copied
+       cells fell from 1,233 to 887 (157 nets found in the database), and no
+       arbiter logic is copied. Each existing net that new cells read gets one
+       isolation buffer a lane, because a first route of the ECO without them
+       put 14 loads on ``read_select`` of lane 7 and lost about 100 ps on that
+       path. The release's threshold-voltage swap stage then runs on the routed
+       ECO. Equivalence at sign-off proves the result.
+     - ECO sign-off of the fourth route attempt: equiv, rtl and gatesim
+       pass, setup +6.0 ps at SS after the swap stage (run record "Release
+       1.1: the unsorted-row ECO")
+   * - R2. The ``[frozen]`` table keeps placement, and the 64 released cells
+       that the ECO removed matched none of the ``except`` patterns.
+     - moderate
+     - The removed cells are listed by name in ``except``, from the ECO
+       stage's summary, so that a move of any other released cell still
+       fails.
+     - ECO sign-off (frozen); the fourth route attempt's run failed frozen on
+       a stale list and a swapped leaf buffer, both since corrected
+   * - R3. The new registers were the worst clock pins of the top, 56.4 ps at
+       TT against 60 ps (estimated), some 45 to 52 um from their leaf.
+     - minor
+     - Registers and leaves are paired nearest first over all registers, and
+       each register is drawn towards its leaf. No register's target is more
+       than 20.3 um from its leaf (8.7 um at the median).
+     - ECO sign-off of the fourth route attempt: clocks pass; the views of
+       that layout read 54.1 ps at TT, worst at a released register of lane 7
+   * - R4. A configuration that keeps ``srm_collector_lane`` draws no mutant
+       from the changed line of the lane.
+     - minor
+     - The ECO's configuration keeps only the units that did not change, and
+       draws its mutants from the collector, its lanes, the order check and
+       the top's wiring.
+     - ECO sign-off (mutants): 30 of 30, 19 of 20 in control logic
+   * - R5. The plan gave the wrong reason why rows of one tile arrive one after
+       another. The merger queues pass records, and the next pass enters the
+       tree while the last one drains.
+     - minor
+     - The plan now gives the reason that holds: a merge node passes a pass's
+       end marker only when both its inputs have reached it, and results leave
+       through one queue.
+     - bench run ``unsorted`` (rows of one tile in order at the ports)
+   * - R6. The interface still promised sorted output without condition in its
+       opening and under Operation, and said "ascending" where the rule is
+       strictly ascending.
+     - minor
+     - Both sentences are qualified, and the ``out_error`` row says strictly
+       ascending.
+     - none needed
+   * - R7. The new registers are neither clock-gated nor on a scan chain, and
+       the plan did not say what that costs.
+     - minor
+     - The plan states the exception to the clock-gating rule and what scan
+       can and cannot reach of the new logic.
+     - scan shift simulation on the ECO'd top, in ``make signoff``
+
+The reviewer also found the following sound: the check itself over about 2,200
+rows a seed in a bench of the collector alone (every lane's hold queue full,
+about 3,000 flagged entries through the holds), the model's claims over about
+15,000 random rows (a kept descending weight row always flags its row, equal
+repeats never do), the order of one tile's rows through its single tree and
+result queue, the west lanes' spine register, reset of the collector one cycle
+ahead of the tiles, the counts of new and changed registers, and the east
+tiles' ``res_data`` paths, whose slack did not change. The reviewer did not
+check routed or extracted timing, the FF corner, shift mode, the sign-off
+command's checks, a gate-level four-state run or scan coverage.

@@ -568,6 +568,45 @@ trees, routing, GDS and sign-off") and the top's from the placed top (run record
 ASAP7's scan flip-flops have only a QN output. The scan stage writes each
 chain's length and inversion to ``build/<level>/reports/scan_chains.txt``.
 
+Release 1.1
+-----------
+
+Release 1.1 is the routed top of release 1.0 with one ECO, made on its database
+and signed off in a configuration of its own (``signoff/srm_top_eco.toml``).
+The tile and its eight copies are those of release 1.0. It is not yet signed
+off, and its views are not for use until it is (see Status and open items).
+For chip integration:
+
+- Nothing changes at the pins. Ports, pin shapes, pin order, the outline and
+  the placement of every released cell are those of release 1.0, and the
+  ECO's sign-off checks it (``[frozen]``).
+- ``out_error`` on a row's last beat now also means that the row's columns are
+  not in strictly ascending order, which only a weight row against the
+  ascending-column rule can cause (Sugarbird-SRM interface, Passes and errors).
+  A host that sends only sorted weight rows sees no change.
+- The timing views, netlist, SPEF and GDS of the top are new and replace those
+  of release 1.0. The SDC files are the same.
+- The scan chains, their lengths and inversions are those of release 1.0. The
+  ECO's 144 new registers are not on a chain.
+
+=======  ==========================  ==============================================
+View     Target                      File
+=======  ==========================  ==============================================
+sources  ``make eco-sources``        ``build/eco/src`` (the patched copy) and
+                                     ``build/eco/design.json``
+GDS      ``make top-eco``            ``build/srm_top_eco/srm_top.gds``
+LEF,     ``make top-eco``            ``build/srm_top_eco/views/srm_top.lef``,
+Liberty                              ``srm_top_ss.lib``, ``_tt``, ``_ff``
+netlist  ``make top-eco-layout``     ``build/srm_top_eco/10_final.v``,
+                                     ``10_final_power.v``
+SPEF     as the netlist              ``build/srm_top_eco/10_final_ss.spef``, ``tt``,
+                                     ``ff``
+=======  ==========================  ==============================================
+
+``make handoff`` copies them, with the SDC files, into
+``build/handoff/srm_top_eco/`` with their checksums, beside the release 1.0
+folders.
+
 Status and open items
 ---------------------
 
@@ -607,3 +646,9 @@ Open items:
   on.
 - The hold margin of the top (0.2 ps at FF) is thin. The memories have no
   layout and only a typical timing model.
+- Release 1.1: the ECO's route holds the untouched nets as special boxes, and
+  the router does not apply corner-spacing and end-of-line rules against them.
+  Its sign-off run fails routing and drc on those misses (812 at routing), and
+  passes equivalence against the patched RTL, slack (setup +6.0 ps at SS, hold
+  +0.1 ps at FF) and clocks. The project's scripts have not yet run on the
+  ECO'd top.

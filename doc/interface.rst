@@ -2,8 +2,8 @@ Sugarbird-SRM interface
 =======================
 
 Sugarbird-SRM multiplies sparse activation rows by sparse weight rows held in
-the engine's banks and returns one merged, sorted output row for each
-activation row.
+the engine's banks and returns one merged output row for each activation row,
+sorted by column when every weight row keeps the ascending-column rule.
 
 Numbers are decimal unless written with ``0x``. Bit fields are given as
 ``[msb:lsb]``. A field that is not listed is reserved. It must be driven 0 and
@@ -19,7 +19,8 @@ one bank. Refill beats write the store one word at a time.
 An activation row is a list of nonzeros. Each activation nonzero carries a BF16
 value and selects one weight row by bank, start word and length. The result row
 holds, for every column that occurs in any selected weight row, the sum over the
-activation nonzeros of ``a * w``. Columns come out in ascending order. Each
+activation nonzeros of ``a * w``. Columns come out in strictly ascending order
+when the selected weight rows keep the rule given under Activation beat. Each
 accepted activation row produces exactly one output beat with ``out_last`` set,
 and no beat after it.
 
@@ -143,7 +144,8 @@ they fall within two edges of its assertion.
      - out
      - 1
      - core
-     - row was cut (see Passes and errors); meaningful only with ``out_last``
+     - row was cut, or its columns are not in strictly ascending order (see
+       Passes and errors); meaningful only with ``out_last``
    * - ``out_ready``
      - in
      - 1
@@ -227,8 +229,9 @@ its bank, and the word address wraps at 1,024. Nonzero ``2k`` of the row is the
 low half of word ``start + k`` and nonzero ``2k + 1`` its high half. With an
 odd length the high half of the last word is ignored. The columns of a weight
 row must be in strictly ascending order. A row that breaks this rule still
-merges deterministically, as defined by the model, but its output is no longer
-sorted.
+merges deterministically, as defined by the model, but its output may no longer
+be sorted. Such an output row is flagged on ``out_error`` (see Passes and
+errors).
 
 ``row_nnz`` lets the dispatcher start a row only in a tile that can hold all of
 it. If it understates the row, the row is still processed correctly, but the
@@ -268,9 +271,12 @@ valid, and the rest are 0. All beats of a row except the last hold 8 entries.
 The last beat holds 0 to 8. A row with no result column (no nonzeros, or only
 empty weight rows) is one beat with ``out_count`` 0 and ``out_last`` 1.
 
-Beats of one row leave in column order. Beats of different rows can interleave
-in any order, and the order of rows at the output is free. Rows are told apart
-by ``out_tag``. A sender that needs to match results to rows must not have two
+Beats of one row leave in column order, and the columns of a row ascend
+strictly from entry to entry and from beat to beat, unless the row is flagged
+as unsorted (see Passes and errors). Beats of different rows can interleave
+in any order, and the order of rows at the output is free, except that the rows
+that one tile merges leave whole and in the order in which the tile took them.
+Rows are told apart by ``out_tag``. A sender that needs to match results to rows must not have two
 rows with the same tag in flight.
 
 Configuration ring
@@ -552,6 +558,23 @@ A row is cut, and its last beat has ``out_error`` 1, in two cases:
   ``RADIX - 1`` later). The weight rows after them are dropped.
 
 The output of a cut row is the exact result of the nonzeros that were kept.
+
+A row is unsorted, and its last beat has ``out_error`` 1, when any result
+column of the row is equal to or below the column before it. Columns are
+compared in output order, from entry ``i`` to entry ``i + 1`` of a beat and
+from the last valid entry of one beat to entry 0 of the next beat of the row.
+The row's entries are still sent as the model defines them. An unsorted row
+can also be cut, and its last beat then has ``out_error`` 1 once.
+
+The flag is exact for the output row. A merge keeps the order of each of its
+inputs, so a weight row with a column below an earlier column, in any pass,
+leaves that pair in the same order in the output and the row is flagged. A
+weight row whose columns repeat but never fall (3, 5, 5, 7) is not flagged,
+because the merger sums equal columns that meet and the output stays sorted. The flag therefore tells the host that the output is not sorted, and
+not that every weight row kept the rule.
+
+Release 1.0 flags only cut rows. The unsorted flag is added in release 1.1 by
+an ECO on the collector.
 
 Resets
 ------

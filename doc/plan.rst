@@ -1027,3 +1027,184 @@ synthesis report (the tile reset registers, e621443) and the top's worst path
 at global route (the collector's output multiplexer, c72fe73). A later change
 to ``rtl/`` needs a reason from a report, a review finding or a failing test,
 named in its commit.
+
+Release 1.1: unsorted rows
+--------------------------
+
+Release 1.0 (49bc3d0) merges a weight row that breaks the ascending-column rule
+into an output row that may not be sorted, and nothing at the ports says so.
+Release 1.1 adds that indication. ``out_error`` on the last beat of a row is 1
+when the row was cut, as before, or when two successive result columns of the
+row, in output order and across beats, are not strictly ascending. Nothing else
+at the ports changes. The rule is written in Sugarbird-SRM interface, Output
+beat and Passes and errors, and in the reference model (``ascending`` and
+``output_beats``). The design is frozen, so the change is made as an ECO on the
+released top, and the tile and its eight copies are not touched.
+
+What the flag finds
+~~~~~~~~~~~~~~~~~~~
+
+A row is sorted exactly when each column is above the one before it, because
+strict order is transitive. A check of successive output columns therefore
+finds every unsorted output row, and flags no sorted one.
+
+A merge node takes the lower head of its two inputs and never reorders the
+entries of one input. A weight row with a column below an earlier column (9
+before 1) therefore leaves that pair in the same order in the merged stream of
+its pass. The accumulation sums only equal columns that meet, so the pair
+survives as two entries. In a multi-pass row the partial row is input 0 of the
+next pass, where the same argument holds, so a descent written to the
+partial-row buffer is still in the output after the last pass. The model test
+``test_descent_in_a_partial_row_survives_the_last_pass`` shows such a row.
+
+The flag does not see every weight row that breaks the rule. A weight row whose
+columns repeat but never fall (3, 5, 5, 7) merges into a sorted row, because
+the merger sums the equal columns where they meet, and ``out_error`` stays 0.
+The sum is then the one that the repeated entries define. The flag's promise is
+therefore about the output row, and the interface states it that way.
+
+Logic
+~~~~~
+
+Each collector lane serves one tile and checks the entries as they arrive from
+that tile, before its hold queue. Rows of one tile reach the lane one after
+another. The tile's merger has one tree, and only the last pass of a row sends
+results. The next pass may enter the tree while the last one drains, but each
+pass ends in an end marker that a merge node passes on only when both its
+inputs have reached it, and all results leave through one queue. The result
+port therefore sends one row's entries, ending with the entry that has
+``last`` set, before the next row's. The lane keeps arrival order through its
+hold queue and its two beats, which leave in turn, and a row's beats therefore
+never interleave with another row of the same tile at the east port. The bench
+run ``unsorted`` checks this at the ports with one tile enabled at a time.
+
+The lane's new module ``srm_collector_order`` holds the last column of the row
+in progress (16 bits), whether the row has a column yet, and a sticky descent
+flag. An arriving entry with a column is compared with the last column, and a
+column equal to or below it is a descent. The flag and the descent of the
+arriving entry are ORed into the entry's error bit, which then follows the
+entry through the hold queue into the beat and reaches ``out_error`` on the
+row's last beat by the release's own path. The last entry of a row clears the
+registers, and so does the collector's reset. An empty row's marker entry has no
+column and is never a descent. The new registers load through enables rather
+than clock gates, so that they can hang on the collector's existing clock tree.
+
+The check adds 18 registers to each lane, 144 in all. They are the one
+exception to the rule that a register group with an enable is clock-gated (see
+Clocking and resets), because a new gate would need a tree of its own. The compare is 16 bits on
+the path from the lane's arrival (a tile pin for an east tile, the spine register
+for a west tile) to the hold and beat registers.
+
+How the ECO is made
+~~~~~~~~~~~~~~~~~~~
+
+The frozen RTL and scripts stay as they are, and ``make`` still rebuilds the
+release 1.0 databases. The RTL, model and testbench changes are one patch,
+``eco/out_error_unsorted.patch``, which ``make eco-sources`` applies to a copy
+of the sources in ``build/eco/src``. The copy has its own design file,
+``build/eco/design.json``. The ECO stage (``make top-eco``, with
+``flow/eco_layout.sh``) then works on the released routed top.
+
+- The patched RTL is synthesized by ``flow/synth.tcl`` as the release was. The
+  RTL passes each entry to the new module as one bus, because synthesis names a
+  register after a one-bit wire where it can, and a one-bit port on the new
+  module renamed two arrival registers of each west lane in a first synthesis.
+  Every register of the released netlist keeps its name in the patched one.
+- No tool computes a functional patch. ``flow/eco_cones.py`` compares the two
+  synthesized netlists, flattened by ``flow/eco_netlist.tcl``. A register is
+  changed when it is new or when the sources of its D cone differ. That gives
+  the 144 new registers and 40 changed ones, the error bit of each hold entry
+  (3 a lane) and the error flag of each beat (2 a lane).
+- Their fan-in cones are copied from the patched netlist. A cone starts at
+  registers, tile pins and ports, which are found in the database by name, and
+  it also stops at any net whose function the database already has. Every net
+  of both netlists is simulated on the same 4,096 random values at the
+  registers, block pins and ports, and a patched net whose values equal those
+  of a database net joins that net. Nets that are 0 or 1 on more than 98% of
+  the values are never matched. A full copy of the cones took 1,233 cells,
+  most of them copies of the output arbiter's grant logic behind each beat's
+  error flag. With the matching the copy takes 887 cells, and 157 nets are found
+  in the database. Equivalence at sign-off proves the result.
+- An existing net that new cells read gets one BUFx2 for each lane that reads
+  it, so that it carries one more load. In a first route without these
+  buffers, the new loads on ``read_select`` of lane 7 slowed the collector's
+  worst path by about 100 ps. Where repair has buffered a net, the new buffer
+  joins the copy nearest to its lane. The 40 cells that only fed the old D pins
+  are removed.
+- Each lane's new cells are given a target next to the lane's changed
+  registers and are legalized with every other cell locked. The density map of
+  the collector's part (``reports/eco_density_before.rpt``, 10 um bins) shows
+  its middle at 61 to 86%, from x = 360 to 480 um, and the lanes' changed
+  registers in the bands along the north and south edges of the spine, where
+  most bins are at 10 to 64%. The 1,350 new cells went there, next to the lanes
+  that they serve, 1.5 um from their targets at the median and 5.4 um at most
+  (``reports/eco_density_after.rpt``). The bins that took them rose by up to 17
+  points, and a few cells that landed in the middle took its busiest such bin
+  from 81 to 84%.
+- The new registers hang on the nearest leaf buffers of ``core_clk`` that no
+  clock gate feeds, at most 20 each. Eight such leaves serve the collector, with
+  9 to 17 sinks each, and the ECO adds 15 to 20 on each. Registers and leaves
+  are paired nearest first over all registers, and each register is drawn
+  towards its leaf, so that no register's target lies more than 20.3 um from
+  its leaf. No tree is added.
+- The new registers stay off the scan chains, so that the chains, their lengths
+  and the scan ports are those of release 1.0. Their state cannot be loaded or
+  read by scan, and in capture they hold whatever the last functional cycle
+  left. The compare's inputs from the tile pins and the arrival registers can
+  be set by scan, and its result is captured in the error bits of the hold and
+  beat registers, which are on the chain. A fault on the side of the new
+  registers is seen only through that compare. These are 144 of the top's
+  8,406 registers.
+- The detailed router reroutes every regular net when it starts from a database,
+  and it clears the wires of every net when it writes its result. The route
+  therefore runs on a copy (``flow/eco_hold.py``) in which the nets that the
+  ECO does not route are special, with their wires copied as obstacles. The
+  nets whose pins changed are routed, and so are the nets with a wire on M1 or
+  M2 over a new cell, which would block the cell's pins. ``flow/eco_splice.py``
+  then copies the routed nets' wires into the placed database, whose other
+  nets keep their own. The router's pin access is found before the nets are
+  held, because with special nets its own crashed on writing the access points
+  back.
+- The router applies corner-spacing and end-of-line rules only between its own
+  wires, not against the held nets' boxes, so it reports no marker where
+  sign-off's routing and drc checks find several hundred.
+  ``flow/eco_check.tcl`` checks the spliced layout whole with the router's
+  checker. Routing the nets of its markers again, with everything else held,
+  did not converge (1,461 markers after the first round, 1,302 after the
+  second), so the stage makes one round and the markers stand at sign-off. A
+  route that the router makes whole, as in the release's own route stage, is
+  the next step, at the cost of rerouting the top's nets.
+- The release's last stage (``flow/eco.tcl``) then runs on the routed ECO as it
+  did on the routed release. It swaps cells for their twins in another
+  threshold voltage, which changes no wire, to mend setup, hold, port budget,
+  slew and clock pin misses that the new loads and clock sinks caused.
+- The stage fills the gaps, writes the database, DEF, netlists and SPEF, and the
+  release's own rules write the GDS and views from them.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+``signoff/srm_top_eco.toml`` is a variant of ``srm_top`` with the same locked
+limits and the release's settings (``signoff/srm_top.common.toml``). Its
+``files.synth`` is the patched RTL's netlist, so that equivalence proves the
+ECO'd layout against the new RTL. Its ``[frozen]`` table starts at the released
+routed database and keeps ports, pins, pin order, outline, placement and the
+clock tree. Its ``except`` list names the new registers, which are new sinks of
+the clock tree, the 40 released cells that the ECO removed, and the one leaf
+buffer that the swap stage took to SLVT. Its mutants are drawn from the collector, its lanes, the order check and the
+top's wiring, and the units that did not change are simulated as written,
+since the release's configuration draws mutants from them.
+
+The ECO's own goals follow from the patch's synthesized size:
+
+- ``cells_added`` at most 1,400. The patch's new registers and the full fan-in
+  cones of the new and changed registers in the patched netlist come to 144 +
+  1,233 = 1,377 cells, the most that a copy can need. The matching cuts the
+  copy to 887, and the isolation buffers (at most one for each cone input and
+  lane) have to fit in the rest.
+- ``cells_moved`` 0, since every released cell is locked while the new ones are
+  placed.
+- ``nets_rerouted`` at most 4,400. The patch connects 1,691 nets, 1,350 of them
+  new (its cells' outputs and the isolated inputs) and 341 released ones that
+  it joins. On top of those, each new cell may cost about two released nets
+  whose M1 or M2 wires it blocks, 2 x 1,350 = 2,700.

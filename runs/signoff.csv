@@ -32,3 +32,20 @@ srm_top,setup_slack_ns,0.013653
 srm_top,synth_cells,32622
 srm_top,timed_endpoints,38534
 srm_top,wire_length_um,681504
+srm_top-eco,bench_disjoint_products_per_kcycle,7708
+srm_top-eco,bench_multipass_products_per_kcycle,1962
+srm_top-eco,bench_products_per_kcycle,7774
+srm_top-eco,bench_refill_products_per_kcycle,8000
+srm_top-eco,cell_area_um2,6867.63
+srm_top-eco,core_area_um2,161042
+srm_top-eco,die_area_um2,164660
+srm_top-eco,excepted_endpoints,52
+srm_top-eco,exceptions,14
+srm_top-eco,hold_slack_ns,9.7e-05
+srm_top-eco,max_delays_ns,1.0667
+srm_top-eco,period_ns,1.0667
+srm_top-eco,power_mw,378.303
+srm_top-eco,setup_slack_ns,0.00597
+srm_top-eco,synth_cells,34038
+srm_top-eco,timed_endpoints,38822
+srm_top-eco,wire_length_um,691508

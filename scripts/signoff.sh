@@ -63,7 +63,7 @@ done
 
 # BUILD
 # Both levels are built from nothing, the tile first, because the top reads its views.
-rm -rf build/srm_tile build/srm_top
+rm -rf build/srm_tile build/srm_top build/srm_top_eco build/eco
 built_tile=0
 built_top=0
 if step build_srm_tile 6h make LEVEL=srm_tile THREADS="$THREADS" gds abstract; then
@@ -79,6 +79,17 @@ elif [ $built_tile = 1 ]; then
   record FAIL build_srm_top "$(first_error "$logs/build_srm_top.log")"
 else
   record FAIL build_srm_top "not built, since the tile was not"
+fi
+
+# RELEASE 1.1 ECO, BUILT ALONGSIDE
+# The ECO reads only the top's final database, so it is built while the checks of both
+# levels run.
+eco_job=
+if [ $built_top = 1 ]; then
+  echo "$(date +%H:%M) build_eco (in the background)"
+  ( timeout 3h make LEVEL=srm_top THREADS="$THREADS" eco > "$logs/build_eco.log" 2>&1
+    echo $? > "$logs/build_eco.rc" ) &
+  eco_job=$!
 fi
 
 # SIGN-OFF
@@ -108,6 +119,28 @@ print(" ".join(name for name, check in report["checks"].items() if check["status
 signoff_level srm_tile "$tile_out" $built_tile
 signoff_level srm_top "$top_out" $built_top
 
+# Feed points of the tile copies and the drop of the whole top, on one top database.
+ir_checks() {
+  local suffix=$1 database=$2
+  step "tile_ir_sources$suffix" 30m openroad -python scripts/tile_ir_sources.py --check "$database"
+  local line
+  line=$(last_line '^(PASS|FAIL) tile_ir_sources' "$logs/tile_ir_sources$suffix.log")
+  [ -n "$line" ] || line="FAIL tile_ir_sources: no result line"
+  record "${line%% *}" "tile_ir_sources$suffix" "${line#*: }"
+
+  step "ir_drop$suffix" 2h env -u TILE_VIEWS ODB="$database" IR_WORK=build/checks/ir_drop$suffix \
+    TILE_IR="r0=$tile_out/report.json mx=$tile_mx_out/report.json" openroad -no_init -exit scripts/ir_drop.tcl
+  local misses
+  misses=$(grep -c '^IR FAIL' "$logs/ir_drop$suffix.log")
+  if grep -qx 'IR PASS' "$logs/ir_drop$suffix.log"; then
+    record PASS "ir_drop$suffix" "top cells and landings within 2%, each tile copy within 3%"
+  elif [ "$misses" != 0 ]; then
+    record FAIL "ir_drop$suffix" "$misses misses, first: $(grep -m 1 '^IR FAIL' "$logs/ir_drop$suffix.log" | sed 's/^IR FAIL: //')"
+  else
+    record FAIL "ir_drop$suffix" "no result line"
+  fi
+}
+
 # TILE FEED POINTS AND IR DROP
 # The tile's whole run is fed at the south row's landings, and the north row's run judges the
 # drop alone. The top's stacks must land on those points, and each tile copy's drop at the top
@@ -128,99 +161,144 @@ print("; ".join(item["name"] + " " + item["text"].split(" (")[0] for item in ite
     record FAIL signoff_srm_tile_mx "ir ${status:-not run}${drops:+: $drops}"
   fi
 
-  step tile_ir_sources 30m openroad -python scripts/tile_ir_sources.py --check build/srm_top/10_final.odb
-  line=$(last_line '^(PASS|FAIL) tile_ir_sources' "$logs/tile_ir_sources.log")
-  [ -n "$line" ] || line="FAIL tile_ir_sources: no result line"
-  record "${line%% *}" tile_ir_sources "${line#*: }"
-
-  step ir_drop 2h env -u TILE_VIEWS ODB=build/srm_top/10_final.odb TILE_IR="r0=$tile_out/report.json mx=$tile_mx_out/report.json" \
-    openroad -no_init -exit scripts/ir_drop.tcl
-  misses=$(grep -c '^IR FAIL' "$logs/ir_drop.log")
-  if grep -qx 'IR PASS' "$logs/ir_drop.log"; then
-    record PASS ir_drop "top cells and landings within 2%, each tile copy within 3%"
-  elif [ "$misses" != 0 ]; then
-    record FAIL ir_drop "$misses misses, first: $(grep -m 1 '^IR FAIL' "$logs/ir_drop.log" | sed 's/^IR FAIL: //')"
-  else
-    record FAIL ir_drop "no result line"
-  fi
+  ir_checks "" build/srm_top/10_final.odb
 else
   record FAIL ir_drop "not run, since a level was not built"
 fi
 
 # SCAN SHIFT
 scan_level() {
-  local level=$1
-  shift
-  if step "scan_$level" 2h tests/scan/run "$level" "$@"; then
-    record PASS "scan_$level" "$(grep -c '^scan_in.* PASS$' "$logs/scan_$level.log") chains shifted"
+  local name=$1 level=$2
+  shift 2
+  if step "$name" 2h env BUILD_DIR="$PWD/build/checks/$name" tests/scan/run "$level" "$@"; then
+    record PASS "$name" "$(grep -c '^scan_in.* PASS$' "$logs/$name.log") chains shifted"
   else
     local chains
-    chains=$(grep -c '^scan_in.* FAIL$' "$logs/scan_$level.log")
-    record FAIL "scan_$level" "$chains chains failed, $(last_line '^scan: ' "$logs/scan_$level.log")"
+    chains=$(grep -c '^scan_in.* FAIL$' "$logs/$name.log")
+    record FAIL "$name" "$chains chains failed, $(last_line '^scan: ' "$logs/$name.log")"
   fi
 }
-scan_level srm_tile build/srm_tile/10_final.odb
-scan_level srm_top build/srm_top/10_final.odb build/srm_tile/10_final.odb
+scan_level scan_srm_tile srm_tile build/srm_tile/10_final.odb
+scan_level scan_srm_top srm_top build/srm_top/10_final.odb build/srm_tile/10_final.odb
 
 # FLAT TIMING
 # File overrides that a shell may hold are cleared here and below, so that every check reads
 # this run's files. Rows of the result table give mode, corner, setup WNS, setup TNS and hold WNS.
-step flat_timing 3h env TILE_OUT="$tile_out" TOP_OUT="$top_out" TILE_NETLIST= TOP_NETLIST= TILE_SPEF= TOP_SPEF= \
-  sta -no_init -exit scripts/flat_timing.tcl
-flat=$(awk '$1 ~ /^(func|shift)$/ && NF == 8 {
-    if ($2 == "SS" && (setup == "" || $3 < setup)) setup = $3
-    if (hold == "" || $5 < hold) hold = $5
-  } END { if (setup != "") printf "setup WNS %s ps at SS, hold WNS %s ps", setup, hold }' "$logs/flat_timing.log")
-if grep -qx 'PASS flat timing' "$logs/flat_timing.log"; then
-  record PASS flat_timing "$flat"
-else
-  fault=$(last_line '^FAIL ' "$logs/flat_timing.log")
-  fault=${fault:-FAIL no result line}
-  record FAIL flat_timing "${flat:+$flat, }${fault#FAIL }"
-fi
+flat_timing() {
+  local suffix=$1 out=$2
+  step "flat_timing$suffix" 3h env TILE_OUT="$tile_out" TOP_OUT="$out" TILE_NETLIST= TOP_NETLIST= TILE_SPEF= TOP_SPEF= \
+    FLAT_WORK=build/checks/flat_timing$suffix sta -no_init -exit scripts/flat_timing.tcl
+  local flat
+  flat=$(awk '$1 ~ /^(func|shift)$/ && NF == 8 {
+      if ($2 == "SS" && (setup == "" || $3 < setup)) setup = $3
+      if (hold == "" || $5 < hold) hold = $5
+    } END { if (setup != "") printf "setup WNS %s ps at SS, hold WNS %s ps", setup, hold }' "$logs/flat_timing$suffix.log")
+  if grep -qx 'PASS flat timing' "$logs/flat_timing$suffix.log"; then
+    record PASS "flat_timing$suffix" "$flat"
+  else
+    local fault
+    fault=$(last_line '^FAIL ' "$logs/flat_timing$suffix.log")
+    fault=${fault:-FAIL no result line}
+    record FAIL "flat_timing$suffix" "${flat:+$flat, }${fault#FAIL }"
+  fi
+}
 
 # PORT BUDGETS
 # The top's leg at every pin of the eight tile copies against the tile's budgets, setup at SS
 # and hold at FF, with the tile views that the top was built against.
-step port_budgets 1h env OUT="$top_out" ODB= SPEF= TILE_VIEWS= TILE_CONFIG= BUDGET_WORK= \
-  openroad -no_init -exit scripts/port_budgets.tcl
-line=$(last_line '^(PASS|FAIL) port budgets' "$logs/port_budgets.log")
-if [ -z "$line" ]; then
-  fault=$(last_line '^FAIL' "$logs/port_budgets.log")
-  fault=${fault#FAIL }
-  line="FAIL port budgets: ${fault:-no result line}"
-fi
-record "${line%% *}" port_budgets "${line#*: }"
+port_budgets() {
+  local suffix=$1 out=$2
+  step "port_budgets$suffix" 1h env OUT="$out" ODB= SPEF= TILE_VIEWS= TILE_CONFIG= \
+    BUDGET_WORK=build/checks/port_budgets$suffix openroad -no_init -exit scripts/port_budgets.tcl
+  local line
+  line=$(last_line '^(PASS|FAIL) port budgets' "$logs/port_budgets$suffix.log")
+  if [ -z "$line" ]; then
+    local fault
+    fault=$(last_line '^FAIL' "$logs/port_budgets$suffix.log")
+    fault=${fault#FAIL }
+    line="FAIL port budgets: ${fault:-no result line}"
+  fi
+  record "${line%% *}" "port_budgets$suffix" "${line#*: }"
+}
 
 # CLOCK TREES, OUTLINES AND THRESHOLD VOLTAGE
-for level in srm_tile srm_top; do
-  out=$tile_out
-  [ $level = srm_top ] && out=$top_out
-  step "clock_report_$level" 2h env LEVEL=$level OUT="$out" ODB= SPEF= TILE_VIEWS= PARASITICS=extracted \
-    openroad -no_init -exit scripts/clock_report.tcl
-  line=$(last_line '^(PASS|FAIL) clock report' "$logs/clock_report_$level.log")
+layout_checks() {
+  local level=$1 suffix=$2 out=$3 database=$4
+  step "clock_report_$level$suffix" 2h env LEVEL=$level OUT="$out" ODB= SPEF= TILE_VIEWS= PARASITICS=extracted \
+    CLOCK_WORK=build/checks/clock_report/$level$suffix openroad -no_init -exit scripts/clock_report.tcl
+  local line
+  line=$(last_line '^(PASS|FAIL) clock report' "$logs/clock_report_$level$suffix.log")
   if [ -z "$line" ]; then
-    line=$(last_line '^FAIL' "$logs/clock_report_$level.log")
+    line=$(last_line '^FAIL' "$logs/clock_report_$level$suffix.log")
     line="FAIL clock report $level: ${line#FAIL }"
   fi
-  record "${line%% *}" "clock_report_$level" "${line#*: }"
+  record "${line%% *}" "clock_report_$level$suffix" "${line#*: }"
 
-  step "check_level_$level" 30m env LEVEL=$level openroad -python scripts/check_level.py "build/$level/10_final.odb"
-  line=$(last_line '^(PASS|FAIL) check_level' "$logs/check_level_$level.log")
+  step "check_level_$level$suffix" 30m env LEVEL=$level openroad -python scripts/check_level.py "$database"
+  line=$(last_line '^(PASS|FAIL) check_level' "$logs/check_level_$level$suffix.log")
   [ -n "$line" ] || line="FAIL check_level $level: no result line"
-  record "${line%% *}" "check_level_$level" "${line#*: }"
-done
+  record "${line%% *}" "check_level_$level$suffix" "${line#*: }"
+}
+
+flat_timing "" "$top_out"
+port_budgets "" "$top_out"
+layout_checks srm_tile "" "$tile_out" build/srm_tile/10_final.odb
+layout_checks srm_top "" "$top_out" build/srm_top/10_final.odb
+
+# RELEASE 1.1 ECO
+# The unsorted-row flag is built on the released top and signed off in its own
+# configuration, and the top's scripts run again on the ECO'd database. The new registers
+# stay off the scan chains, so the ECO keeps the release's chain report.
+eco_out=build/signoff/signoff_srm_top_eco
+built_eco=0
+if [ -n "$eco_job" ]; then
+  wait "$eco_job"
+  code=$(cat "$logs/build_eco.rc" 2>/dev/null || echo 1)
+  [ "$code" = 124 ] && echo "timed out after 3h" >> "$logs/build_eco.log"
+  if [ "$code" = 0 ]; then
+    built_eco=1
+    record PASS build_eco "$(last_line '^ECO plan: ' "$logs/build_eco.log" | sed 's/^ECO plan: //')"
+  else
+    record FAIL build_eco "$(first_error "$logs/build_eco.log")"
+  fi
+else
+  record FAIL build_eco "not built, since the top was not"
+fi
+signoff_level srm_top_eco "$eco_out" $built_eco
+if [ $built_eco = 1 ]; then
+  ir_checks _eco build/srm_top_eco/10_final.odb
+  scan_level scan_srm_top_eco srm_top build/srm_top_eco/10_final.odb build/srm_tile/10_final.odb
+  flat_timing _eco "$eco_out"
+  port_budgets _eco "$eco_out"
+  layout_checks srm_top _eco "$eco_out" build/srm_top_eco/10_final.odb
+else
+  record FAIL eco_checks "not run, since the ECO was not built"
+fi
 
 # OWN SIMULATIONS
-if step latency 1h tests/latency/run; then
-  record PASS latency "$(grep '^FIGURE' "$logs/latency.log" | cut -d' ' -f2- | paste -sd, | sed 's/,/, /g')"
+own_simulations() {
+  local suffix=$1 root=$2
+  if step "latency$suffix" 1h env BUILD_DIR="$PWD/build/checks$suffix" "$root/tests/latency/run"; then
+    record PASS "latency$suffix" "$(grep '^FIGURE' "$logs/latency$suffix.log" | cut -d' ' -f2- | paste -sd, | sed 's/,/, /g')"
+  else
+    record FAIL "latency$suffix" "$(last_line '^latency: ' "$logs/latency$suffix.log")"
+  fi
+  local resets
+  if step "xcheck$suffix" 1h env BUILD_DIR="$PWD/build/checks$suffix" "$root/tests/xcheck/run"; then
+    resets=$(sed -n 's/^xcheck: //p' "$logs/xcheck$suffix.log" | paste -sd ';')
+    record PASS "xcheck$suffix" "resets released together and apart: $resets"
+  else
+    resets=$(sed -n 's/^xcheck: //p' "$logs/xcheck$suffix.log" | paste -sd ';')
+    record FAIL "xcheck$suffix" "resets released together and apart: $resets"
+  fi
+}
+own_simulations "" .
+
+# The same simulations on the ECO's patched RTL, in its copy of the sources.
+if make eco-sources > "$logs/eco_sources.log" 2>&1; then
+  own_simulations _eco build/eco/src
 else
-  record FAIL latency "$(last_line '^latency: ' "$logs/latency.log")"
-fi
-if step xcheck 1h tests/xcheck/run; then
-  record PASS xcheck "resets released together and apart: $(sed -n 's/^xcheck: //p' "$logs/xcheck.log" | paste -sd ';')"
-else
-  record FAIL xcheck "resets released together and apart: $(sed -n 's/^xcheck: //p' "$logs/xcheck.log" | paste -sd ';')"
+  record FAIL eco_simulations "the ECO's sources were not made, $(tail -n 1 "$logs/eco_sources.log")"
 fi
 
 finish

@@ -18,6 +18,8 @@ synchronizers in yellow, the crossbar in red, the collector in green, and clock
 and repair buffers in grey. `make engine-picture` draws it.
 
 The design is **not signed off**: the top's IR check is open as a tool row.
+Release 1.1, an ECO that flags unsorted output rows, is built but not yet
+signed off (see Release 1.1).
 The RTL is frozen at commit c72fe73. The third whole run of `make signoff`, from
 a clean checkout at 5d9846a, rebuilt both levels from nothing in 3 h 56 min.
 The tile gives SIGNOFF PASS. The top gives SIGNOFF OPEN, with 28 checks passed
@@ -57,6 +59,8 @@ state of each level.
 | Port budgets, all eight placements | hold in every placement | pass on all 3,480 pins: setup +8.7 ps at `u_tile_7/bank_rsp_data[20]`, hold +5.8 ps at `u_tile_3/req_data[12]` | `scripts/port_budgets.tcl` (third whole run, 5d9846a) |
 | Coverage | 90% of lines and branches | tile 99.7% and 99.7%, top 100% and 100% | `signoff run` (third whole run, 5d9846a) |
 | Mutants | sign-off's bars | tile 30 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | `signoff run` (third whole run, 5d9846a) |
+| Release 1.1 ECO, function | unsorted rows flagged on `out_error` | bench run `unsorted` passes; mutants 30 of 30 and 19 of 20; coverage passes | `signoff run` on the patched copy (run record "Release 1.1: the unsorted-row ECO") |
+| Release 1.1 ECO, timing | as the top | setup +6.0 ps at SS, hold +0.1 ps at FF; equivalence passes; SIGNOFF FAIL on routing and drc (812 misses against held wires) and IR (tool row) | ECO on the third whole run's top (run record "Release 1.1: the unsorted-row ECO") |
 
 Figures come from the run records in `runs/`, which name the commit of each
 run. The throughput goals are held by `signoff run` through the locked limits.
@@ -87,6 +91,43 @@ run with the GDS writer's fix, copied by `make handoff-files` into
 - the top, **not signed off**: its sign-off run gives SIGNOFF OPEN, 28 checks
   passed and IR open as a tool row, and its release run (`--release`, where
   nothing may be open) gives SIGNOFF FAIL, 29 checks passed and IR failed.
+
+## Release 1.1
+
+Release 1.1 adds one function to release 1.0 as an ECO on its routed top:
+`out_error` on a row's last beat is also 1 when the row's result columns are not
+in strictly ascending order, which only a weight row against the
+ascending-column rule can cause (Sugarbird-SRM interface, Passes and errors).
+Nothing else changes at the ports, and the tile and its eight copies are those
+of release 1.0. The frozen RTL and scripts are unchanged, so `make` still
+rebuilds the release 1.0 databases. The RTL, model and testbench changes are
+one patch, `eco/out_error_unsorted.patch`, which `make eco-sources` applies to a
+copy, and `make top-eco` builds the ECO on the routed top (Sugarbird-SRM plan,
+Release 1.1: unsorted rows). Its sign-off configuration is
+`signoff/srm_top_eco.toml`, with the same locked limits, a `[frozen]` table
+that starts at the released routed top, and its own goals.
+
+Release 1.1 is **not released** and **not signed off**. On the patched copy
+the bench (twelve runs), coverage and mutants pass. The ECO stage copies 887
+cells of logic, 144 registers and 319 isolation buffers into the released top,
+with no released cell moved, and its sign-off run on that layout passed
+equivalence (against the patched RTL's netlist), gate-level simulation, slack
+(setup +6.0 ps at SS, hold +0.1 ps at FF) and clocks. It failed routing and drc:
+the route holds the untouched nets as special boxes, against which the router
+does not apply corner-spacing and end-of-line rules, and sign-off found 812
+such misses. Routing the nets of the misses again did not converge. The next
+step is a whole route of the ECO'd placement. No whole `make signoff` has been
+made with the ECO (run record "Release 1.1: the unsorted-row ECO").
+
+| Figure of the ECO | Goal | Measured |
+|---|---|---|
+| cells added | at most 1,400 | 1,350 (887 logic, 144 registers, 319 buffers) |
+| cells removed | | 40, which fed only the old D pins |
+| cells moved | 0 | 0 |
+| cells resized | | 35 (threshold-voltage swaps) |
+| nets rerouted | at most 4,400 | 3,469 |
+| setup, hold | not negative | +6.0 ps at SS, +0.1 ps at FF |
+| power | | 378.30 mW (release 1.0 377.94 mW) |
 
 ## What is closed and what is open
 
@@ -126,7 +167,13 @@ Open:
   the collector's part, where cells are 64 to 82% dense (run record "Third
   whole run"). That cause was not worked on;
 - the top's hold margin at FF is 0.2 ps, thin against the view-to-flat
-  difference, though flat timing passes.
+  difference, though flat timing passes;
+- release 1.1: the ECO's route leaves corner-spacing and end-of-line misses
+  against the held wires, so its sign-off fails routing and drc; no whole
+  `make signoff` has been made with the ECO, and the project scripts have not
+  run on the ECO'd top; one control mutant (the release's credit reset of lane
+  2) survives in the ECO's draw, unobservable at the ports under the specified
+  reset length.
 
 ## Using the repository
 
@@ -141,7 +188,8 @@ The test command, which CI runs:
 
 It runs the model tests, `make latency`, `make xcheck`, the unit benches,
 `signoff run --only lock,design,bench`, `--only mutants` and `--only coverage`
-on both levels, the tile flow through global placement with
+on both levels and on the release 1.1 ECO's configuration (with the model tests
+of its patched copy), the tile flow through global placement with
 `scripts/check_floorplan.py` and `scripts/check_placed.py`, and `signoff run
 --early` on the placed tile and the synthesized top. It ends on a line of
 counts. `.ci/run` installs what it needs and calls `make ci`.
@@ -155,7 +203,10 @@ The flow is staged under make, one database a stage under `build/<level>/`:
     make top-abstract        # the top's LEF, Liberty, netlist, SPEF and SDC under build/srm_top/views
     make signoff             # both levels from nothing, the sign-off command and our checks
     make port-budgets        # the top's leg at every tile pin of the eight copies, SS and FF
-    make handoff             # every view of both levels into build/handoff with checksums
+    make eco-sources         # the release 1.1 patch applied to a copy of the sources, build/eco
+    make top-eco             # the ECO on the routed top, its GDS and views, build/srm_top_eco
+    make top-eco-picture     # the collector's part of the ECO'd top, new cells in colour
+    make handoff             # every view of both levels and of the ECO into build/handoff with checksums
     make engine-picture      # the picture above, from the top's final DEF
 
 A stage is redone when the content of its inputs changes. `THREADS` (default
@@ -173,6 +224,7 @@ both levels from a clean checkout and takes hours, so it runs outside CI.
 | `constraints/` | SDC by level and mode |
 | `flow/` | synthesis and OpenROAD stages, floorplan, pin, scan, clock tree and GDS scripts |
 | `scripts/` | own checks (floorplan, level outline, clock report, flat timing, port budgets, tile supply, tile feed points, IR drop, tile pin order), CI and `make signoff` |
-| `signoff/` | sign-off configurations, locked limits, bump feed points and open items |
+| `eco/` | the release 1.1 patch of the RTL, model and testbench |
+| `signoff/` | sign-off configurations (the tile, the top and the top's ECO), locked limits, bump feed points and open items |
 | `doc/` | plan, interface, design review, integration notes |
 | `runs/` | run records and layout pictures |
