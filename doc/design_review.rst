@@ -202,8 +202,8 @@ placed ECO with estimated parasitics. The table gives each fault that held.
      - The removed cells are listed by name in ``except``, from the ECO
        stage's summary, so that a move of any other released cell still
        fails.
-     - ECO sign-off (frozen); the fourth route attempt's run failed frozen on
-       a stale list and a swapped leaf buffer, both since corrected
+     - ECO sign-off: frozen passes, 7 of 7 (run record "Release 1.1: the
+       unsorted-row ECO")
    * - R3. The new registers were the worst clock pins of the top, 56.4 ps at
        TT against 60 ps (estimated), some 45 to 52 um from their leaf.
      - minor
@@ -239,7 +239,7 @@ placed ECO with estimated parasitics. The table gives each fault that held.
      - minor
      - The plan states the exception to the clock-gating rule and what scan
        can and cannot reach of the new logic.
-     - scan shift simulation on the ECO'd top, in ``make signoff``
+     - scan shift simulation on the ECO'd top: 34 chains pass
 
 The reviewer also found the following sound: the check itself over about 2,200
 rows a seed in a bench of the collector alone (every lane's hold queue full,

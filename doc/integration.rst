@@ -648,7 +648,8 @@ Open items:
   layout and only a typical timing model.
 - Release 1.1: the ECO's route holds the untouched nets as special boxes, and
   the router does not apply corner-spacing and end-of-line rules against them.
-  Its sign-off run fails routing and drc on those misses (812 at routing), and
-  passes equivalence against the patched RTL, slack (setup +6.0 ps at SS, hold
-  +0.1 ps at FF) and clocks. The project's scripts have not yet run on the
-  ECO'd top.
+  Its sign-off run fails routing and drc on those misses (804 at routing), and
+  passes 28 checks, among them frozen, equivalence against the patched RTL,
+  LVS, slack (setup +6.0 ps at SS, hold +0.1 ps at FF) and clocks. The
+  project's scan, IR split, flat timing, clock, outline and port budget scripts
+  pass on the ECO'd top (run record "Release 1.1: the unsorted-row ECO").

@@ -138,3 +138,87 @@ cells_moved 0, nets_rerouted 3,469, setup slack +6.0 ps at SS, hold slack
 +0.097 ps at FF, power 378.30 mW (release 377.94 mW). The ``except`` list and
 the swapped leaf buffer are corrected in the configuration. The IR drop and its
 node are those of release 1.0, and the same tool row now names the ECO.
+
+Rebuild with the flow of this record's commit
+---------------------------------------------
+
+``make top-eco`` with the committed stage (one route round, plain filler in the
+gaps, the stage split at the swapped database) rebuilt the ECO on the same
+released top. The plan, placement, route and swaps came out as in the fourth
+attempt, with the same lines and figures::
+
+    ECO check: 1461 markers on 1264 nets
+    ECO route leaves 1461 markers of the check after round 1
+    STAGE 9_eco setup_wns_ss 6.0, setup_tns_ss 0.0, hold_wns_ss 13.6, hold_wns_ff 0.1
+
+Its sign-off run (``signoff run signoff/srm_top_eco.toml``), in which the
+goals (cells added 1,350 of at most 1,400, none moved, 3,469 nets rerouted of at
+most 4,400), the record and the tile's levels check pass::
+
+    PASS frozen       7 of 7 items passed
+    PASS equiv, rtl, gatesim, bench, coverage, mutants, slack, clocks, lvs and the rest
+    OPEN ir           drop/VDD 2.5237 %, drop/VSS 2.4604 % (the tool row)
+    FAIL routing      804 rule misses: 616 corner spacing, 144 end-of-line keep-out,
+                      31 end-of-line spacing, 9 minimum area, 4 spacing
+    FAIL drc          M1.A.1 9, M2.S.6 124, M3.S.6 397, M4.S.2 48 (335 of 1,674 windows)
+    SIGNOFF FAIL srm_top-eco (not signed off): 28 passed; failed: routing, drc; open: ir
+
+LVS passes with the plain filler, and frozen passes with the corrected list.
+
+The project's scripts on the ECO'd top, run by hand with the same commands as
+``make signoff``:
+
+- scan shift: ``SCAN PASS``, 34 chains, the longest 8,204 flops, as in release
+  1.0;
+- tile feed points: ``PASS tile_ir_sources: 9184 landings on 8 tiles match the
+  tile's feed points``;
+- IR split: ``IR PASS``, top cells 1.24% on VDD and 1.49% on VSS, each tile copy
+  at most 1.28% on VDD and 1.73% on VSS with the tile's own drop (an estimate);
+- outline: ``PASS check_level srm_top: utilization 81.7%, die 533.09 x 308.88
+  um, aspect 1.726, channels 9.954 to 9.954 um, SLVT 6.6% of logic cells``;
+- clock report: ``PASS clock report srm_top: worst clock-pin slew at TT 54.1
+  ps, largest register skew 58.7 ps`` (release 1.0: 38.4 ps, 61.3 ps). The
+  worst pin is a released register of lane 7 on a leaf that took new sinks;
+- flat timing across both levels: ``PASS flat timing``, setup +6.0 ps at SS
+  and hold +0.1 ps at FF in ``func`` (release 1.0: +13.7 ps and +0.2 ps);
+- port budgets on all 3,480 pins: ``PASS port budgets: SS setup worst slack
+  15.9 ps at u_tile_7/disp_data[39], FF hold worst slack 5.8 ps at
+  u_tile_3/req_data[12]`` (release 1.0: +8.7 ps and +5.8 ps).
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (third whole run)
+     - Release 1.1 ECO
+   * - cells (flow count)
+     - 44,875
+     - 46,185
+   * - cells added, removed, resized, moved
+     - 
+     - 1,350, 40, 35, 0
+   * - nets rerouted
+     - 
+     - 3,469
+   * - setup at SS, sign-off
+     - +13.65 ps
+     - +5.97 ps
+   * - hold at FF, sign-off
+     - +0.21 ps
+     - +0.10 ps
+   * - power
+     - 377.94 mW
+     - 378.30 mW
+   * - markers at sign-off's routing check
+     - 0
+     - 804
+   * - worst clock-pin slew at TT
+     - 38.4 ps
+     - 54.1 ps
+
+What is not done: a route that leaves no rule miss, a sign-off run that gives
+SIGNOFF OPEN on IR alone, and a whole ``make signoff`` from a clean checkout
+with the ECO.

@@ -225,12 +225,12 @@ run that decided something is in this folder under the date and subject.
      - 0
      - 0
      - 533.09 x 308.88 um, 81.6%
-   * - release 1.1 ECO on the third whole run's top, fourth route attempt
-     - working tree of the commit that records it
-     - ECO routed, swapped and signed off
+   * - release 1.1 ECO on the third whole run's top
+     - cc043c2 (the stage of the commit that records it)
+     - ECO routed, swapped and signed off, SIGNOFF FAIL (routing, drc)
      - +6.0
      - 0.0
      - +0.1
      - 0
-     - 812 at sign-off's routing check
+     - 804 at sign-off's routing check
      - 533.09 x 308.88 um, 81.7%

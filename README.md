@@ -60,7 +60,7 @@ state of each level.
 | Coverage | 90% of lines and branches | tile 99.7% and 99.7%, top 100% and 100% | `signoff run` (third whole run, 5d9846a) |
 | Mutants | sign-off's bars | tile 30 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | `signoff run` (third whole run, 5d9846a) |
 | Release 1.1 ECO, function | unsorted rows flagged on `out_error` | bench run `unsorted` passes; mutants 30 of 30 and 19 of 20; coverage passes | `signoff run` on the patched copy (run record "Release 1.1: the unsorted-row ECO") |
-| Release 1.1 ECO, timing | as the top | setup +6.0 ps at SS, hold +0.1 ps at FF; equivalence passes; SIGNOFF FAIL on routing and drc (812 misses against held wires) and IR (tool row) | ECO on the third whole run's top (run record "Release 1.1: the unsorted-row ECO") |
+| Release 1.1 ECO, timing | as the top | setup +6.0 ps at SS, hold +0.1 ps at FF, the same in flat timing; port budgets +15.9 and +5.8 ps; equivalence passes; SIGNOFF FAIL on routing and drc (804 misses against held wires), IR open (tool row) | ECO on the third whole run's top (run record "Release 1.1: the unsorted-row ECO") |
 
 Figures come from the run records in `runs/`, which name the commit of each
 run. The throughput goals are held by `signoff run` through the locked limits.
@@ -110,14 +110,16 @@ that starts at the released routed top, and its own goals.
 Release 1.1 is **not released** and **not signed off**. On the patched copy
 the bench (twelve runs), coverage and mutants pass. The ECO stage copies 887
 cells of logic, 144 registers and 319 isolation buffers into the released top,
-with no released cell moved, and its sign-off run on that layout passed
-equivalence (against the patched RTL's netlist), gate-level simulation, slack
-(setup +6.0 ps at SS, hold +0.1 ps at FF) and clocks. It failed routing and drc:
-the route holds the untouched nets as special boxes, against which the router
-does not apply corner-spacing and end-of-line rules, and sign-off found 812
-such misses. Routing the nets of the misses again did not converge. The next
-step is a whole route of the ECO'd placement. No whole `make signoff` has been
-made with the ECO (run record "Release 1.1: the unsorted-row ECO").
+with no released cell moved. Its sign-off run passes 28 checks, among them
+frozen, equivalence (against the patched RTL's netlist), gate-level simulation,
+LVS, slack (setup +6.0 ps at SS, hold +0.1 ps at FF), clocks and its goals,
+with IR open as the release's tool row. It fails routing and drc: the route
+holds the untouched nets as special boxes, against which the router does not
+apply corner-spacing and end-of-line rules, and sign-off finds 804 such misses.
+Routing the nets of the misses again did not converge. The next step is a whole
+route of the ECO'd placement. The project's scripts pass on the ECO'd top (scan,
+IR split, flat timing, clock report, outline, port budgets). No whole `make signoff` has
+been made with the ECO (run record "Release 1.1: the unsorted-row ECO").
 
 | Figure of the ECO | Goal | Measured |
 |---|---|---|
@@ -170,8 +172,7 @@ Open:
   difference, though flat timing passes;
 - release 1.1: the ECO's route leaves corner-spacing and end-of-line misses
   against the held wires, so its sign-off fails routing and drc; no whole
-  `make signoff` has been made with the ECO, and the project scripts have not
-  run on the ECO'd top; one control mutant (the release's credit reset of lane
+  `make signoff` has been made with the ECO; one control mutant (the release's credit reset of lane
   2) survives in the ECO's draw, unobservable at the ports under the specified
   reset length.
 
