@@ -243,8 +243,8 @@ eco-synth: $(ECO_BUILD)/1_synth.v
 
 # The ECO's edits, placement, routing and swaps on the released routed top, then its fill and
 # results, then its GDS and views by the release's own scripts.
-ECO_SCRIPTS = flow/eco_layout.sh flow/eco_function.tcl flow/eco_cones.py flow/eco_netlist.tcl flow/eco_hold.py flow/eco_splice.py \
-	flow/eco_route.tcl flow/eco_check.tcl flow/eco.tcl flow/report.tcl
+ECO_SCRIPTS = flow/eco_layout.sh flow/eco_function.tcl flow/eco_cones.py flow/eco_netlist.tcl flow/eco_free.py \
+	flow/eco_route.tcl flow/eco.tcl flow/report.tcl
 
 $(ECO_BUILD)/stamps/layout: $(ECO_BUILD)/1_synth.v $(BUILD)/10_final.odb $(STAGE_INPUTS) FORCE
 	@$(call stamp,$(ECO_BUILD)/1_synth.v $(BUILD)/1_synth.v $(BUILD)/10_final.odb $(ECO_SCRIPTS) $(STAGE_INPUTS),$(DONT_USE))
@@ -255,7 +255,7 @@ $(ECO_BUILD)/9_eco.odb: $(ECO_BUILD)/stamps/layout | $(LIBERTY)
 
 # The new registers stay off the chains, so the release's chain report holds for the ECO.
 $(ECO_BUILD)/stamps/final: $(ECO_BUILD)/9_eco.odb $(STAGE_INPUTS) FORCE
-	@$(call stamp,$(ECO_BUILD)/9_eco.odb flow/eco_final.tcl flow/report.tcl $(BUILD)/reports/scan_chains.txt $(STAGE_INPUTS),$(DONT_USE))
+	@$(call stamp,$(ECO_BUILD)/9_eco.odb $(ECO_BUILD)/11_fill.txt flow/eco_final.tcl flow/report.tcl $(BUILD)/reports/scan_chains.txt $(STAGE_INPUTS),$(DONT_USE))
 
 $(ECO_BUILD)/10_final.odb: $(ECO_BUILD)/stamps/final | $(LIBERTY)
 	BUILD=$(ECO_BUILD) openroad -threads $(THREADS) -exit -no_init flow/eco_final.tcl 2>&1 | tee $(ECO_BUILD)/10_final.log

@@ -193,17 +193,17 @@ placed ECO with estimated parasitics. The table gives each fault that held.
        put 14 loads on ``read_select`` of lane 7 and lost about 100 ps on that
        path. The release's threshold-voltage swap stage then runs on the routed
        ECO. Equivalence at sign-off proves the result.
-     - ECO sign-off of the fourth route attempt: equiv, rtl and gatesim
-       pass, setup +6.0 ps at SS after the swap stage (run record "Release
-       1.1: the unsorted-row ECO")
+     - ECO sign-off of the whole route: equiv, rtl and gatesim pass, setup
+       +17.8 ps at SS after the swap stage (run record "Release 1.1: the ECO
+       routed whole")
    * - R2. The ``[frozen]`` table keeps placement, and the 64 released cells
        that the ECO removed matched none of the ``except`` patterns.
      - moderate
      - The removed cells are listed by name in ``except``, from the ECO
        stage's summary, so that a move of any other released cell still
        fails.
-     - ECO sign-off: frozen passes, 7 of 7 (run record "Release 1.1: the
-       unsorted-row ECO")
+     - ECO sign-off: frozen passes, 7 of 7 (run record "Release 1.1: the ECO
+       routed whole")
    * - R3. The new registers were the worst clock pins of the top, 56.4 ps at
        TT against 60 ps (estimated), some 45 to 52 um from their leaf.
      - minor

@@ -586,6 +586,9 @@ For chip integration:
   A host that sends only sorted weight rows sees no change.
 - The timing views, netlist, SPEF and GDS of the top are new and replace those
   of release 1.0. The SDC files are the same.
+- The top's signal nets are routed again from the released guides, so its
+  wires on M1 to M7 differ from release 1.0's in 28,327 of 47,223 nets. The
+  power grid and the tiles are those of release 1.0.
 - The scan chains, their lengths and inversions are those of release 1.0. The
   ECO's 144 new registers are not on a chain.
 
@@ -646,10 +649,11 @@ Open items:
   on.
 - The hold margin of the top (0.2 ps at FF) is thin. The memories have no
   layout and only a typical timing model.
-- Release 1.1: the ECO's route holds the untouched nets as special boxes, and
-  the router does not apply corner-spacing and end-of-line rules against them.
-  Its sign-off run fails routing and drc on those misses (804 at routing), and
-  passes 28 checks, among them frozen, equivalence against the patched RTL,
-  LVS, slack (setup +6.0 ps at SS, hold +0.1 ps at FF) and clocks. The
-  project's scan, IR split, flat timing, clock, outline and port budget scripts
-  pass on the ECO'd top (run record "Release 1.1: the unsorted-row ECO").
+- Release 1.1: the ECO's sign-off run passes 28 checks, among them frozen,
+  equivalence against the patched RTL, routing, drc, LVS and slack (setup
+  +17.8 ps at SS, hold +1.4 ps at FF), with IR open as the release's tool row.
+  It misses its own goal on rerouted nets (28,327 against 4,400), because the
+  top is routed again whole. The project's scan, IR split, flat timing, clock,
+  outline and port budget scripts pass on the ECO'd top (run record "Release
+  1.1: the ECO routed whole"). No whole ``make signoff`` has been made with the
+  ECO.

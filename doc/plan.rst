@@ -1155,31 +1155,33 @@ of the sources in ``build/eco/src``. The copy has its own design file,
   beat registers, which are on the chain. A fault on the side of the new
   registers is seen only through that compare. These are 144 of the top's
   8,406 registers.
-- The detailed router reroutes every regular net when it starts from a database,
-  and it clears the wires of every net when it writes its result. The route
-  therefore runs on a copy (``flow/eco_hold.py``) in which the nets that the
-  ECO does not route are special, with their wires copied as obstacles. The
-  nets whose pins changed are routed, and so are the nets with a wire on M1 or
-  M2 over a new cell, which would block the cell's pins. ``flow/eco_splice.py``
-  then copies the routed nets' wires into the placed database, whose other
-  nets keep their own. The router's pin access is found before the nets are
-  held, because with special nets its own crashed on writing the access points
-  back.
-- The router applies corner-spacing and end-of-line rules only between its own
-  wires, not against the held nets' boxes, so it reports no marker where
-  sign-off's routing and drc checks find several hundred.
-  ``flow/eco_check.tcl`` checks the spliced layout whole with the router's
-  checker. Routing the nets of its markers again, with everything else held,
-  did not converge (1,461 markers after the first round, 1,302 after the
-  second), so the stage makes one round and the markers stand at sign-off. A
-  route that the router makes whole, as in the release's own route stage, is
-  the next step, at the cost of rerouting the top's nets.
+- The fill stays out from the placement until the route is done, as in the
+  release, whose route found its pin access without fill. The released fill
+  that no new cell covers goes back in the final stage, and the gaps get plain
+  filler.
+- Every net whose pins changed loses its wires, and so does every net with a
+  wire on M1 or M2 over a new cell, which would block the cell's pins. The
+  global router routes these 3,546 nets alone, and the other nets keep the
+  released route's guides. The detailed router then routes every net again
+  from its guides, as in the release's own route stage, so that every rule
+  applies between new and released wires alike.
+- Two lighter routes were tried first. Held as special nets, the released nets
+  kept their wires, but the router applies no corner-spacing or end-of-line
+  rule against special boxes, and sign-off found 804 misses. Entered as routed
+  nets, they are left alone in the router's first three iterations, but the
+  router stopped (DRT-1231) where a released wire meets its pin away from the
+  pin's access points and a worker's edge falls between the two: first on the
+  M2 bar of a scan-enable pin, 1 um from its M1 access points, and, with such
+  nets freed (231), on a data pin in the third iteration, an hour into the try
+  at 7 threads. The whole route took 2 h 27 min at 8 threads and ended with no
+  marker.
 - The release's last stage (``flow/eco.tcl``) then runs on the routed ECO as it
   did on the routed release. It swaps cells for their twins in another
   threshold voltage, which changes no wire, to mend setup, hold, port budget,
   slew and clock pin misses that the new loads and clock sinks caused.
-- The stage fills the gaps, writes the database, DEF, netlists and SPEF, and the
-  release's own rules write the GDS and views from them.
+- The final stage puts the released fill back, fills the gaps with plain
+  filler, and writes the database, DEF, netlists and SPEF. The release's own
+  rules write the GDS and views from them.
 
 Sign-off of the ECO
 ~~~~~~~~~~~~~~~~~~~
@@ -1190,9 +1192,8 @@ limits and the release's settings (``signoff/srm_top.common.toml``). Its
 ECO'd layout against the new RTL. Its ``[frozen]`` table starts at the released
 routed database and keeps ports, pins, pin order, outline, placement and the
 clock tree. Its ``except`` list names the new registers, which are new sinks of
-the clock tree, the 40 released cells that the ECO removed, and the one leaf
-buffer that the swap stage took to SLVT. Its mutants are drawn from the collector, its lanes, the order check and the
-top's wiring, and the units that did not change are simulated as written,
+the clock tree, and the 40 released cells that the ECO removed. Its mutants
+are drawn from the collector, its lanes, the order check and the top's wiring, and the units that did not change are simulated as written,
 since the release's configuration draws mutants from them.
 
 The ECO's own goals follow from the patch's synthesized size:
@@ -1208,3 +1209,6 @@ The ECO's own goals follow from the patch's synthesized size:
   new (its cells' outputs and the isolated inputs) and 341 released ones that
   it joins. On top of those, each new cell may cost about two released nets
   whose M1 or M2 wires it blocks, 2 x 1,350 = 2,700.
+  This goal holds for a route that keeps the released wires. The stage's whole
+  route changes 28,327 nets and misses it, and the miss stands as an open item
+  (run record "Release 1.1: the ECO routed whole").

@@ -8,6 +8,21 @@ set reports $eco/reports
 read_db $eco/9_eco.odb
 set block [ord::get_db_block]
 
+# RELEASED FILL
+# Each released fill cell that no new cell covers goes back where it was.
+set file [open $eco/11_fill.txt]
+set restored 0
+foreach line [split [string trim [read $file]] \n] {
+  lassign $line name master x y orient
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr restored
+}
+close $file
+puts "ECO fill restored: $restored cells"
+
 # FILL OF THE GAPS
 # The gaps that the new cells left get plain filler. A decap cell holds M1 inside, and the
 # first fill of the routed ECO shorted four of them to routed nets at sign-off's LVS.

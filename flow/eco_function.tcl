@@ -72,8 +72,10 @@ set spine_west [expr {300 * $dbu}]
 density_map $reports/eco_density_before.rpt "before the ECO"
 
 # FILL
-# The fill is taken out so that the new cells can be placed, and each piece that no new
-# cell covers is put back where it was.
+# The fill is taken out so that the new cells can be placed. It stays out until the route is
+# done, because the released route found its pin access without fill, and decap cells beside
+# a pin changed its access points here. The router then stopped on released wires that no
+# longer met an access point of their pin (DRT-1231).
 set fill {}
 foreach inst [$block getInsts] {
   if {![is_fill $inst]} { continue }
@@ -163,7 +165,7 @@ set moves [lsort -real $moves]
 puts [format "ECO placement: %d new cells, legalized %.1f um from their targets at the median, %.1f um at most" \
   [llength $moves] [lindex $moves [expr {[llength $moves] / 2}]] [lindex $moves end]]
 
-# Fill that no new cell covers goes back
+# Fill that no new cell covers goes back after the route
 set covered {}
 foreach name $new_cells {
   set box [[$block findInst $name] getBBox]
@@ -173,11 +175,11 @@ set rows [dict create]
 foreach box $covered {
   dict lappend rows [lindex $box 1] $box
 }
-set restored 0
+set kept 0
+set out [open $eco/11_fill.txt w]
 foreach piece $fill {
   lassign $piece name master x y orient
-  set lib_master [$db findMaster $master]
-  set x_max [expr {$x + [$lib_master getWidth]}]
+  set x_max [expr {$x + [[$db findMaster $master] getWidth]}]
   set hit 0
   if {[dict exists $rows $y]} {
     foreach box [dict get $rows $y] {
@@ -185,25 +187,14 @@ foreach piece $fill {
     }
   }
   if {$hit} { continue }
-  set inst [odb::dbInst_create $block $lib_master $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr restored
+  puts $out $piece
+  incr kept
 }
-puts "ECO fill restored: $restored of [llength $fill] cells"
-
-# PIN ACCESS
-# The router finds the pins' access points here, while every net is regular. With the held
-# nets special, its own pin access crashed on writing them back (dbITerm::setAccessPoint),
-# so the route stage takes these.
-set clock_layers $min_routing_layer-$max_routing_layer
-if {[info exists clock_routing_layers]} { set clock_layers $clock_routing_layers }
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
-pin_access
+close $out
+puts "ECO fill to restore: $kept of [llength $fill] cells"
 
 # NETS TO ROUTE
-# Every net whose pins changed loses its wires, and the route stage routes these alone.
+# Every net whose pins changed loses its wires.
 set out [open $eco/11_route_nets.txt w]
 foreach net_name [lsort [dict keys $touched]] {
   set net [$block findNet $net_name]

@@ -234,3 +234,12 @@ run that decided something is in this folder under the date and subject.
      - 0
      - 804 at sign-off's routing check
      - 533.09 x 308.88 um, 81.7%
+   * - release 1.1 ECO, routed whole, on the third whole run's top
+     - the stage of the commit that records it
+     - ECO routed, swapped and signed off, SIGNOFF FAIL (goal nets_rerouted, now pending), IR open
+     - +17.8
+     - 0.0
+     - +1.4
+     - 0
+     - 0
+     - 533.09 x 308.88 um, 81.7%

@@ -41,11 +41,11 @@ srm_top-eco,core_area_um2,161042
 srm_top-eco,die_area_um2,164660
 srm_top-eco,excepted_endpoints,52
 srm_top-eco,exceptions,14
-srm_top-eco,hold_slack_ns,9.7e-05
+srm_top-eco,hold_slack_ns,0.001444
 srm_top-eco,max_delays_ns,1.0667
 srm_top-eco,period_ns,1.0667
-srm_top-eco,power_mw,378.303
-srm_top-eco,setup_slack_ns,0.00597
+srm_top-eco,power_mw,378.301
+srm_top-eco,setup_slack_ns,0.017756
 srm_top-eco,synth_cells,34038
 srm_top-eco,timed_endpoints,38822
-srm_top-eco,wire_length_um,691508
+srm_top-eco,wire_length_um,690509

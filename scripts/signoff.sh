@@ -87,7 +87,7 @@ fi
 eco_job=
 if [ $built_top = 1 ]; then
   echo "$(date +%H:%M) build_eco (in the background)"
-  ( timeout 3h make LEVEL=srm_top THREADS="$THREADS" eco > "$logs/build_eco.log" 2>&1
+  ( timeout 6h make LEVEL=srm_top THREADS="$THREADS" eco > "$logs/build_eco.log" 2>&1
     echo $? > "$logs/build_eco.rc" ) &
   eco_job=$!
 fi
@@ -254,7 +254,7 @@ built_eco=0
 if [ -n "$eco_job" ]; then
   wait "$eco_job"
   code=$(cat "$logs/build_eco.rc" 2>/dev/null || echo 1)
-  [ "$code" = 124 ] && echo "timed out after 3h" >> "$logs/build_eco.log"
+  [ "$code" = 124 ] && echo "timed out after 6h" >> "$logs/build_eco.log"
   if [ "$code" = 0 ]; then
     built_eco=1
     record PASS build_eco "$(last_line '^ECO plan: ' "$logs/build_eco.log" | sed 's/^ECO plan: //')"

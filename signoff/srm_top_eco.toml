@@ -12,7 +12,7 @@ gds = "build/srm_top_eco/srm_top.gds"
 start = "build/srm_top/10_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The removed cells are those that the ECO stage lists in build/srm_top_eco/11_summary.json.
-except = ["u_collector/g_lane*.u_lane.u_order.*", "clkbuf_2_3__f_clock_tap_3_regs",
+except = ["u_collector/g_lane*.u_lane.u_order.*",
   "u_collector/_20081_", "u_collector/_20525_", "u_collector/_20967_", "u_collector/_21390_", "u_collector/_31275_",
   "u_collector/_31276_", "u_collector/_31287_", "u_collector/_31395_", "u_collector/_31397_", "u_collector/_31398_",
   "u_collector/_31399_", "u_collector/_31400_", "u_collector/_31425_", "u_collector/_31567_", "u_collector/_31568_",
@@ -21,7 +21,7 @@ except = ["u_collector/g_lane*.u_lane.u_order.*", "clkbuf_2_3__f_clock_tap_3_reg
   "u_collector/_31749_", "u_collector/_31750_", "u_collector/_31751_", "u_collector/_31752_", "u_collector/_31771_",
   "u_collector/_31875_", "u_collector/_31883_", "u_collector/_31884_", "u_collector/_31885_", "u_collector/_31886_",
   "u_collector/_31887_", "u_collector/_31893_", "u_collector/_32096_", "u_collector/_32097_", "u_collector/place11750"]
-reason = "the lanes' new order registers, which hang on existing leaves of core_clk; the released cells that only fed the old D pins of the changed error registers, removed; and the leaf buffer clkbuf_2_3__f_clock_tap_3_regs, which took its SLVT twin in the swap stage because its added sinks raised the slew at its clock pins"
+reason = "the lanes' new order registers, which hang on existing leaves of core_clk, and the released cells that only fed the old D pins of the changed error registers, removed"
 
 # MUTANTS
 # The release's mutants were drawn and caught in its own configuration. Here they are drawn

@@ -18,8 +18,9 @@ synchronizers in yellow, the crossbar in red, the collector in green, and clock
 and repair buffers in grey. `make engine-picture` draws it.
 
 The design is **not signed off**: the top's IR check is open as a tool row.
-Release 1.1, an ECO that flags unsorted output rows, is built but not yet
-signed off (see Release 1.1).
+Release 1.1, an ECO that flags unsorted output rows, is built and passes
+sign-off's routing, drc and LVS, but misses its own goal on rerouted nets and
+is not signed off (see Release 1.1).
 The RTL is frozen at commit c72fe73. The third whole run of `make signoff`, from
 a clean checkout at 5d9846a, rebuilt both levels from nothing in 3 h 56 min.
 The tile gives SIGNOFF PASS. The top gives SIGNOFF OPEN, with 28 checks passed
@@ -60,7 +61,7 @@ state of each level.
 | Coverage | 90% of lines and branches | tile 99.7% and 99.7%, top 100% and 100% | `signoff run` (third whole run, 5d9846a) |
 | Mutants | sign-off's bars | tile 30 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | `signoff run` (third whole run, 5d9846a) |
 | Release 1.1 ECO, function | unsorted rows flagged on `out_error` | bench run `unsorted` passes; mutants 30 of 30 and 19 of 20; coverage passes | `signoff run` on the patched copy (run record "Release 1.1: the unsorted-row ECO") |
-| Release 1.1 ECO, timing | as the top | setup +6.0 ps at SS, hold +0.1 ps at FF, the same in flat timing; port budgets +15.9 and +5.8 ps; equivalence passes; SIGNOFF FAIL on routing and drc (804 misses against held wires), IR open (tool row) | ECO on the third whole run's top (run record "Release 1.1: the unsorted-row ECO") |
+| Release 1.1 ECO, timing | as the top | setup +17.8 ps at SS, hold +1.4 ps at FF, the same in flat timing; equivalence, routing, drc and LVS pass; SIGNOFF FAIL on the `nets_rerouted` goal (28,327 against 4,400, pending), IR open (tool row) | ECO routed whole on the third whole run's top (run record "Release 1.1: the ECO routed whole") |
 
 Figures come from the run records in `runs/`, which name the commit of each
 run. The throughput goals are held by `signoff run` through the locked limits.
@@ -110,25 +111,25 @@ that starts at the released routed top, and its own goals.
 Release 1.1 is **not released** and **not signed off**. On the patched copy
 the bench (twelve runs), coverage and mutants pass. The ECO stage copies 887
 cells of logic, 144 registers and 319 isolation buffers into the released top,
-with no released cell moved. Its sign-off run passes 28 checks, among them
-frozen, equivalence (against the patched RTL's netlist), gate-level simulation,
-LVS, slack (setup +6.0 ps at SS, hold +0.1 ps at FF), clocks and its goals,
-with IR open as the release's tool row. It fails routing and drc: the route
-holds the untouched nets as special boxes, against which the router does not
-apply corner-spacing and end-of-line rules, and sign-off finds 804 such misses.
-Routing the nets of the misses again did not converge. The next step is a whole
-route of the ECO'd placement. The project's scripts pass on the ECO'd top (scan,
-IR split, flat timing, clock report, outline, port budgets). No whole `make signoff` has
-been made with the ECO (run record "Release 1.1: the unsorted-row ECO").
+with no released cell moved, and routes the top again from the released guides
+and the new nets' own. Its sign-off run passes 28 checks, among them frozen,
+equivalence (against the patched RTL's netlist), gate-level simulation,
+routing, drc, LVS and slack (setup +17.8 ps at SS, hold +1.4 ps at FF). IR is
+open as the release's tool row, and the `nets_rerouted` goal fails: the whole
+route changes the wires of 28,327 nets against the 4,400 that the plan allowed
+for a route that keeps the released wires, which could not be finished. That
+miss is listed in `signoff/pending`. The route ran by hand with the committed
+script on the stage's own database, and no whole `make signoff` has been made
+with the ECO (run record "Release 1.1: the ECO routed whole").
 
 | Figure of the ECO | Goal | Measured |
 |---|---|---|
 | cells added | at most 1,400 | 1,350 (887 logic, 144 registers, 319 buffers) |
 | cells removed | | 40, which fed only the old D pins |
 | cells moved | 0 | 0 |
-| cells resized | | 35 (threshold-voltage swaps) |
-| nets rerouted | at most 4,400 | 3,469 |
-| setup, hold | not negative | +6.0 ps at SS, +0.1 ps at FF |
+| cells resized | | 16 (threshold-voltage swaps) |
+| nets rerouted | at most 4,400 | 28,327 (missed, whole route) |
+| setup, hold | not negative | +17.8 ps at SS, +1.4 ps at FF |
 | power | | 378.30 mW (release 1.0 377.94 mW) |
 
 ## What is closed and what is open
@@ -170,11 +171,13 @@ Open:
   whole run"). That cause was not worked on;
 - the top's hold margin at FF is 0.2 ps, thin against the view-to-flat
   difference, though flat timing passes;
-- release 1.1: the ECO's route leaves corner-spacing and end-of-line misses
-  against the held wires, so its sign-off fails routing and drc; no whole
-  `make signoff` has been made with the ECO; one control mutant (the release's credit reset of lane
-  2) survives in the ECO's draw, unobservable at the ports under the specified
-  reset length.
+- release 1.1: the ECO's route changes the wires of 28,327 nets against the
+  goal of 4,400, because a route that keeps the released wires could not be
+  finished (special nets left rule misses, routed nets stopped the router on
+  DRT-1231); no whole `make signoff` has been made with the ECO, and its route
+  was run by hand with the stage's script; one control mutant (the release's
+  credit reset of lane 2) survives in the ECO's draw, unobservable at the ports
+  under the specified reset length.
 
 ## Using the repository
 
@@ -213,7 +216,9 @@ The flow is staged under make, one database a stage under `build/<level>/`:
 A stage is redone when the content of its inputs changes. `THREADS` (default
 4) is pinned so that runs repeat. `TILE_VIEWS=FOLDER` builds the top against
 tile views kept elsewhere, which nothing then rebuilds. `make signoff` rebuilds
-both levels from a clean checkout and takes hours, so it runs outside CI.
+both levels from a clean checkout and takes hours, so it runs outside CI. The
+ECO's whole route alone took 2 h 27 min at `THREADS=8`, and the driver gives
+the ECO's build six hours.
 
 | Folder | Contents |
 |---|---|
