@@ -210,8 +210,9 @@ placed ECO with estimated parasitics. The table gives each fault that held.
      - Registers and leaves are paired nearest first over all registers, and
        each register is drawn towards its leaf. No register's target is more
        than 20.3 um from its leaf (8.7 um at the median).
-     - ECO sign-off of the fourth route attempt: clocks pass; the views of
-       that layout read 54.1 ps at TT, worst at a released register of lane 7
+     - ECO sign-off of the whole route: clocks pass; the clock report of that
+       layout reads 53.2 ps at TT (run record "Release 1.1: the ECO routed
+       whole")
    * - R4. A configuration that keeps ``srm_collector_lane`` draws no mutant
        from the changed line of the lane.
      - minor

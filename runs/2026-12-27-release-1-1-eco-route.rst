@@ -118,7 +118,12 @@ The project's scripts on the ECO'd top, run by hand with the commands of
 - outline: ``PASS check_level srm_top: utilization 81.7%, die 533.09 x 308.88
   um, aspect 1.726, channels 9.954 to 9.954 um, SLVT 6.6% of logic cells``;
 - flat timing across both levels: ``PASS flat timing``, setup +17.8 ps at SS
-  and hold +1.4 ps at FF in ``func`` (release 1.0: +13.7 ps and +0.2 ps).
+  and hold +1.4 ps at FF in ``func`` (release 1.0: +13.7 ps and +0.2 ps);
+- port budgets on all 3,480 pins: ``PASS port budgets: SS setup worst slack
+  11.1 ps at u_tile_7/disp_data[34], FF hold worst slack 5.0 ps at
+  u_tile_3/req_data[12]`` (release 1.0: +8.7 ps and +5.8 ps);
+- clock report: ``PASS clock report srm_top: worst clock-pin slew at TT 53.2
+  ps, largest register skew 56.7 ps`` (release 1.0: 38.4 ps, 61.3 ps).
 
 Before and after
 ----------------
@@ -158,6 +163,10 @@ Before and after
      - 377.94 mW
      - 378.30 mW
      - 378.30 mW
+   * - worst clock-pin slew at TT
+     - 38.4 ps
+     - 54.1 ps
+     - 53.2 ps
    * - wire length
      - 
      - 691,508 um

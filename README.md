@@ -61,7 +61,7 @@ state of each level.
 | Coverage | 90% of lines and branches | tile 99.7% and 99.7%, top 100% and 100% | `signoff run` (third whole run, 5d9846a) |
 | Mutants | sign-off's bars | tile 30 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | `signoff run` (third whole run, 5d9846a) |
 | Release 1.1 ECO, function | unsorted rows flagged on `out_error` | bench run `unsorted` passes; mutants 30 of 30 and 19 of 20; coverage passes | `signoff run` on the patched copy (run record "Release 1.1: the unsorted-row ECO") |
-| Release 1.1 ECO, timing | as the top | setup +17.8 ps at SS, hold +1.4 ps at FF, the same in flat timing; equivalence, routing, drc and LVS pass; SIGNOFF FAIL on the `nets_rerouted` goal (28,327 against 4,400, pending), IR open (tool row) | ECO routed whole on the third whole run's top (run record "Release 1.1: the ECO routed whole") |
+| Release 1.1 ECO, timing | as the top | setup +17.8 ps at SS, hold +1.4 ps at FF, the same in flat timing; port budgets +11.1 and +5.0 ps; equivalence, routing, drc and LVS pass; SIGNOFF FAIL on the `nets_rerouted` goal (28,327 against 4,400, pending), IR open (tool row) | ECO routed whole on the third whole run's top (run record "Release 1.1: the ECO routed whole") |
 
 Figures come from the run records in `runs/`, which name the commit of each
 run. The throughput goals are held by `signoff run` through the locked limits.
