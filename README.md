@@ -118,7 +118,9 @@ routing, drc, LVS and slack (setup +17.8 ps at SS, hold +1.4 ps at FF). IR is
 open as the release's tool row, and the `nets_rerouted` goal fails: the whole
 route changes the wires of 28,327 nets against the 4,400 that the plan allowed
 for a route that keeps the released wires, which could not be finished. That
-miss is listed in `signoff/pending`. The route ran by hand with the committed
+miss is listed in `signoff/pending`. The project's scripts pass on the ECO'd
+top (scan, IR split, flat timing, port budgets, clock report, outline). The
+route ran by hand with the committed
 script on the stage's own database, and no whole `make signoff` has been made
 with the ECO (run record "Release 1.1: the ECO routed whole").
 
