@@ -1165,7 +1165,7 @@ of the sources in ``build/eco/src``. The copy has its own design file,
   released route's guides. The detailed router then routes every net again
   from its guides, as in the release's own route stage, so that every rule
   applies between new and released wires alike.
-- Two lighter routes were tried first. Held as special nets, the released nets
+- Three lighter routes were tried first. Held as special nets, the released nets
   kept their wires, but the router applies no corner-spacing or end-of-line
   rule against special boxes, and sign-off found 804 misses. Entered as routed
   nets, they are left alone in the router's first three iterations, but the
@@ -1173,7 +1173,11 @@ of the sources in ``build/eco/src``. The copy has its own design file,
   pin's access points and a worker's edge falls between the two: first on the
   M2 bar of a scan-enable pin, 1 um from its M1 access points, and, with such
   nets freed (231), on a data pin in the third iteration, an hour into the try
-  at 7 threads. The whole route took 2 h 27 min at 8 threads and ended with no
+  at 7 threads. A third form freed, besides, every net that can meet that
+  error, one whose wire lands on a pin in another gcell than the pin's
+  preferred access point (13,310 nets), and its first iteration left more
+  markers at 60% (27,754) than the whole route's first iteration does in full
+  (25,889). The whole route took 2 h 27 min at 8 threads and ended with no
   marker.
 - The release's last stage (``flow/eco.tcl``) then runs on the routed ECO as it
   did on the routed release. It swaps cells for their twins in another

@@ -243,3 +243,12 @@ run that decided something is in this folder under the date and subject.
      - 0
      - 0
      - 533.09 x 308.88 um, 81.7%
+   * - release 1.1 ECO, released wires kept except nets that can meet DRT-1231
+     - aa09e87, on the third whole run's top
+     - stopped in the first detailed-route iteration
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 27,754 markers at 60% of the first iteration
+     - 533.09 x 308.88 um
