@@ -252,3 +252,21 @@ run that decided something is in this folder under the date and subject.
      - 0
      - 27,754 markers at 60% of the first iteration
      - 533.09 x 308.88 um
+   * - tile, fourth whole run (as the third, byte for byte)
+     - aa09e87
+     - final, GDS, sign-off (PASS)
+     - +14.0
+     - 0.0
+     - +0.6
+     - 0
+     - 0
+     - 124.69 x 124.74 um, 60.3%
+   * - top, fourth whole run (as the third, byte for byte)
+     - aa09e87
+     - final, GDS, sign-off (OPEN: IR, tool row)
+     - +13.7
+     - 0.0
+     - +0.2
+     - 0
+     - 0
+     - 533.09 x 308.88 um, 81.6%
