@@ -27,6 +27,11 @@ ECO's patch and scripts in the tree beside them. The driver's lines::
     PASS scan_srm_tile: 4 chains shifted
     PASS scan_srm_top: 34 chains shifted
     PASS flat_timing: setup WNS 13.7 ps at SS, hold WNS 0.2 ps
+    PASS port_budgets: SS setup worst slack 8.7 ps at u_tile_7/bank_rsp_data[20], FF hold worst slack 5.8 ps at u_tile_3/req_data[12]
+    PASS clock_report_srm_tile: worst clock-pin slew at TT 46.0 ps, largest register skew 76.5 ps
+    PASS check_level_srm_tile: utilization 60.3%, die 124.69 x 124.74 um, aspect 1.000, SLVT 4.1% of logic cells
+    PASS clock_report_srm_top: worst clock-pin slew at TT 38.4 ps, largest register skew 61.3 ps
+    PASS check_level_srm_top: utilization 81.6%, die 533.09 x 308.88 um, aspect 1.726, channels 9.954 to 9.954 um, SLVT 6.3% of logic cells
 
 Sign-off's figures equal the third whole run's: tile setup +14.0 and hold +0.6
 with 45.91 mW, top setup +13.7 and hold +0.2 with 377.94 mW, coverage 99.7% and
