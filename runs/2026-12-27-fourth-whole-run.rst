@@ -64,9 +64,19 @@ The ECO's build started at 08:32 on the routed top, beside the two levels'
 checks. Its edit and free steps wrote the same freed database as the hand-made
 ECO of the run record "Release 1.1: the ECO routed whole" (sha256
 ``21a30d6d...``), with the same 1,350 new cells and 1,877 freed nets, and the
-global router routed the same 3,546 nets. Its detailed route runs at 12
-threads, so its wires need not equal those of the 8-thread route. The first
-iteration left the same 25,889 markers.
+global router routed the same 3,546 nets. The detailed route ran at 12 threads
+in 2 h 15 min and left the same markers, iteration by iteration, as the hand
+route at 8 threads::
 
-The ECO's build, its sign-off and the project's scripts on the ECO'd top had
-not finished when this record was written.
+    25,889  6,651  5,079  340  23  3  2  2  0
+    ECO route violations 0
+
+Its routed database is byte for byte the hand route's (sha256
+``b1b4c8fb...`` for both), so the stage, run by make from a clean checkout,
+gives the ECO that was signed off by hand. The swap stage starts from the same
+figures::
+
+    STAGE 9_eco_before setup_wns_ss -2.9, setup_tns_ss -2.9, hold_wns_ss 14.9, hold_tns_ss 0.0, setup_wns_ff 285.4, setup_tns_ff 0.0, hold_wns_ff -1.6, hold_tns_ff -3.7, slew_misses 0, capacitance_misses 0, fanout_misses 0, cells 46185, utilization 81.7
+
+The ECO's sign-off and the project's scripts on the ECO'd top had not finished
+when this record was written.
