@@ -78,5 +78,72 @@ figures::
 
     STAGE 9_eco_before setup_wns_ss -2.9, setup_tns_ss -2.9, hold_wns_ss 14.9, hold_tns_ss 0.0, setup_wns_ff 285.4, setup_tns_ff 0.0, hold_wns_ff -1.6, hold_tns_ff -3.7, slew_misses 0, capacitance_misses 0, fanout_misses 0, cells 46185, utilization 81.7
 
-The ECO's sign-off and the project's scripts on the ECO'd top had not finished
-when this record was written.
+The stage wrote the same final DEF and netlist as the hand-made ECO. Its
+sign-off, from 11:02 to 11:28::
+
+    FAIL signoff_srm_top_eco: SIGNOFF OPEN srm_top-eco (not signed off): 28 passed; open: ir, goals; not applicable: lock, antenna, rebuilt, faults (not passed: ir goals)
+
+The driver counts only SIGNOFF PASS as a pass. Both open checks are in
+``signoff/pending``: IR as the release's tool row, and the goal::
+
+    nets_rerouted  28327 (at most 4400)
+    cells_added    1350 (at most 1400)
+    cells_moved    0 (at most 0)
+
+Frozen passes 7 of 7 items with no change to ports, pins, pin order, outline,
+placement or clock tree, routing reads 0 of 47,223 signal nets open and 0
+violations, and mutants catch 30 of 30 and 19 of 20 in control logic (the
+listed survivor).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (this run)
+     - Release 1.1 ECO (this run)
+   * - setup at SS, sign-off
+     - +13.65 ps
+     - +17.76 ps
+   * - hold at FF, sign-off
+     - +0.21 ps
+     - +1.44 ps
+   * - cells added, moved, removed, resized
+     - 
+     - 1,350, 0, 40, 16
+   * - nets rerouted (goal at most 4,400)
+     - 
+     - 28,327
+   * - power
+     - 377.94 mW
+     - 378.30 mW
+   * - markers after routing
+     - 0
+     - 0
+   * - time of the build
+     - 2 h 35 min (top)
+     - 2 h 30 min (ECO, route 2 h 15 min)
+
+Hand-off
+--------
+
+After the run, ``make handoff-files`` in the same clone copied the views of
+the tile, the release 1.0 top and the release 1.1 top into
+``build/handoff/``, each with ``files.sha256`` and ``commit.txt``
+(``aa09e87``, tree clean). Against release 1.0's hand-off, the tile's and the
+top's files differ only in the dates of the GDS and SPEF headers. The release
+1.1 top's checksums, first 16 digits::
+
+    b197038531848854 srm_top.gds
+    4bda31b59f3fb334 srm_top.lef
+    0ef41d52bc75a825 srm_top_ss.lib
+    0eb2f6c187fd1a18 srm_top_tt.lib
+    b0ea77c9762ccea1 srm_top_ff.lib
+    0172c25694147532 srm_top.v
+    3e370a594da20d6b srm_top_power.v
+    85ff4c4b732e6b26 srm_top_SS.spef
+    7a70b461663e893a srm_top_TT.spef
+    8567683dea0aa1e0 srm_top_FF.spef
+    d6e550747c9621ea srm_top.func.sdc
+    04014c2ca02e3138 srm_top.shift.sdc
+
+The project's scripts on the ECO'd top had not finished when this was written.

@@ -18,19 +18,19 @@ synchronizers in yellow, the crossbar in red, the collector in green, and clock
 and repair buffers in grey. `make engine-picture` draws it.
 
 The design is **not signed off**: the top's IR check is open as a tool row.
-Release 1.1, an ECO that flags unsorted output rows, is built and passes
-sign-off's routing, drc and LVS, but misses its own goal on rerouted nets and
-is not signed off (see Release 1.1).
-The RTL is frozen at commit c72fe73. The third whole run of `make signoff`, from
-a clean checkout at 5d9846a, rebuilt both levels from nothing in 3 h 56 min.
-The tile gives SIGNOFF PASS. The top gives SIGNOFF OPEN, with 28 checks passed
-(drc and lvs among them) and IR as the one open check, a tool row (see below).
-Every project script passed: flat timing, the port budgets of all eight tile
+Release 1.1, an ECO that flags unsorted output rows, passes sign-off's routing,
+drc and LVS, but misses its own goal on rerouted nets and is not signed off
+(see Release 1.1).
+The RTL is frozen at commit c72fe73. The fourth whole run of `make signoff`,
+from a clean checkout at aa09e87 with `THREADS=12`, rebuilt both levels from
+nothing, byte for byte as the third whole run (5d9846a) did, and built the
+release 1.1 ECO on the routed top and signed it off. The tile gives SIGNOFF
+PASS. The top gives SIGNOFF OPEN, with 28 checks passed (drc and lvs among
+them) and IR as the one open check, a tool row (see below). Every project
+script passed on both levels: flat timing, the port budgets of all eight tile
 copies, the IR split between the levels, scan shift, clock reports, outlines,
-latency and four-state runs. The run repeats the second whole run (2669e42)
-byte for byte, apart from the GDS writer's fix. Every miss is listed in
-`signoff/pending` with its figure, and the run records in `runs/` give the
-state of each level.
+latency and four-state runs. Every miss is listed in `signoff/pending` with
+its figure, and the run records in `runs/` give the state of each level.
 
 ## Targets and measured results
 
@@ -61,7 +61,7 @@ state of each level.
 | Coverage | 90% of lines and branches | tile 99.7% and 99.7%, top 100% and 100% | `signoff run` (third whole run, 5d9846a) |
 | Mutants | sign-off's bars | tile 30 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | `signoff run` (third whole run, 5d9846a) |
 | Release 1.1 ECO, function | unsorted rows flagged on `out_error` | bench run `unsorted` passes; mutants 30 of 30 and 19 of 20; coverage passes | `signoff run` on the patched copy (run record "Release 1.1: the unsorted-row ECO") |
-| Release 1.1 ECO, timing | as the top | setup +17.8 ps at SS, hold +1.4 ps at FF, the same in flat timing; port budgets +11.1 and +5.0 ps; equivalence, routing, drc and LVS pass; SIGNOFF FAIL on the `nets_rerouted` goal (28,327 against 4,400, pending), IR open (tool row) | ECO routed whole on the third whole run's top (run record "Release 1.1: the ECO routed whole") |
+| Release 1.1 ECO, timing | as the top | setup +17.8 ps at SS, hold +1.4 ps at FF, the same in flat timing; port budgets +11.1 and +5.0 ps; equivalence, routing, drc and LVS pass; SIGNOFF OPEN on the `nets_rerouted` goal (28,327 against 4,400, pending) and IR (tool row) | fourth whole run (aa09e87), run records "Fourth whole run, with the release 1.1 ECO" and "Release 1.1: the ECO routed whole" |
 
 Figures come from the run records in `runs/`, which name the commit of each
 run. The throughput goals are held by `signoff run` through the locked limits.
@@ -108,7 +108,11 @@ Release 1.1: unsorted rows). Its sign-off configuration is
 `signoff/srm_top_eco.toml`, with the same locked limits, a `[frozen]` table
 that starts at the released routed top, and its own goals.
 
-Release 1.1 is **not released** and **not signed off**. On the patched copy
+Release 1.1 is the commit that first carries this paragraph, and it is **not
+signed off**. It hands over the ECO'd top of the fourth whole run (aa09e87),
+copied by `make handoff-files` into `build/handoff/srm_top_eco/` with its
+checksums, beside the tile and the release 1.0 top of the same run (run record
+"Fourth whole run, with the release 1.1 ECO"). On the patched copy
 the bench (twelve runs), coverage and mutants pass. The ECO stage copies 887
 cells of logic, 144 registers and 319 isolation buffers into the released top,
 with no released cell moved, and routes the top again from the released guides
@@ -117,12 +121,14 @@ equivalence (against the patched RTL's netlist), gate-level simulation,
 routing, drc, LVS and slack (setup +17.8 ps at SS, hold +1.4 ps at FF). IR is
 open as the release's tool row, and the `nets_rerouted` goal fails: the whole
 route changes the wires of 28,327 nets against the 4,400 that the plan allowed
-for a route that keeps the released wires, which could not be finished. That
-miss is listed in `signoff/pending`. The project's scripts pass on the ECO'd
-top (scan, IR split, flat timing, port budgets, clock report, outline). The
-route ran by hand with the committed
-script on the stage's own database, and no whole `make signoff` has been made
-with the ECO (run record "Release 1.1: the ECO routed whole").
+for a route that keeps the released wires. Three such routes were tried and
+none could be finished or meet the goal (run records "Release 1.1: the ECO
+routed whole" and "Release 1.1: a route that keeps released wires, fourth
+form"), so the miss is listed in `signoff/pending` with this figure. The
+fourth whole run built the ECO with `make signoff` from a clean checkout, and
+its routed database is byte for byte the one first routed by hand with the
+same script. The project's scripts pass on the ECO'd top (scan, IR split, flat
+timing, port budgets, clock report, outline).
 
 | Figure of the ECO | Goal | Measured |
 |---|---|---|
@@ -174,12 +180,12 @@ Open:
 - the top's hold margin at FF is 0.2 ps, thin against the view-to-flat
   difference, though flat timing passes;
 - release 1.1: the ECO's route changes the wires of 28,327 nets against the
-  goal of 4,400, because a route that keeps the released wires could not be
-  finished (special nets left rule misses, routed nets stopped the router on
-  DRT-1231); no whole `make signoff` has been made with the ECO, and its route
-  was run by hand with the stage's script; one control mutant (the release's
-  credit reset of lane 2) survives in the ECO's draw, unobservable at the ports
-  under the specified reset length.
+  goal of 4,400, because no route that keeps the released wires could be
+  finished or kept under the goal (special nets left rule misses, routed nets
+  stopped the router on DRT-1231, and freeing every net that can meet that
+  error left more markers than the whole route); one control mutant (the
+  release's credit reset of lane 2) survives in the ECO's draw, unobservable
+  at the ports under the specified reset length.
 
 ## Using the repository
 
@@ -219,8 +225,9 @@ A stage is redone when the content of its inputs changes. `THREADS` (default
 4) is pinned so that runs repeat. `TILE_VIEWS=FOLDER` builds the top against
 tile views kept elsewhere, which nothing then rebuilds. `make signoff` rebuilds
 both levels from a clean checkout and takes hours, so it runs outside CI. The
-ECO's whole route alone took 2 h 27 min at `THREADS=8`, and the driver gives
-the ECO's build six hours.
+ECO's whole route alone took 2 h 27 min at `THREADS=8` and 2 h 15 min at
+`THREADS=12`, with the same result, and the driver gives the ECO's build six
+hours. The fourth whole run took about 7.5 hours at `THREADS=12`.
 
 | Folder | Contents |
 |---|---|
