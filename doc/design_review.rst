@@ -194,16 +194,16 @@ placed ECO with estimated parasitics. The table gives each fault that held.
        path. The release's threshold-voltage swap stage then runs on the routed
        ECO. Equivalence at sign-off proves the result.
      - ECO sign-off of the whole route: equiv, rtl and gatesim pass, setup
-       +17.8 ps at SS after the swap stage (run record "Release 1.1: the ECO
-       routed whole")
+       +17.8 ps at SS after the swap stage (run records "Release 1.1: the ECO
+       routed whole" and "Fourth whole run, with the release 1.1 ECO")
    * - R2. The ``[frozen]`` table keeps placement, and the 64 released cells
        that the ECO removed matched none of the ``except`` patterns.
      - moderate
      - The removed cells are listed by name in ``except``, from the ECO
        stage's summary, so that a move of any other released cell still
        fails.
-     - ECO sign-off: frozen passes, 7 of 7 (run record "Release 1.1: the ECO
-       routed whole")
+     - ECO sign-off: frozen passes, 7 of 7 (run records "Release 1.1: the ECO
+       routed whole" and "Fourth whole run, with the release 1.1 ECO")
    * - R3. The new registers were the worst clock pins of the top, 56.4 ps at
        TT against 60 ps (estimated), some 45 to 52 um from their leaf.
      - minor

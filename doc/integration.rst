@@ -655,5 +655,6 @@ Open items:
   It misses its own goal on rerouted nets (28,327 against 4,400), because the
   top is routed again whole. The project's scan, IR split, flat timing, clock,
   outline and port budget scripts pass on the ECO'd top (run record "Release
-  1.1: the ECO routed whole"). No whole ``make signoff`` has been made with the
-  ECO.
+  1.1: the ECO routed whole"). The fourth whole run of ``make signoff`` built
+  the same ECO'd top from a clean checkout, and release 1.1's views come from
+  it (run record "Fourth whole run, with the release 1.1 ECO").

@@ -270,3 +270,12 @@ run that decided something is in this folder under the date and subject.
      - 0
      - 0
      - 533.09 x 308.88 um, 81.6%
+   * - release 1.1 ECO, fourth whole run (as the hand-made ECO, byte for byte)
+     - aa09e87
+     - ECO routed, swapped and signed off, SIGNOFF OPEN (goal nets_rerouted and IR, both pending)
+     - +17.8
+     - 0.0
+     - +1.4
+     - 0
+     - 0
+     - 533.09 x 308.88 um, 81.7%
