@@ -146,4 +146,23 @@ top's files differ only in the dates of the GDS and SPEF headers. The release
     d6e550747c9621ea srm_top.func.sdc
     04014c2ca02e3138 srm_top.shift.sdc
 
-The project's scripts on the ECO'd top had not finished when this was written.
+The project's scripts
+---------------------
+
+The driver's lines for the ECO'd top and the simulations, with the same
+figures as the hand-run scripts of the run record "Release 1.1: the ECO routed
+whole"::
+
+    PASS tile_ir_sources_eco: 9184 landings on 8 tiles match the tile's feed points
+    PASS ir_drop_eco: top cells and landings within 2%, each tile copy within 3%
+    PASS scan_srm_top_eco: 34 chains shifted
+    PASS flat_timing_eco: setup WNS 17.8 ps at SS, hold WNS 1.4 ps
+    PASS port_budgets_eco: SS setup worst slack 11.1 ps at u_tile_7/disp_data[34], FF hold worst slack 5.0 ps at u_tile_3/req_data[12]
+    PASS clock_report_srm_top_eco: worst clock-pin slew at TT 53.2 ps, largest register skew 56.7 ps
+    PASS check_level_srm_top_eco: utilization 81.7%, die 533.09 x 308.88 um, aspect 1.726, channels 9.954 to 9.954 um, SLVT 6.6% of logic cells
+    PASS latency: fetch_latency_max 7, refill_latency_max 3
+    PASS xcheck: resets released together and apart: 12 passed, 0 failed;12 passed, 0 failed;13 passed, 0 failed
+
+The failed steps of the driver are the top's and the ECO's sign-off, which
+give SIGNOFF OPEN and not PASS. The latency and four-state runs on the ECO's
+patched sources were still running when this record was written.
