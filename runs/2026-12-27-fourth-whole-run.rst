@@ -163,6 +163,10 @@ whole"::
     PASS latency: fetch_latency_max 7, refill_latency_max 3
     PASS xcheck: resets released together and apart: 12 passed, 0 failed;12 passed, 0 failed;13 passed, 0 failed
 
-The failed steps of the driver are the top's and the ECO's sign-off, which
-give SIGNOFF OPEN and not PASS. The latency and four-state runs on the ECO's
-patched sources were still running when this record was written.
+    PASS latency_eco: fetch_latency_max 7, refill_latency_max 3
+    PASS xcheck_eco: resets released together and apart: 12 passed, 0 failed;12 passed, 0 failed;13 passed, 0 failed
+    make signoff at aa09e87: 26 passed, 2 failed, logs in build/make_signoff
+
+The two failed steps are the top's and the ECO's sign-off, which give SIGNOFF
+OPEN and not PASS. The whole run took 7 h 14 min (``real 433m43s``) and ended
+at 12:05.

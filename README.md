@@ -227,7 +227,7 @@ tile views kept elsewhere, which nothing then rebuilds. `make signoff` rebuilds
 both levels from a clean checkout and takes hours, so it runs outside CI. The
 ECO's whole route alone took 2 h 27 min at `THREADS=8` and 2 h 15 min at
 `THREADS=12`, with the same result, and the driver gives the ECO's build six
-hours. The fourth whole run took about 7.5 hours at `THREADS=12`.
+hours. The fourth whole run took 7 h 14 min at `THREADS=12`.
 
 | Folder | Contents |
 |---|---|
