@@ -27,7 +27,7 @@ DESIGN_srm_tile = designs/srm_tile.json
 DESIGN_srm_top = design.json
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_$(LEVEL)))
 
-export LEVEL BUILD BUILD_ROOT THREADS DONT_USE
+export LEVEL BUILD BUILD_ROOT THREADS DONT_USE ECO_ROUTE
 
 .PHONY: all synth floorplan pdn scan gpl place cts grt route eco final gds pictures engine-picture abstract ci latency xcheck FORCE
 all: place
@@ -241,13 +241,16 @@ $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/stamps/synth | $(LIBERTY)
 
 eco-synth: $(ECO_BUILD)/1_synth.v
 
+# The ECO's route: whole (every net routed again) or kept (released wires stay).
+ECO_ROUTE ?= whole
+
 # The ECO's edits, placement, routing and swaps on the released routed top, then its fill and
 # results, then its GDS and views by the release's own scripts.
 ECO_SCRIPTS = flow/eco_layout.sh flow/eco_function.tcl flow/eco_cones.py flow/eco_netlist.tcl flow/eco_free.py \
-	flow/eco_route.tcl flow/eco.tcl flow/report.tcl
+	flow/eco_pins.tcl flow/eco_access.py flow/eco_route.tcl flow/eco.tcl flow/report.tcl
 
 $(ECO_BUILD)/stamps/layout: $(ECO_BUILD)/1_synth.v $(BUILD)/10_final.odb $(STAGE_INPUTS) FORCE
-	@$(call stamp,$(ECO_BUILD)/1_synth.v $(BUILD)/1_synth.v $(BUILD)/10_final.odb $(ECO_SCRIPTS) $(STAGE_INPUTS),$(DONT_USE))
+	@$(call stamp,$(ECO_BUILD)/1_synth.v $(BUILD)/1_synth.v $(BUILD)/10_final.odb $(ECO_SCRIPTS) $(STAGE_INPUTS),$(DONT_USE) $(ECO_ROUTE))
 
 $(ECO_BUILD)/9_eco.odb: $(ECO_BUILD)/stamps/layout | $(LIBERTY)
 	mkdir -p $(ECO_BUILD)/reports

@@ -10,10 +10,15 @@ openroad -threads "$THREADS" -exit -no_init flow/eco_function.tcl 2>&1 | tee "$l
 # ROUTING
 # The nets whose pins changed lost their wires in the edit session, and the nets over the
 # new cells lose theirs here, so that the global router gives them new guides. The other
-# nets keep the released route's guides, and the detailed router routes every net again
-# from its guides.
+# nets keep the released route's guides. With ECO_ROUTE=kept they keep their wires too,
+# and the access points found on the ECO's placement are given the points where those
+# wires meet their pins.
 openroad -python -exit flow/eco_free.py "$eco/11_1_placed.odb" "$eco/11_new_cells.txt" "$eco/11_2_freed.odb" \
   "$eco/11_freed.txt" 2>&1 | tee -a "$log"
+if [ "${ECO_ROUTE:-whole}" = kept ]; then
+  openroad -threads "$THREADS" -exit -no_init flow/eco_pins.tcl 2>&1 | tee -a "$log"
+  openroad -python -exit flow/eco_access.py "$eco/11_2_pins.odb" "$eco/11_2_access.odb" 2>&1 | tee -a "$log"
+fi
 openroad -threads "$THREADS" -exit -no_init flow/eco_route.tcl 2>&1 | tee -a "$log"
 
 # THRESHOLD VOLTAGE SWAPS

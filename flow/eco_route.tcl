@@ -4,7 +4,12 @@ source flow/$::env(LEVEL).cfg.tcl
 set level $::env(LEVEL)
 set eco $::env(BUILD)
 set reports $eco/reports
-read_db $eco/11_2_freed.odb
+set keep_wires [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "kept"}]
+if {$keep_wires} {
+  read_db $eco/11_2_access.odb
+} else {
+  read_db $eco/11_2_freed.odb
+}
 set_thread_count $::env(THREADS)
 set block [ord::get_db_block]
 
@@ -22,19 +27,27 @@ if {[file exists $reports/11_grt_congestion.rpt]} {
 }
 
 # DETAILED ROUTE
-# Started with released wires in place, the router stopped on a released wire that met its
-# pin away from the pin's access points (DRT-1231). Every wire is therefore routed again
-# from the guides, the released nets' own and the new ones.
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} { continue }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} { continue }
-  odb::dbWire_destroy $wire
-  incr cleared
+# By default every wire is routed again from the guides, the released nets' own and the
+# new ones, since a start with the released wires in place stopped the router on a wire
+# that met its pin away from the pin's access points (DRT-1231). With ECO_ROUTE=kept the
+# released wires stay, with the access points that flow/eco_access.py gave their landings.
+# The first iteration then routes only the nets without wires, and later ones rip up the
+# nets at each marker, released ones too.
+set access_options {}
+if {$keep_wires} {
+  set access_options -no_pin_access
+} else {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} { continue }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { continue }
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+  puts "ECO wires cleared: $cleared nets"
 }
-puts "ECO wires cleared: $cleared nets"
-detailed_route -output_drc $reports/11_route_drc.rpt -drc_report_iter_step 1 \
+detailed_route {*}$access_options -output_drc $reports/11_route_drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter 64 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "ECO route violations $violations"
