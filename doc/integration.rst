@@ -653,7 +653,9 @@ Open items:
   equivalence against the patched RTL, routing, drc, LVS and slack (setup
   +17.8 ps at SS, hold +1.4 ps at FF), with IR open as the release's tool row.
   It misses its own goal on rerouted nets (28,327 against 4,400), because the
-  top is routed again whole. The project's scan, IR split, flat timing, clock,
+  top is routed again whole. A route that keeps the released wires changed
+  7,139 nets and was not carried to a release (run record "Release 1.1: a
+  route that keeps released wires, fifth form"). The project's scan, IR split, flat timing, clock,
   outline and port budget scripts pass on the ECO'd top (run record "Release
   1.1: the ECO routed whole"). The fourth whole run of ``make signoff`` built
   the same ECO'd top from a clean checkout, and release 1.1's views come from

@@ -1179,6 +1179,15 @@ of the sources in ``build/eco/src``. The copy has its own design file,
   markers at 60% (27,754) than the whole route's first iteration does in full
   (25,889). The whole route took 2 h 27 min at 8 threads and ended with no
   marker.
+- A fifth form keeps every released wire and gives each point where a kept
+  wire meets a pin away from its preferred access point an access point of its
+  own on the cell's class (5,289 points), with no access allowed, so that new
+  routes keep to the points that ``pin_access`` checked. The router then
+  finished with no marker (2 h 1 min at 12 threads) and changed 7,139 nets,
+  3,609 of them released nets that its repair iterations ripped up at the first
+  iteration's 20,755 markers. It left 18 slew misses on one crossbar net that
+  the swap stage cannot mend, so it stays an option of the stage
+  (``ECO_ROUTE=kept``) and the whole route is the default.
 - The release's last stage (``flow/eco.tcl``) then runs on the routed ECO as it
   did on the routed release. It swaps cells for their twins in another
   threshold voltage, which changes no wire, to mend setup, hold, port budget,
@@ -1213,6 +1222,9 @@ The ECO's own goals follow from the patch's synthesized size:
   new (its cells' outputs and the isolated inputs) and 341 released ones that
   it joins. On top of those, each new cell may cost about two released nets
   whose M1 or M2 wires it blocks, 2 x 1,350 = 2,700.
-  This goal holds for a route that keeps the released wires. The stage's whole
-  route changes 28,327 nets and misses it, and the miss stands as an open item
-  (run record "Release 1.1: the ECO routed whole").
+  This goal was meant for a route that keeps the released wires. The stage's
+  whole route changes 28,327 nets and misses it, and the miss stands as an open
+  item (run record "Release 1.1: the ECO routed whole"). A route that keeps the
+  released wires changes 7,139 and misses it too, since the router rips up the
+  released nets at the markers that the new nets leave among them (run record
+  "Release 1.1: a route that keeps released wires, fifth form").

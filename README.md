@@ -121,10 +121,15 @@ equivalence (against the patched RTL's netlist), gate-level simulation,
 routing, drc, LVS and slack (setup +17.8 ps at SS, hold +1.4 ps at FF). IR is
 open as the release's tool row, and the `nets_rerouted` goal fails: the whole
 route changes the wires of 28,327 nets against the 4,400 that the plan allowed
-for a route that keeps the released wires. Three such routes were tried and
-none could be finished or meet the goal (run records "Release 1.1: the ECO
-routed whole" and "Release 1.1: a route that keeps released wires, fourth
-form"), so the miss is listed in `signoff/pending` with this figure. The
+for a route that keeps the released wires. Such a route first finished in a
+fifth form, with access points added where released wires meet their pins. It
+changed 7,139 nets, since the router rips up released nets at the markers that
+the new nets leave among them, and it left 18 slew misses on one crossbar net
+that the swap stage cannot mend. It is the stage's `ECO_ROUTE=kept` option,
+not yet run to the end as committed, and the whole route stays the default
+(run records "Release 1.1: the ECO routed whole" and "Release 1.1: a route that
+keeps released wires, fifth form"). The miss is listed in `signoff/pending`
+with the stage's figure. The
 fourth whole run built the ECO with `make signoff` from a clean checkout, and
 its routed database is byte for byte the one first routed by hand with the
 same script. The project's scripts pass on the ECO'd top (scan, IR split, flat
@@ -136,7 +141,7 @@ timing, port budgets, clock report, outline).
 | cells removed | | 40, which fed only the old D pins |
 | cells moved | 0 | 0 |
 | cells resized | | 16 (threshold-voltage swaps) |
-| nets rerouted | at most 4,400 | 28,327 (missed, whole route) |
+| nets rerouted | at most 4,400 | 28,327 (missed, whole route); 7,139 with `ECO_ROUTE=kept`, whose swaps leave 18 slew misses |
 | setup, hold | not negative | +17.8 ps at SS, +1.4 ps at FF |
 | power | | 378.30 mW (release 1.0 377.94 mW) |
 
@@ -180,10 +185,13 @@ Open:
 - the top's hold margin at FF is 0.2 ps, thin against the view-to-flat
   difference, though flat timing passes;
 - release 1.1: the ECO's route changes the wires of 28,327 nets against the
-  goal of 4,400, because no route that keeps the released wires could be
-  finished or kept under the goal (special nets left rule misses, routed nets
-  stopped the router on DRT-1231, and freeing every net that can meet that
-  error left more markers than the whole route); one control mutant (the
+  goal of 4,400. Special nets left rule misses, routed nets stopped the router
+  on DRT-1231, and freeing every net that can meet that error left more
+  markers than the whole route. With access points at the released wires'
+  landings, a route that keeps them finished with 7,139 nets changed, still
+  over the goal, and left 18 slew misses on the crossbar net
+  `u_xbar/net12218`, whose SLVT driver has no faster twin of its outline. That
+  option was not carried through the final stage and sign-off. One control mutant (the
   release's credit reset of lane 2) survives in the ECO's draw, unobservable
   at the ports under the specified reset length.
 
@@ -217,6 +225,7 @@ The flow is staged under make, one database a stage under `build/<level>/`:
     make port-budgets        # the top's leg at every tile pin of the eight copies, SS and FF
     make eco-sources         # the release 1.1 patch applied to a copy of the sources, build/eco
     make top-eco             # the ECO on the routed top, its GDS and views, build/srm_top_eco
+    make top-eco ECO_ROUTE=kept  # the same with the released wires kept (not the release's route)
     make top-eco-picture     # the collector's part of the ECO'd top, new cells in colour
     make handoff             # every view of both levels and of the ECO into build/handoff with checksums
     make engine-picture      # the picture above, from the top's final DEF
