@@ -83,7 +83,9 @@ Its driver (``u_xbar/place12220``, ``BUFx6f_ASAP7_75t_SL``) has no faster twin
 of the same outline, so the swap stage cannot mend them. Taking the buffer's
 driver to SLVT in a trial session left the 18 misses. A larger buffer changes
 the outline and both nets' pins, which needs a placement check and another
-route.
+route. The row has 2.16 um free on the buffer's west side (fill only), room for
+a second buffer that takes part of the 70 loads without moving a released
+cell.
 
 Result
 ------
