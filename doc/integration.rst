@@ -654,7 +654,7 @@ Open items:
   +17.8 ps at SS, hold +1.4 ps at FF), with IR open as the release's tool row.
   It misses its own goal on rerouted nets (28,327 against 4,400), because the
   top is routed again whole. A route that keeps the released wires changed
-  7,139 nets and was not carried to a release (run record "Release 1.1: a
+  7,217 nets and was not carried to a release (run record "Release 1.1: a
   route that keeps released wires, fifth form"). The project's scan, IR split, flat timing, clock,
   outline and port budget scripts pass on the ECO'd top (run record "Release
   1.1: the ECO routed whole"). The fourth whole run of ``make signoff`` built

@@ -1183,8 +1183,8 @@ of the sources in ``build/eco/src``. The copy has its own design file,
   wire meets a pin away from its preferred access point an access point of its
   own on the cell's class (5,289 points), with no access allowed, so that new
   routes keep to the points that ``pin_access`` checked. The router then
-  finished with no marker (2 h 1 min at 12 threads) and changed 7,139 nets,
-  3,609 of them released nets that its repair iterations ripped up at the first
+  finished with no marker (2 h 1 min at 12 threads) and changed 7,217 nets,
+  about 3,600 of them released nets that its repair iterations ripped up at the first
   iteration's 20,755 markers. It left 18 slew misses on one crossbar net that
   the swap stage cannot mend, so it stays an option of the stage
   (``ECO_ROUTE=kept``) and the whole route is the default.
@@ -1225,6 +1225,6 @@ The ECO's own goals follow from the patch's synthesized size:
   This goal was meant for a route that keeps the released wires. The stage's
   whole route changes 28,327 nets and misses it, and the miss stands as an open
   item (run record "Release 1.1: the ECO routed whole"). A route that keeps the
-  released wires changes 7,139 and misses it too, since the router rips up the
+  released wires changes 7,217 and misses it too, since the router rips up the
   released nets at the markers that the new nets leave among them (run record
   "Release 1.1: a route that keeps released wires, fifth form").

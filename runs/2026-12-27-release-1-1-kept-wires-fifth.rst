@@ -87,6 +87,31 @@ route. The row has 2.16 um free on the buffer's west side (fill only), room for
 a second buffer that takes part of the 70 loads without moving a released
 cell.
 
+Sign-off of this form
+---------------------
+
+The final stage, GDS and views were written from this swapped database with
+the committed scripts, by hand in a scratch checkout of c9749c2 whose build
+folder held copies of the fourth whole run's tile, top and ECO sources, and
+``signoff run signoff/srm_top_eco.toml`` judged the result::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  slack        30 of 30 items passed
+    FAIL  electrical   9 of 13 items passed
+            fail slew/func/SS: 18 pins over; worst u_xbar/_16508_/D 0.3225 ns (at most 0.32)
+            fail slew/func/FF: 11 pins over; worst u_xbar/_16508_/D 0.3224 ns (at most 0.32)
+    OPEN  goals        5 of 6 items passed
+            fail nets_rerouted: 7217 (at most 4400)
+
+Equivalence, the bench, coverage, mutants and gate-level simulation passed as
+well. Sign-off counts 7,217 rerouted nets, 78 more than our comparison. The
+scratch folder held no sign-off run of the tile, so that run's power (11.0 mW,
+the top's cells without the tiles), IR, levels and record items do not stand
+for this form and are not quoted. The project's scripts were not run on it.
+
 Result
 ------
 
@@ -96,33 +121,32 @@ Result
    * - Figure
      - Whole route (the stage)
      - Kept wires (this run)
-   * - nets changed against the release
-     - 28,327 (sign-off)
-     - 7,139 (own comparison)
+   * - nets rerouted (sign-off)
+     - 28,327
+     - 7,217
    * - markers at the end of the route
      - 0
      - 0
    * - detailed route at 12 threads
      - 2 h 15 min
      - 2 h 1 min
-   * - setup at SS after swaps (stage report)
-     - +17.4 ps
-     - +15.5 ps
-   * - hold at FF after swaps (stage report)
-     - +1.4 ps
+   * - setup at SS, sign-off
+     - +17.76 ps
+     - +15.2 ps
+   * - hold at FF, sign-off
+     - +1.44 ps
      - +0.6 ps
-   * - slew misses after swaps
+   * - slew misses at SS, sign-off
      - 0
      - 18
 
 The route that keeps the released wires works with the added access points,
 and it changes a quarter of the nets that the whole route does. It still
-misses the goal, and it leaves 18 slew misses on one crossbar net, so the stage
-keeps the whole route. What was not run on this form: the final stage, GDS,
-views, sign-off and the project's scripts, and ``make top-eco ECO_ROUTE=kept``
-as committed. The route was run by hand with a script that differs from
-``flow/eco_route.tcl`` only in writing the global route's database, and the
-pin access and access point databases that the committed scripts write were
-checked to be identical (sha256) to the ones that the route read. No layout
-picture was taken, since the placement is that of the stage (run record
+misses the goal, and it fails sign-off's slew check on one crossbar net, so the
+stage keeps the whole route. ``make top-eco ECO_ROUTE=kept`` as committed has
+not been run to the end. The route was run by hand with a script that differs
+from ``flow/eco_route.tcl`` only in writing the global route's database, and
+the pin access and access point databases that the committed scripts write
+were checked to be identical (sha256) to the ones that the route read. No
+layout picture was taken, since the placement is that of the stage (run record
 "Release 1.1: the unsorted-row ECO").

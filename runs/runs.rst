@@ -281,7 +281,7 @@ run that decided something is in this folder under the date and subject.
      - 533.09 x 308.88 um, 81.7%
    * - release 1.1 ECO, route that keeps released wires, fifth form (access points at the landings)
      - 8ef4613
-     - ECO routed and swapped, not finished (18 slew misses on one crossbar net); 7,139 nets changed
+     - ECO routed, swapped, final, GDS, sign-off by hand: FAIL on electrical (18 slew misses on one crossbar net), goal nets_rerouted 7,217
      - +15.5
      - 0.0
      - +0.6

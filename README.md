@@ -123,9 +123,9 @@ open as the release's tool row, and the `nets_rerouted` goal fails: the whole
 route changes the wires of 28,327 nets against the 4,400 that the plan allowed
 for a route that keeps the released wires. Such a route first finished in a
 fifth form, with access points added where released wires meet their pins. It
-changed 7,139 nets, since the router rips up released nets at the markers that
-the new nets leave among them, and it left 18 slew misses on one crossbar net
-that the swap stage cannot mend. It is the stage's `ECO_ROUTE=kept` option,
+changed 7,217 nets, since the router rips up released nets at the markers that
+the new nets leave among them, and its sign-off fails on 18 slew misses on one
+crossbar net that the swap stage cannot mend. It is the stage's `ECO_ROUTE=kept` option,
 not yet run to the end as committed, and the whole route stays the default
 (run records "Release 1.1: the ECO routed whole" and "Release 1.1: a route that
 keeps released wires, fifth form"). The miss is listed in `signoff/pending`
@@ -141,7 +141,7 @@ timing, port budgets, clock report, outline).
 | cells removed | | 40, which fed only the old D pins |
 | cells moved | 0 | 0 |
 | cells resized | | 16 (threshold-voltage swaps) |
-| nets rerouted | at most 4,400 | 28,327 (missed, whole route); 7,139 with `ECO_ROUTE=kept`, whose swaps leave 18 slew misses |
+| nets rerouted | at most 4,400 | 28,327 (missed, whole route); 7,217 with `ECO_ROUTE=kept`, whose swaps leave 18 slew misses |
 | setup, hold | not negative | +17.8 ps at SS, +1.4 ps at FF |
 | power | | 378.30 mW (release 1.0 377.94 mW) |
 
@@ -188,10 +188,10 @@ Open:
   goal of 4,400. Special nets left rule misses, routed nets stopped the router
   on DRT-1231, and freeing every net that can meet that error left more
   markers than the whole route. With access points at the released wires'
-  landings, a route that keeps them finished with 7,139 nets changed, still
+  landings, a route that keeps them finished with 7,217 nets changed, still
   over the goal, and left 18 slew misses on the crossbar net
-  `u_xbar/net12218`, whose SLVT driver has no faster twin of its outline. That
-  option was not carried through the final stage and sign-off. One control mutant (the
+  `u_xbar/net12218`, whose SLVT driver has no faster twin of its outline, so
+  that sign-off's electrical check fails on it. One control mutant (the
   release's credit reset of lane 2) survives in the ECO's draw, unobservable
   at the ports under the specified reset length.
 
