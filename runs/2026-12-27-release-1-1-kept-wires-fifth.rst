@@ -112,6 +112,21 @@ scratch folder held no sign-off run of the tile, so that run's power (11.0 mW,
 the top's cells without the tiles), IR, levels and record items do not stand
 for this form and are not quoted. The project's scripts were not run on it.
 
+A trial on the slew misses
+--------------------------
+
+A trial by hand, with no script of the flow, moved the 34 westmost of the
+net's 69 loads to a second ``BUFx6f_ASAP7_75t_SL`` in the free room beside the
+driver (both on ``u_xbar/_07604_``), freed the wires of the two changed nets,
+and ran the committed ``flow/eco_pins.tcl``, ``flow/eco_access.py`` and
+``flow/eco_route.tcl`` (``ECO_ROUTE=kept``) on this form's routed database. The
+global router routed the three nets, but the detailed router's first
+iteration left 1,482 markers and its second 1,407, although only three nets
+were new. The markers lie among wires that this same router had left clean, so
+a second route on a routed ECO starts far from clean, and we stopped it after
+35 minutes. Whether the split mends the slew was therefore not measured, and
+the cause of those markers was not found.
+
 Result
 ------
 
