@@ -191,7 +191,9 @@ Open:
   landings, a route that keeps them finished with 7,217 nets changed, still
   over the goal, and left 18 slew misses on the crossbar net
   `u_xbar/net12218`, whose SLVT driver has no faster twin of its outline, so
-  that sign-off's electrical check fails on it. One control mutant (the
+  that sign-off's electrical check fails on it. A second route on that routed
+  ECO, after a trial split of the net's loads, began with 1,482 markers for
+  three new nets and was stopped. One control mutant (the
   release's credit reset of lane 2) survives in the ECO's draw, unobservable
   at the ports under the specified reset length.
 
