@@ -200,9 +200,14 @@ xcheck:
 # SIGN-OFF
 # Both levels rebuilt from nothing to GDS, the sign-off command on each, and the
 # project's own checks. It takes hours, so it runs outside CI.
-.PHONY: signoff
+.PHONY: signoff signoff-eco
 signoff:
 	scripts/signoff.sh
+
+# The release 1.1 ECO's part of it alone, on levels that an earlier make signoff built and
+# signed off in the same build folder. Not a whole run.
+signoff-eco:
+	ECO_ONLY=1 scripts/signoff.sh
 
 # RELEASE 1.1 ECO
 # The unsorted-row flag goes into the released top as an ECO. The frozen sources stay as they
@@ -247,7 +252,7 @@ ECO_ROUTE ?= whole
 # The ECO's edits, placement, routing and swaps on the released routed top, then its fill and
 # results, then its GDS and views by the release's own scripts.
 ECO_SCRIPTS = flow/eco_layout.sh flow/eco_function.tcl flow/eco_cones.py flow/eco_netlist.tcl flow/eco_free.py \
-	flow/eco_pins.tcl flow/eco_access.py flow/eco_route.tcl flow/eco.tcl flow/report.tcl
+	flow/eco_pins.tcl flow/eco_access.py flow/eco_wiretype.py eco/route_unheld.txt flow/eco_route.tcl flow/eco.tcl flow/report.tcl
 
 $(ECO_BUILD)/stamps/layout: $(ECO_BUILD)/1_synth.v $(BUILD)/10_final.odb $(STAGE_INPUTS) FORCE
 	@$(call stamp,$(ECO_BUILD)/1_synth.v $(BUILD)/1_synth.v $(BUILD)/10_final.odb $(ECO_SCRIPTS) $(STAGE_INPUTS),$(DONT_USE) $(ECO_ROUTE))

@@ -15,11 +15,25 @@ openroad -threads "$THREADS" -exit -no_init flow/eco_function.tcl 2>&1 | tee "$l
 # wires meet their pins.
 openroad -python -exit flow/eco_free.py "$eco/11_1_placed.odb" "$eco/11_new_cells.txt" "$eco/11_2_freed.odb" \
   "$eco/11_freed.txt" 2>&1 | tee -a "$log"
-if [ "${ECO_ROUTE:-whole}" = kept ]; then
+route=${ECO_ROUTE:-whole}
+if [ "$route" = kept ] || [ "$route" = held ]; then
   openroad -threads "$THREADS" -exit -no_init flow/eco_pins.tcl 2>&1 | tee -a "$log"
   openroad -python -exit flow/eco_access.py "$eco/11_2_pins.odb" "$eco/11_2_access.odb" 2>&1 | tee -a "$log"
 fi
+# With ECO_ROUTE=held the released wires become of type FIXED for the route, so that the
+# router cannot rip them up, and of type ROUTED again after it, each checked unchanged.
+# The released nets of eco/route_unheld.txt stay free to move: with every net held, the
+# router's markers stopped falling at about 1,600 between new and held wires.
+if [ "$route" = held ]; then
+  openroad -python -exit flow/eco_wiretype.py fix "$eco/11_2_access.odb" "$eco/11_2_held.odb" \
+    "$eco/11_held.txt" eco/route_unheld.txt 2>&1 | tee -a "$log"
+fi
 openroad -threads "$THREADS" -exit -no_init flow/eco_route.tcl 2>&1 | tee -a "$log"
+if [ "$route" = held ]; then
+  mv "$eco/11_3_routed.odb" "$eco/11_3_held_routed.odb"
+  openroad -python -exit flow/eco_wiretype.py release "$eco/11_3_held_routed.odb" "$eco/11_3_routed.odb" \
+    "$eco/11_held.txt" "$eco/11_2_held.odb" 2>&1 | tee -a "$log"
+fi
 
 # THRESHOLD VOLTAGE SWAPS
 # The release's own last stage mends what the ECO's loads and clock sinks moved, by cell

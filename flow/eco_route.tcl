@@ -4,8 +4,13 @@ source flow/$::env(LEVEL).cfg.tcl
 set level $::env(LEVEL)
 set eco $::env(BUILD)
 set reports $eco/reports
-set keep_wires [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "kept"}]
-if {$keep_wires} {
+set mode whole
+if {[info exists ::env(ECO_ROUTE)]} { set mode $::env(ECO_ROUTE) }
+if {$mode ni {whole kept held}} { error "ECO_ROUTE $mode is not whole, kept or held" }
+set keep_wires [expr {$mode ne "whole"}]
+if {$mode eq "held"} {
+  read_db $eco/11_2_held.odb
+} elseif {$keep_wires} {
   read_db $eco/11_2_access.odb
 } else {
   read_db $eco/11_2_freed.odb
@@ -32,7 +37,8 @@ if {[file exists $reports/11_grt_congestion.rpt]} {
 # that met its pin away from the pin's access points (DRT-1231). With ECO_ROUTE=kept the
 # released wires stay, with the access points that flow/eco_access.py gave their landings.
 # The first iteration then routes only the nets without wires, and later ones rip up the
-# nets at each marker, released ones too.
+# nets at each marker, released ones too. With ECO_ROUTE=held the released wires are of
+# type FIXED (flow/eco_wiretype.py), which the router routes around and never rips up.
 set access_options {}
 if {$keep_wires} {
   set access_options -no_pin_access
