@@ -1188,6 +1188,16 @@ of the sources in ``build/eco/src``. The copy has its own design file,
   iteration's 20,755 markers. It left 18 slew misses on one crossbar net that
   the swap stage cannot mend, so it stays an option of the stage
   (``ECO_ROUTE=kept``) and the whole route is the default.
+- A sixth form holds the released wires: ``flow/eco_wiretype.py`` gives them the
+  wire type ``FIXED``, which the router routes around and never rips up, and
+  gives them back the type ``ROUTED`` after the route, each checked unchanged
+  (``ECO_ROUTE=held``). With every released net held, about 1,600 markers
+  between new and held wires stayed from one iteration to the next. With the
+  671 released nets in those markers left free (``eco/route_unheld.txt``, from
+  ``flow/eco_unhold.py``), the route could change at most 3,546 + 671 = 4,217
+  nets, but about 250 markers between free and held wires stayed, at pins where
+  a free net's released landing lay beside a held wire. Neither route finished
+  (run record "Release 1.1: the ECO routed with the released wires held").
 - The release's last stage (``flow/eco.tcl``) then runs on the routed ECO as it
   did on the routed release. It swaps cells for their twins in another
   threshold voltage, which changes no wire, to mend setup, hold, port budget,
@@ -1227,4 +1237,8 @@ The ECO's own goals follow from the patch's synthesized size:
   item (run record "Release 1.1: the ECO routed whole"). A route that keeps the
   released wires changes 7,217 and misses it too, since the router rips up the
   released nets at the markers that the new nets leave among them (run record
-  "Release 1.1: a route that keeps released wires, fifth form").
+  "Release 1.1: a route that keeps released wires, fifth form"). A route that
+  holds the released wires as ``FIXED`` and leaves 671 of them free would stay
+  within the goal by construction, but did not finish: about 250 markers
+  stayed at pins whose freed or free net no longer finds its released landing
+  (run record "Release 1.1: the ECO routed with the released wires held").

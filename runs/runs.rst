@@ -288,3 +288,21 @@ run that decided something is in this folder under the date and subject.
      - 0
      - 0
      - 533.09 x 308.88 um, 81.7%
+   * - release 1.1 ECO, released wires held as FIXED, every released net held
+     - 077108a (scripts), on the fourth whole run's top
+     - stopped in the sixth detailed-route iteration, markers no longer falling
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 1,617 markers after iteration 5
+     - 533.09 x 308.88 um
+   * - release 1.1 ECO, released wires held as FIXED, 671 released nets free
+     - 077108a
+     - detailed route stalled at about 250 markers, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 247 markers after iteration 9
+     - 533.09 x 308.88 um

@@ -1,0 +1,131 @@
+Release 1.1: the ECO routed with the released wires held
+========================================================
+
+The route that keeps the released wires (run record "Release 1.1: a route that
+keeps released wires, fifth form") changed 7,217 nets against the
+``nets_rerouted`` goal of 4,400, because the detailed router's repair
+iterations ripped up about 3,600 released nets at the markers that new nets
+left among them. The router reads a net whose wire is of type ``FIXED`` as
+fixed: it routes other nets around it and never rips it up. This run held the
+released wires so, and it was built on the fourth whole run's top at 12
+threads, from the same access point database as the fifth form
+(``11_2_access.odb``, sha256 ``859ff924...``), with the committed scripts.
+
+Holding a wire
+--------------
+
+``flow/eco_wiretype.py`` decodes each released net's wire, encodes it again
+with the type ``FIXED`` and decodes the result once more. It stops unless the
+stored words of the two wires are the same apart from the type bits of each
+path, so that nothing but the type can change. After the route it gives each
+held net the type ``ROUTED`` again, and stops unless the net's wire is still
+the one that it was given before the route, operation by operation, and unless
+no other net is left ``FIXED``. Its ``selftest`` mode moves one point of one net
+and shows that the comparison fails on it::
+
+    ECO wire type fix: 43539 nets                                  (17 s)
+    ECO wire type selftest: a moved point on net17812 is seen
+
+Every released net held
+-----------------------
+
+With all 43,539 released nets held, the global router again routed the 3,546
+nets without wires with no overflow, and the detailed router's markers fell
+more slowly than in the fifth form and then stopped falling::
+
+    iteration                     0       1      2      3      4      5
+    fifth form (kept wires)    20,755   5,016  4,483    523    118     32
+    every released net held    19,090   3,588  3,014  2,005  1,725  1,617
+
+Of the 1,617 markers after iteration 5, 1,328 were the same marker (rule,
+nets and box) as after iteration 3. Every marker of iteration 3 lay between a
+new net and a held one (1,744), between two new nets (251), or between a new
+net and a cell (10); none lay between two held nets. They were mostly M2
+end-of-line keep-out (1,113) and shorts (588), next to pins of released cells
+that a freed net has to reach: at ``u_collector/_28240_/B``, for one, the freed
+net ``u_collector/net11349`` (33 pins) must reach the pin where the held wire of
+``u_collector/_13798_`` passes. The router cannot clear such a marker by moving
+the new net alone. The run was stopped in its sixth iteration, after 1 h 45 min.
+
+.. image:: images/srm_top_eco_held_markers.png
+
+*The collector's part of the spine (x 300 to 500 um, y 120 to 190 um) with the
+markers left after iteration 5 of this route in red (0.6 um squares), from
+``flow/eco_marker_picture.py`` on the ECO's placement.*
+
+Released nets in the lasting markers left free
+----------------------------------------------
+
+``flow/eco_unhold.py`` lists the held nets that take part in a marker after
+iterations 4 and 5 of that route: 671 nets (625 after iteration 5 alone, 1,202
+over iterations 1 to 5). The list is committed as ``eco/route_unheld.txt`` with
+its generator, and ``flow/eco_wiretype.py`` leaves those nets ``ROUTED``, so that
+the router may rip them up and route them again, while the other 42,868 stay
+held. Only those 671 released nets can then change, so the route changes at
+most 3,546 + 671 = 4,217 nets by the nets' own count.
+
+The route with those nets free
+------------------------------
+
+``make top-eco ECO_ROUTE=held THREADS=12`` at 077108a ran the stage from its
+edits with the list in place (``ECO wire type fix: 671 released nets left free
+to move``, 42,868 held). The free nets let the markers fall further, and then
+they stopped falling again::
+
+    iteration       0       1      2     3     4     5     6     7     8     9
+    markers      19,097   3,595  3,021   745   413   322   280   256   248   247
+
+Of the 247 markers after iteration 9, 220 were the same as after iteration 6.
+186 of them lie between a held net and a free one, 27 between two new nets, 17
+between a held net and a new one, 14 between a new net and a free one and 3
+between a new net and a cell; 102 held nets and 78 free ones take part. They
+are again M2 end-of-line keep-out (138) and shorts (72) at pins of released
+cells. At ``u_xbar/_14543_/A2``, for one, the released route reached the pin
+of the free net ``u_xbar/net12211`` with a via at (243.081, 152.127) and left on
+the M2 track at y = 152.127 um, while the held wire of ``u_xbar/net15058`` runs
+on the track below it (y = 152.091 um). Once ripped up, the free net meets the
+pin where the held wire passes and does not find its old landing again. At
+``u_collector/_28240_/B`` the freed net ``u_collector/net11349`` had likewise
+left its pin on the track below the one that the held ``u_collector/_13798_``
+uses.
+
+.. image:: images/srm_top_eco_held_unheld_markers.png
+
+*The crossbar's and collector's part of the spine (x 220 to 500 um, y 120 to
+190 um) with the 247 markers after iteration 9 of the route with the 671 nets
+free, from ``flow/eco_marker_picture.py`` on the ECO's placement.*
+
+The cause we read from this: a net that loses its wires also loses the
+landings on its pins that the released route had found legal beside the
+wires now held, and the access points that ``pin_access`` gives on the ECO's
+placement often sit under a held wire. The access points of the fifth form at
+the kept wires' landings allow no access, and those of a freed net's old
+landings do not exist. Access points are stored per cell class, so one that
+allows access at one instance's landing would be offered at every instance of
+the class; the fifth form's first tries showed what that does (31,617 markers).
+This was not tried here.
+
+Result
+------
+
+Neither route finished, so there is no database to judge and the stage's
+default stays the whole route. The route with the 671 nets free was left
+running in iteration 10 at the end of the session's working time, about 2 h
+40 min after its start, with 247 markers and falling by one an iteration; it
+was stopped and not kept. What held routes show:
+
+- the type ``FIXED`` holds: no marker of either route lay between two held
+  nets, and the first route kept every held wire in place through six
+  iterations (its iterations rip up no held net);
+- with every released net held, about 1,600 markers between new and held
+  wires cannot be cleared; with the 671 released nets in them free, about 250
+  remain between free and held wires, at pins where a free net's released
+  landing lay beside a held wire;
+- the bound on the changed nets holds by construction: 3,546 + 671 = 4,217 by
+  the nets' own count against the goal of 4,400, so a held route that finishes
+  would meet the goal if the freed nets could land where they did before.
+
+The options stay committed (``ECO_ROUTE=held``, ``flow/eco_wiretype.py``,
+``flow/eco_unhold.py``, ``eco/route_unheld.txt``), since the next step builds
+on them: access points at the freed and free nets' released landings, offered
+at those cells without offering them at the other cells of the same class.
