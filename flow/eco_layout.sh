@@ -22,8 +22,9 @@ if [ "$route" = kept ] || [ "$route" = held ]; then
 fi
 # With ECO_ROUTE=held the released wires become of type FIXED for the route, so that the
 # router cannot rip them up, and of type ROUTED again after it, each checked unchanged.
-# The released nets of eco/route_unheld.txt stay free to move: with every net held, the
-# router's markers stopped falling at about 1,600 between new and held wires.
+# The released nets of eco/route_unheld.txt stay free to move: they are the held nets in
+# the markers that stopped falling when every net was held (about 1,600), and then when
+# the first 671 of them were free (about 250).
 if [ "$route" = held ]; then
   openroad -python -exit flow/eco_wiretype.py fix "$eco/11_2_access.odb" "$eco/11_2_held.odb" \
     "$eco/11_held.txt" eco/route_unheld.txt 2>&1 | tee -a "$log"
