@@ -58,8 +58,9 @@ Released nets in the lasting markers left free
 
 ``flow/eco_unhold.py`` lists the held nets that take part in a marker after
 iterations 4 and 5 of that route: 671 nets (625 after iteration 5 alone, 1,202
-over iterations 1 to 5). The list is committed as ``eco/route_unheld.txt`` with
-its generator, and ``flow/eco_wiretype.py`` leaves those nets ``ROUTED``, so that
+over iterations 1 to 5). The list was committed as ``eco/route_unheld.txt`` at
+077108a with its generator (it grew to 789 nets for the third route below),
+and ``flow/eco_wiretype.py`` leaves those nets ``ROUTED``, so that
 the router may rip them up and route them again, while the other 42,868 stay
 held. Only those 671 released nets can then change, so the route changes at
 most 3,546 + 671 = 4,217 nets by the nets' own count.
@@ -83,8 +84,9 @@ are again M2 end-of-line keep-out (138) and shorts (72) at pins of released
 cells. At ``u_xbar/_14543_/A2``, for one, the released route reached the pin
 of the free net ``u_xbar/net12211`` with a via at (243.081, 152.127) and left on
 the M2 track at y = 152.127 um, while the held wire of ``u_xbar/net15058`` runs
-on the track below it (y = 152.091 um). Once ripped up, the free net meets the
-pin where the held wire passes and does not find its old landing again. At
+on the track below it (y = 152.091 um). Once ripped up, the free net did not
+come back to its old landing in any later iteration, and the marker sits where
+the held wire passes the pin. At
 ``u_collector/_28240_/B`` the freed net ``u_collector/net11349`` had likewise
 left its pin on the track below the one that the held ``u_collector/_13798_``
 uses.
@@ -105,25 +107,60 @@ allows access at one instance's landing would be offered at every instance of
 the class; the fifth form's first tries showed what that does (31,617 markers).
 This was not tried here.
 
+A third route with 118 more nets free
+-------------------------------------
+
+``flow/eco_unhold.py --with`` added the 118 held nets in the markers after
+iterations 6 to 9 of that route to the list (789 nets), and ``make top-eco
+ECO_ROUTE=held THREADS=12`` at 251d700 routed again with 42,750 nets held, so
+that at most 3,546 + 789 = 4,335 nets can change::
+
+    iteration       0       1      2     3     4     5     6     7
+    671 free     19,097   3,595  3,021   745   413   322   280   256
+    789 free     19,097   3,595  3,021   589   217   131   105    93
+
+The markers stopped falling again, at a third of the level. Of the 93 after
+iteration 7, 91 were the same as after iteration 6: 50 between a held net and
+a free one (24 held nets), 33 between two new nets, 5 between a free net and a
+new one, 3 between a new net and a cell and 2 between a held net and a new
+one; 57 of them M2 end-of-line keep-out and 22 shorts. Freeing the 24 held
+nets would allow at most 4,359 changed nets, but it would leave the 33 markers
+between new nets, which no list of held nets touches. This route was still
+running in its eighth iteration, about 1 h 30 min into the detailed route, when the
+session's results were committed; if it finishes, the stage goes on to the
+swaps, final stage, GDS and views in the build folder, and the result is for
+the next record.
+
+.. image:: images/srm_top_eco_held_third_markers.png
+
+*The same window as above with the 93 markers after iteration 7 of the third
+route.*
+
 Result
 ------
 
-Neither route finished, so there is no database to judge and the stage's
-default stays the whole route. The route with the 671 nets free was left
-running in iteration 10 at the end of the session's working time, about 2 h
-40 min after its start, with 247 markers and falling by one an iteration; it
-was stopped and not kept. What held routes show:
+No route finished while this record was written, so there is no database to
+judge and the stage's default stays the whole route. The route with the 671
+nets free was stopped in its tenth iteration, 1 h 40 min into the detailed
+route, with 247 markers and falling by one an iteration, and was not kept.
+What these routes show:
 
-- the type ``FIXED`` holds: no marker of either route lay between two held
-  nets, and the first route kept every held wire in place through six
-  iterations (its iterations rip up no held net);
+- no marker of either route lay between two held nets, and the markers
+  between held and other wires stayed in place from one iteration to the next,
+  as they would if the router does not move held wires. The release step's
+  check that each held wire is unchanged did not run, since no route finished;
 - with every released net held, about 1,600 markers between new and held
-  wires cannot be cleared; with the 671 released nets in them free, about 250
-  remain between free and held wires, at pins where a free net's released
-  landing lay beside a held wire;
-- the bound on the changed nets holds by construction: 3,546 + 671 = 4,217 by
-  the nets' own count against the goal of 4,400, so a held route that finishes
-  would meet the goal if the freed nets could land where they did before.
+  wires were not cleared; with the 671 released nets in them free, about 250
+  remained between free and held wires, and with 789 free, about 90, half of
+  them between free and held wires and a third between two new nets, at pins
+  where a freed or free net's released landing lay beside a held wire;
+- the bound on the changed nets holds by construction, once the release step
+  has found every held wire unchanged: 3,546 + 671 = 4,217 by the nets' own
+  count against the goal of 4,400, and 4,335 with the 789 nets of the third
+  route free;
+
+- each round of freeing shrinks the markers that stay, but the list grows
+  towards the goal's margin (4,400 against at most 4,335 now).
 
 The options stay committed (``ECO_ROUTE=held``, ``flow/eco_wiretype.py``,
 ``flow/eco_unhold.py``, ``eco/route_unheld.txt``), since the next step builds

@@ -306,3 +306,12 @@ run that decided something is in this folder under the date and subject.
      - 0
      - 247 markers after iteration 9
      - 533.09 x 308.88 um
+   * - release 1.1 ECO, released wires held as FIXED, 789 released nets free
+     - 251d700
+     - detailed route, markers stopped falling; still running at the commit
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 93 markers after iteration 7
+     - 533.09 x 308.88 um

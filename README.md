@@ -127,10 +127,11 @@ changed 7,217 nets, since the router rips up released nets at the markers that
 the new nets leave among them, and its sign-off fails on 18 slew misses on one
 crossbar net that the swap stage cannot mend. It is the stage's `ECO_ROUTE=kept` option,
 not yet run to the end as committed. A sixth form holds the released wires as
-wire type `FIXED`, which the router never rips up, and leaves free only the 671
-released nets that it could not route around (`ECO_ROUTE=held`): it can change
-at most 4,217 nets, but it did not finish, with about 250 markers left at pins
-whose freed or free net no longer finds its released landing. The whole route
+wire type `FIXED`, which the router does not rip up, and leaves free only the
+789 released nets that it could not route around (`ECO_ROUTE=held`): it can
+change at most 4,335 nets, but it has not finished; its markers stopped
+falling at about 90, at pins whose freed or free net no longer finds its
+released landing. The whole route
 stays the default (run records "Release 1.1: the ECO routed whole", "Release
 1.1: a route that keeps released wires, fifth form" and "Release 1.1: the ECO
 routed with the released wires held"). The miss is listed in `signoff/pending`
@@ -146,7 +147,7 @@ timing, port budgets, clock report, outline).
 | cells removed | | 40, which fed only the old D pins |
 | cells moved | 0 | 0 |
 | cells resized | | 16 (threshold-voltage swaps) |
-| nets rerouted | at most 4,400 | 28,327 (missed, whole route); 7,217 with `ECO_ROUTE=kept`, whose swaps leave 18 slew misses; at most 4,217 with `ECO_ROUTE=held`, whose route did not finish (about 250 markers) |
+| nets rerouted | at most 4,400 | 28,327 (missed, whole route); 7,217 with `ECO_ROUTE=kept`, whose swaps leave 18 slew misses; at most 4,335 with `ECO_ROUTE=held`, whose route has not finished (about 90 markers) |
 | setup, hold | not negative | +17.8 ps at SS, +1.4 ps at FF |
 | power | | 378.30 mW (release 1.0 377.94 mW) |
 
@@ -198,11 +199,12 @@ Open:
   `u_xbar/net12218`, whose SLVT driver has no faster twin of its outline, so
   that sign-off's electrical check fails on it. A second route on that routed
   ECO, after a trial split of the net's loads, began with 1,482 markers for
-  three new nets and was stopped. Held as wire type `FIXED` with 671 released
-  nets free, a route would stay within the goal, but it stalled at about 250
-  markers where freed or free nets meet their pins beside held wires; access
-  at those nets' released landings, without offering it at other cells of the
-  same class, was not tried. One control mutant (the
+  three new nets and was stopped. Held as wire type `FIXED` with 789 released
+  nets free, a route would stay within the goal, but its markers stopped
+  falling at about 90, where freed or free nets meet their pins beside held
+  wires, a third of them between two new nets; access at those nets' released
+  landings, without offering it at other cells of the same class, was not
+  tried. One control mutant (the
   release's credit reset of lane 2) survives in the ECO's draw, unobservable
   at the ports under the specified reset length.
 
@@ -238,7 +240,7 @@ The flow is staged under make, one database a stage under `build/<level>/`:
     make eco-sources         # the release 1.1 patch applied to a copy of the sources, build/eco
     make top-eco             # the ECO on the routed top, its GDS and views, build/srm_top_eco
     make top-eco ECO_ROUTE=kept  # the same with the released wires kept (not the release's route)
-    make top-eco ECO_ROUTE=held  # the same with the released wires held as FIXED (does not finish)
+    make top-eco ECO_ROUTE=held  # the same with the released wires held as FIXED (not yet finished)
     make top-eco-picture     # the collector's part of the ECO'd top, new cells in colour
     make handoff             # every view of both levels and of the ECO into build/handoff with checksums
     make engine-picture      # the picture above, from the top's final DEF
