@@ -1197,9 +1197,11 @@ of the sources in ``build/eco/src``. The copy has its own design file,
   ``flow/eco_unhold.py``), the route could change at most 3,546 + 671 = 4,217
   nets, but about 250 markers between free and held wires stayed, at pins where
   a free net's released landing lay beside a held wire. With 118 more free
-  (789, at most 4,335 nets), about 90 stayed, a third of them between two new
-  nets. No such route has finished (run record "Release 1.1: the ECO routed
-  with the released wires held").
+  (789, at most 4,335 nets), the markers fell only slowly, 93 after
+  iteration 7, a third of them between two new nets, and 56 when the router's
+  twelfth iteration ran out of the machine's 47 GB at 12 threads. No such
+  route has finished (run record "Release 1.1: the ECO routed with the
+  released wires held").
 - The release's last stage (``flow/eco.tcl``) then runs on the routed ECO as it
   did on the routed release. It swaps cells for their twins in another
   threshold voltage, which changes no wire, to mend setup, hold, port budget,
@@ -1241,6 +1243,6 @@ The ECO's own goals follow from the patch's synthesized size:
   released nets at the markers that the new nets leave among them (run record
   "Release 1.1: a route that keeps released wires, fifth form"). A route that
   holds the released wires as ``FIXED`` and leaves 789 of them free would stay
-  within the goal by construction, but has not finished: about 90 markers
-  stayed at pins whose freed or free net no longer finds its released landing
+  within the goal by construction, but has not finished: its markers fell
+  only slowly, to 56, at pins whose freed or free net no longer finds its released landing
   (run record "Release 1.1: the ECO routed with the released wires held").

@@ -125,11 +125,12 @@ a free one (24 held nets), 33 between two new nets, 5 between a free net and a
 new one, 3 between a new net and a cell and 2 between a held net and a new
 one; 57 of them M2 end-of-line keep-out and 22 shorts. Freeing the 24 held
 nets would allow at most 4,359 changed nets, but it would leave the 33 markers
-between new nets, which no list of held nets touches. This route was still
-running in its eighth iteration, about 1 h 30 min into the detailed route, when the
-session's results were committed; if it finishes, the stage goes on to the
-swaps, final stage, GDS and views in the build folder, and the result is for
-the next record.
+between new nets, which no list of held nets touches. The route went on to 82,
+82, 75 and 75 markers after iterations 8 to 11. Its twelfth iteration, the
+router's first on stubborn tiles, grew to 47 GB at 12 threads on this 47 GB
+machine and was killed by the kernel for lack of memory (``Out of memory:
+Killed process ... openroad.bin ... anon-rss:48974904kB``) at 60%, with 56
+markers, 2 h 7 min into the stage. No database was written.
 
 .. image:: images/srm_top_eco_held_third_markers.png
 
@@ -139,8 +140,7 @@ route.*
 Result
 ------
 
-No route finished while this record was written, so there is no database to
-judge and the stage's default stays the whole route. The route with the 671
+No route finished, so there is no database to judge and the stage's default stays the whole route. The route with the 671
 nets free was stopped in its tenth iteration, 1 h 40 min into the detailed
 route, with 247 markers and falling by one an iteration, and was not kept.
 What these routes show:
@@ -151,14 +151,14 @@ What these routes show:
   check that each held wire is unchanged did not run, since no route finished;
 - with every released net held, about 1,600 markers between new and held
   wires were not cleared; with the 671 released nets in them free, about 250
-  remained between free and held wires, and with 789 free, about 90, half of
-  them between free and held wires and a third between two new nets, at pins
-  where a freed or free net's released landing lay beside a held wire;
+  remained between free and held wires, and with 789 free, 93 after
+  iteration 7 (half of them between free and held wires and a third between
+  two new nets) and 56 when it ran out of memory, at pins where a freed or
+  free net's released landing lay beside a held wire;
 - the bound on the changed nets holds by construction, once the release step
   has found every held wire unchanged: 3,546 + 671 = 4,217 by the nets' own
   count against the goal of 4,400, and 4,335 with the 789 nets of the third
   route free;
-
 - each round of freeing shrinks the markers that stay, but the list grows
   towards the goal's margin (4,400 against at most 4,335 now).
 

@@ -308,10 +308,10 @@ run that decided something is in this folder under the date and subject.
      - 533.09 x 308.88 um
    * - release 1.1 ECO, released wires held as FIXED, 789 released nets free
      - 251d700
-     - detailed route, markers stopped falling; still running at the commit
+     - detailed route, killed for lack of memory in iteration 12 (stubborn tiles, 47 GB at 12 threads)
      - n/a
      - n/a
      - n/a
      - 0
-     - 93 markers after iteration 7
+     - 75 markers after iteration 11, 56 at 60% of iteration 12
      - 533.09 x 308.88 um

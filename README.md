@@ -129,9 +129,9 @@ crossbar net that the swap stage cannot mend. It is the stage's `ECO_ROUTE=kept`
 not yet run to the end as committed. A sixth form holds the released wires as
 wire type `FIXED`, which the router does not rip up, and leaves free only the
 789 released nets that it could not route around (`ECO_ROUTE=held`): it can
-change at most 4,335 nets, but it has not finished; its markers stopped
-falling at about 90, at pins whose freed or free net no longer finds its
-released landing. The whole route
+change at most 4,335 nets, but it has not finished: its markers fell slowly
+to 56, at pins whose freed or free net no longer finds its released landing,
+and its twelfth iteration ran out of the machine's 47 GB at 12 threads. The whole route
 stays the default (run records "Release 1.1: the ECO routed whole", "Release
 1.1: a route that keeps released wires, fifth form" and "Release 1.1: the ECO
 routed with the released wires held"). The miss is listed in `signoff/pending`
@@ -147,7 +147,7 @@ timing, port budgets, clock report, outline).
 | cells removed | | 40, which fed only the old D pins |
 | cells moved | 0 | 0 |
 | cells resized | | 16 (threshold-voltage swaps) |
-| nets rerouted | at most 4,400 | 28,327 (missed, whole route); 7,217 with `ECO_ROUTE=kept`, whose swaps leave 18 slew misses; at most 4,335 with `ECO_ROUTE=held`, whose route has not finished (about 90 markers) |
+| nets rerouted | at most 4,400 | 28,327 (missed, whole route); 7,217 with `ECO_ROUTE=kept`, whose swaps leave 18 slew misses; at most 4,335 with `ECO_ROUTE=held`, whose route has not finished (56 markers when it ran out of memory) |
 | setup, hold | not negative | +17.8 ps at SS, +1.4 ps at FF |
 | power | | 378.30 mW (release 1.0 377.94 mW) |
 
@@ -200,9 +200,10 @@ Open:
   that sign-off's electrical check fails on it. A second route on that routed
   ECO, after a trial split of the net's loads, began with 1,482 markers for
   three new nets and was stopped. Held as wire type `FIXED` with 789 released
-  nets free, a route would stay within the goal, but its markers stopped
-  falling at about 90, where freed or free nets meet their pins beside held
-  wires, a third of them between two new nets; access at those nets' released
+  nets free, a route would stay within the goal, but its markers fell only
+  slowly, to 56, where freed or free nets meet their pins beside held wires,
+  and its twelfth iteration (stubborn tiles) ran out of the machine's 47 GB at
+  12 threads; access at those nets' released
   landings, without offering it at other cells of the same class, was not
   tried. One control mutant (the
   release's credit reset of lane 2) survives in the ECO's draw, unobservable
