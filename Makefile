@@ -246,13 +246,14 @@ $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/stamps/synth | $(LIBERTY)
 
 eco-synth: $(ECO_BUILD)/1_synth.v
 
-# The ECO's route: whole (every net routed again) or kept (released wires stay).
+# The ECO's route: whole (every net routed again), kept (released wires stay) or held
+# (released wires stay and cannot be ripped up).
 ECO_ROUTE ?= whole
 
 # The ECO's edits, placement, routing and swaps on the released routed top, then its fill and
 # results, then its GDS and views by the release's own scripts.
 ECO_SCRIPTS = flow/eco_layout.sh flow/eco_function.tcl flow/eco_cones.py flow/eco_netlist.tcl flow/eco_free.py \
-	flow/eco_pins.tcl flow/eco_access.py flow/eco_wiretype.py eco/route_unheld.txt flow/eco_route.tcl flow/eco.tcl flow/report.tcl
+	flow/eco_pins.tcl flow/eco_access.py flow/eco_wiretype.py flow/eco_unhold.py eco/route_unheld.txt flow/eco_route.tcl flow/eco.tcl flow/report.tcl
 
 $(ECO_BUILD)/stamps/layout: $(ECO_BUILD)/1_synth.v $(BUILD)/10_final.odb $(STAGE_INPUTS) FORCE
 	@$(call stamp,$(ECO_BUILD)/1_synth.v $(BUILD)/1_synth.v $(BUILD)/10_final.odb $(ECO_SCRIPTS) $(STAGE_INPUTS),$(DONT_USE) $(ECO_ROUTE))

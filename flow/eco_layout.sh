@@ -29,11 +29,40 @@ if [ "$route" = held ]; then
   openroad -python -exit flow/eco_wiretype.py fix "$eco/11_2_access.odb" "$eco/11_2_held.odb" \
     "$eco/11_held.txt" eco/route_unheld.txt 2>&1 | tee -a "$log"
 fi
-openroad -threads "$THREADS" -exit -no_init flow/eco_route.tcl 2>&1 | tee -a "$log"
 if [ "$route" = held ]; then
-  mv "$eco/11_3_routed.odb" "$eco/11_3_held_routed.odb"
-  openroad -python -exit flow/eco_wiretype.py release "$eco/11_3_held_routed.odb" "$eco/11_3_routed.odb" \
-    "$eco/11_held.txt" "$eco/11_2_held.odb" 2>&1 | tee -a "$log"
+  # A held route runs in passes of twelve router iterations (0 to 11). After a pass that
+  # leaves markers, the held nets in them are freed and the next pass starts from its
+  # database, with its own repair iterations.
+  start=$eco/11_2_held.odb
+  cp "$eco/11_held.txt" "$eco/11_held_pass1.txt"
+  for pass in 1 2 3; do
+    ECO_ROUTE_PASS=$pass ECO_ROUTE_SOURCE=$start \
+      openroad -threads "$THREADS" -exit -no_init flow/eco_route.tcl 2>&1 | tee -a "$log"
+    violations=$(cat "$eco/11_3_pass${pass}_violations.txt")
+    held=$eco/11_held_pass$((pass + 1)).txt
+    if [ "$violations" -eq 0 ]; then
+      cp "$eco/11_held_pass${pass}.txt" "$held"
+      break
+    fi
+    if [ "$pass" -eq 3 ]; then
+      echo "ECO held route ends its third pass with $violations violations" | tee -a "$log"
+      exit 1
+    fi
+    python3 flow/eco_unhold.py "$eco/11_held_pass${pass}.txt" "$eco/reports/11_route_pass${pass}_drc.rpt" \
+      > "$eco/11_unheld_pass${pass}.txt"
+    if [ -s "$eco/11_unheld_pass${pass}.txt" ]; then
+      openroad -python -exit flow/eco_wiretype.py free "$eco/11_3_pass${pass}.odb" "$eco/11_3_pass${pass}_free.odb" \
+        "$eco/11_held_pass${pass}.txt" "$eco/11_unheld_pass${pass}.txt" "$held" 2>&1 | tee -a "$log"
+      start=$eco/11_3_pass${pass}_free.odb
+    else
+      cp "$eco/11_held_pass${pass}.txt" "$held"
+      start=$eco/11_3_pass${pass}.odb
+    fi
+  done
+  openroad -python -exit flow/eco_wiretype.py release "$eco/11_3_pass${pass}.odb" "$eco/11_3_routed.odb" \
+    "$held" "$eco/11_2_held.odb" 2>&1 | tee -a "$log"
+else
+  openroad -threads "$THREADS" -exit -no_init flow/eco_route.tcl 2>&1 | tee -a "$log"
 fi
 
 # THRESHOLD VOLTAGE SWAPS

@@ -9,7 +9,8 @@ if {[info exists ::env(ECO_ROUTE)]} { set mode $::env(ECO_ROUTE) }
 if {$mode ni {whole kept held}} { error "ECO_ROUTE $mode is not whole, kept or held" }
 set keep_wires [expr {$mode ne "whole"}]
 if {$mode eq "held"} {
-  read_db $eco/11_2_held.odb
+  set pass $::env(ECO_ROUTE_PASS)
+  read_db $::env(ECO_ROUTE_SOURCE)
 } elseif {$keep_wires} {
   read_db $eco/11_2_access.odb
 } else {
@@ -20,15 +21,18 @@ set block [ord::get_db_block]
 
 # GLOBAL ROUTE
 # The global router skips nets that are already routed, so it routes only the nets that
-# lost their wires. The others keep the released route's guides.
+# lost their wires. The others keep the released route's guides. A held route's later
+# passes start with every net routed and keep the guides of the first.
 set clock_layers $min_routing_layer-$max_routing_layer
 if {[info exists clock_routing_layers]} { set clock_layers $clock_routing_layers }
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
-file delete $reports/11_grt_congestion.rpt
-global_route -allow_congestion -verbose -congestion_report_file $reports/11_grt_congestion.rpt
-if {[file exists $reports/11_grt_congestion.rpt]} {
-  error "ECO global route leaves overflow, see $reports/11_grt_congestion.rpt"
+if {$mode ne "held" || $pass == 1} {
+  file delete $reports/11_grt_congestion.rpt
+  global_route -allow_congestion -verbose -congestion_report_file $reports/11_grt_congestion.rpt
+  if {[file exists $reports/11_grt_congestion.rpt]} {
+    error "ECO global route leaves overflow, see $reports/11_grt_congestion.rpt"
+  }
 }
 
 # DETAILED ROUTE
@@ -53,10 +57,27 @@ if {$keep_wires} {
   }
   puts "ECO wires cleared: $cleared nets"
 }
-detailed_route {*}$access_options -output_drc $reports/11_route_drc.rpt -drc_report_iter_step 1 \
-  -droute_end_iter 64 -verbose 1
+# A held route stops after iteration 11 (the router's end iteration is the last one run),
+# before its first iteration on stubborn tiles, which grew to the machine's 47 GB at 12
+# threads on this top and was killed. flow/eco_layout.sh then frees the held nets in the
+# markers left and routes again.
+set end_iteration 64
+set drc_report $reports/11_route_drc.rpt
+if {$mode eq "held"} {
+  set end_iteration 11
+  set drc_report $reports/11_route_pass${pass}_drc.rpt
+}
+detailed_route {*}$access_options -output_drc $drc_report -drc_report_iter_step 1 \
+  -droute_end_iter $end_iteration -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "ECO route violations $violations"
+if {$mode eq "held"} {
+  write_db $eco/11_3_pass${pass}.odb
+  set out [open $eco/11_3_pass${pass}_violations.txt w]
+  puts $out $violations
+  close $out
+  exit
+}
 if {$violations > 0} {
   write_db $eco/11_route_violations.odb
   error "ECO detailed route ends with $violations violations, see $reports/11_route_drc.rpt"

@@ -3,13 +3,16 @@ import sys
 import odb
 
 # Usage: openroad -python flow/eco_wiretype.py fix IN.odb OUT.odb LIST [FREE]
+#        openroad -python flow/eco_wiretype.py free IN.odb OUT.odb LIST FREE NEW_LIST
 #        openroad -python flow/eco_wiretype.py release IN.odb OUT.odb LIST HELD.odb
 #        openroad -python flow/eco_wiretype.py selftest IN.odb
 # The detailed router takes a net whose wire is of type FIXED as fixed: it routes around
 # it and rips it up at no marker. "fix" gives every signal or clock net that enters the
 # ECO's route with wires (the released nets that the ECO left untouched) the type FIXED and
 # lists them in LIST, except the nets named in the file FREE (eco/route_unheld.txt, from
-# flow/eco_unhold.py), which stay ROUTED so that the router may move them. "release" gives the nets of LIST the type ROUTED again after the
+# flow/eco_unhold.py), which stay ROUTED so that the router may move them. "free" gives the
+# held nets named in FREE the type ROUTED between two passes of the route, and writes LIST
+# without them to NEW_LIST. "release" gives the nets of LIST the type ROUTED again after the
 # route, and fails unless each of them still has the wire that it had in HELD.odb (the
 # database that "fix" wrote). Each wire is
 # decoded and encoded again with the new type, and the encoded wire is decoded once more
@@ -164,6 +167,21 @@ def main():
             out.write("".join(n + "\n" for n in names))
         count = len(names)
         print(f"ECO wire type fix: {len(free)} released nets left free to move")
+    elif mode == "free":
+        names = open(listing).read().split()
+        free = set(open(sys.argv[5]).read().split())
+        if not free or not free <= set(names):
+            sys.exit(f"ECO wire type: {sys.argv[5]} names no net or a net that is not held")
+        for name in sorted(free):
+            net = block.findNet(name)
+            if net is None or net.getWire() is None:
+                sys.exit(f"ECO wire type: held net {name} is gone or has no wire")
+            ops = retype(block, tech, net, "ROUTED")
+            if any(op[2] != "FIXED" for op in ops if op[0] == "PATH"):
+                sys.exit(f"ECO wire type: held net {name} has a path that the router wrote")
+            count += 1
+        with open(sys.argv[6], "w") as out:
+            out.write("".join(n + "\n" for n in names if n not in free))
     elif mode == "release":
         names = open(listing).read().split()
         _, held_block, _ = load(sys.argv[5])
