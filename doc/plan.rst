@@ -1199,9 +1199,12 @@ of the sources in ``build/eco/src``. The copy has its own design file,
   a free net's released landing lay beside a held wire. With 118 more free
   (789, at most 4,335 nets), the markers fell only slowly, 93 after
   iteration 7, a third of them between two new nets, and 56 when the router's
-  twelfth iteration ran out of the machine's 47 GB at 12 threads. No such
-  route has finished (run record "Release 1.1: the ECO routed with the
-  released wires held").
+  twelfth iteration ran out of the machine's 47 GB at 12 threads (run record
+  "Release 1.1: the ECO routed with the released wires held"). The held route
+  therefore runs in passes of twelve iterations, and after each pass with
+  markers the held nets in them are freed. Two passes left 7 markers at five
+  places in the collector, with at most 4,353 nets able to change; no pass
+  has finished clean (run record "Release 1.1: the held route in passes").
 - The release's last stage (``flow/eco.tcl``) then runs on the routed ECO as it
   did on the routed release. It swaps cells for their twins in another
   threshold voltage, which changes no wire, to mend setup, hold, port budget,
@@ -1242,7 +1245,9 @@ The ECO's own goals follow from the patch's synthesized size:
   released wires changes 7,217 and misses it too, since the router rips up the
   released nets at the markers that the new nets leave among them (run record
   "Release 1.1: a route that keeps released wires, fifth form"). A route that
-  holds the released wires as ``FIXED`` and leaves 789 of them free would stay
-  within the goal by construction, but has not finished: its markers fell
-  only slowly, to 56, at pins whose freed or free net no longer finds its released landing
-  (run record "Release 1.1: the ECO routed with the released wires held").
+  holds the released wires as ``FIXED`` and frees only those in lasting
+  markers would stay within the goal by construction, but has not finished
+  clean: after two passes 7 markers stay at pins in the collector (run records
+  "Release 1.1: the ECO routed with the released wires held" and "Release
+  1.1: the held route in passes"). With these three attempts the goal stays
+  an open item, with the kept route's 7,217 as its best figure.

@@ -57,10 +57,10 @@ if {$keep_wires} {
   }
   puts "ECO wires cleared: $cleared nets"
 }
-# A held route stops after iteration 11 (the router's end iteration is the last one run),
-# before its first iteration on stubborn tiles, which grew to the machine's 47 GB at 12
-# threads on this top and was killed. flow/eco_layout.sh then frees the held nets in the
-# markers left and routes again.
+# A held route's pass stops after iteration 11 (the router's end iteration is the last one
+# run). In the first pass that is before the stubborn-tiles iteration, which grew to the
+# machine's 47 GB at 12 threads with 75 markers on this top. flow/eco_layout.sh then frees
+# the held nets in the markers left and routes again.
 set end_iteration 64
 set drc_report $reports/11_route_drc.rpt
 if {$mode eq "held"} {

@@ -315,3 +315,21 @@ run that decided something is in this folder under the date and subject.
      - 0
      - 75 markers after iteration 11, 56 at 60% of iteration 12
      - 533.09 x 308.88 um
+   * - release 1.1 ECO, held route in passes, first pass (789 released nets free)
+     - 3226bac (by hand, the stage's scripts)
+     - detailed route iterations 0 to 11, database written
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 75 markers after iteration 11
+     - 533.09 x 308.88 um
+   * - release 1.1 ECO, held route in passes, second pass (18 more nets free)
+     - 3226bac (by hand, the stage's scripts)
+     - detailed route iterations 0 to 11, database written
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 7 markers after iteration 11
+     - 533.09 x 308.88 um

@@ -128,13 +128,15 @@ the new nets leave among them, and its sign-off fails on 18 slew misses on one
 crossbar net that the swap stage cannot mend. It is the stage's `ECO_ROUTE=kept` option,
 not yet run to the end as committed. A sixth form holds the released wires as
 wire type `FIXED`, which the router does not rip up, and leaves free only the
-789 released nets that it could not route around (`ECO_ROUTE=held`): it can
-change at most 4,335 nets, but it has not finished: its markers fell slowly
-to 56, at pins whose freed or free net no longer finds its released landing,
-and its twelfth iteration ran out of the machine's 47 GB at 12 threads. The whole route
+released nets that it could not route around (`ECO_ROUTE=held`). Routed in
+passes of twelve router iterations, each freeing the held nets in the markers
+left, it came down to 7 markers at five places in the collector after its
+second pass, with at most 4,353 nets able to change, but no pass has finished
+clean. The whole route
 stays the default (run records "Release 1.1: the ECO routed whole", "Release
-1.1: a route that keeps released wires, fifth form" and "Release 1.1: the ECO
-routed with the released wires held"). The miss is listed in `signoff/pending`
+1.1: a route that keeps released wires, fifth form", "Release 1.1: the ECO
+routed with the released wires held" and "Release 1.1: the held route in
+passes"). The miss is listed in `signoff/pending`
 with the stage's figure. The
 fourth whole run built the ECO with `make signoff` from a clean checkout, and
 its routed database is byte for byte the one first routed by hand with the
@@ -147,7 +149,7 @@ timing, port budgets, clock report, outline).
 | cells removed | | 40, which fed only the old D pins |
 | cells moved | 0 | 0 |
 | cells resized | | 16 (threshold-voltage swaps) |
-| nets rerouted | at most 4,400 | 28,327 (missed, whole route); 7,217 with `ECO_ROUTE=kept`, whose swaps leave 18 slew misses; at most 4,335 with `ECO_ROUTE=held`, whose route has not finished (56 markers when it ran out of memory) |
+| nets rerouted | at most 4,400 | 28,327 (missed, whole route); 7,217 with `ECO_ROUTE=kept`, whose swaps leave 18 slew misses; at most 4,353 with `ECO_ROUTE=held`, whose route has not finished clean (7 markers after its second pass) |
 | setup, hold | not negative | +17.8 ps at SS, +1.4 ps at FF |
 | power | | 378.30 mW (release 1.0 377.94 mW) |
 
@@ -199,13 +201,15 @@ Open:
   `u_xbar/net12218`, whose SLVT driver has no faster twin of its outline, so
   that sign-off's electrical check fails on it. A second route on that routed
   ECO, after a trial split of the net's loads, began with 1,482 markers for
-  three new nets and was stopped. Held as wire type `FIXED` with 789 released
-  nets free, a route would stay within the goal, but its markers fell only
-  slowly, to 56, where freed or free nets meet their pins beside held wires,
-  and its twelfth iteration (stubborn tiles) ran out of the machine's 47 GB at
-  12 threads; access at those nets' released
+  three new nets and was stopped. Held as wire type `FIXED`, with the released
+  nets in lasting markers freed pass by pass, a route would stay within the
+  goal, but after two passes 7 markers stay at five places in the collector,
+  most between new or freed nets at pins, which only the router's
+  stubborn-tiles iterations moved (they need up to 37 GB at 12 threads on this
+  top, and 47 GB or more with 75 markers); access at the freed nets' released
   landings, without offering it at other cells of the same class, was not
-  tried. One control mutant (the
+  tried. Whole, kept and held routes are three different attempts at the
+  goal, and it stays listed with the kept route's 7,217 as its best figure. One control mutant (the
   release's credit reset of lane 2) survives in the ECO's draw, unobservable
   at the ports under the specified reset length.
 
@@ -241,7 +245,7 @@ The flow is staged under make, one database a stage under `build/<level>/`:
     make eco-sources         # the release 1.1 patch applied to a copy of the sources, build/eco
     make top-eco             # the ECO on the routed top, its GDS and views, build/srm_top_eco
     make top-eco ECO_ROUTE=kept  # the same with the released wires kept (not the release's route)
-    make top-eco ECO_ROUTE=held  # the same with the released wires held as FIXED (not yet finished)
+    make top-eco ECO_ROUTE=held  # the same with the released wires held as FIXED, in passes (none finished clean)
     make top-eco-picture     # the collector's part of the ECO'd top, new cells in colour
     make handoff             # every view of both levels and of the ECO into build/handoff with checksums
     make engine-picture      # the picture above, from the top's final DEF
