@@ -1202,9 +1202,9 @@ of the sources in ``build/eco/src``. The copy has its own design file,
   twelfth iteration ran out of the machine's 47 GB at 12 threads (run record
   "Release 1.1: the ECO routed with the released wires held"). The held route
   therefore runs in passes of twelve iterations, and after each pass with
-  markers the held nets in them are freed. Two passes left 7 markers at five
-  places in the collector, with at most 4,353 nets able to change; no pass
-  has finished clean (run record "Release 1.1: the held route in passes").
+  markers the held nets in them are freed. Three passes left 6 markers at four
+  places in the collector, none of them with a held net, with at most 4,354
+  nets able to change, so the route does not finish clean (run record "Release 1.1: the held route in passes").
 - The release's last stage (``flow/eco.tcl``) then runs on the routed ECO as it
   did on the routed release. It swaps cells for their twins in another
   threshold voltage, which changes no wire, to mend setup, hold, port budget,
@@ -1247,7 +1247,7 @@ The ECO's own goals follow from the patch's synthesized size:
   "Release 1.1: a route that keeps released wires, fifth form"). A route that
   holds the released wires as ``FIXED`` and frees only those in lasting
   markers would stay within the goal by construction, but has not finished
-  clean: after two passes 7 markers stay at pins in the collector (run records
+  clean: after three passes 6 markers stay at pins in the collector (run records
   "Release 1.1: the ECO routed with the released wires held" and "Release
   1.1: the held route in passes"). With these three attempts the goal stays
   an open item, with the kept route's 7,217 as its best figure.

@@ -333,3 +333,12 @@ run that decided something is in this folder under the date and subject.
      - 0
      - 7 markers after iteration 11
      - 533.09 x 308.88 um
+   * - release 1.1 ECO, held route in passes, third pass (1 more net free)
+     - 3226bac (by hand, the stage's scripts)
+     - detailed route, markers stuck at four places with no held net
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 6 markers after iterations 6 to 10
+     - 533.09 x 308.88 um

@@ -130,9 +130,9 @@ not yet run to the end as committed. A sixth form holds the released wires as
 wire type `FIXED`, which the router does not rip up, and leaves free only the
 released nets that it could not route around (`ECO_ROUTE=held`). Routed in
 passes of twelve router iterations, each freeing the held nets in the markers
-left, it came down to 7 markers at five places in the collector after its
-second pass, with at most 4,353 nets able to change, but no pass has finished
-clean. The whole route
+left, it came down to 6 markers at four places in the collector, none of them
+with a held net, in its third and last pass, with at most 4,354 nets able to
+change, and so it does not finish clean. The whole route
 stays the default (run records "Release 1.1: the ECO routed whole", "Release
 1.1: a route that keeps released wires, fifth form", "Release 1.1: the ECO
 routed with the released wires held" and "Release 1.1: the held route in
@@ -149,7 +149,7 @@ timing, port budgets, clock report, outline).
 | cells removed | | 40, which fed only the old D pins |
 | cells moved | 0 | 0 |
 | cells resized | | 16 (threshold-voltage swaps) |
-| nets rerouted | at most 4,400 | 28,327 (missed, whole route); 7,217 with `ECO_ROUTE=kept`, whose swaps leave 18 slew misses; at most 4,353 with `ECO_ROUTE=held`, whose route has not finished clean (7 markers after its second pass) |
+| nets rerouted | at most 4,400 | 28,327 (missed, whole route); 7,217 with `ECO_ROUTE=kept`, whose swaps leave 18 slew misses; at most 4,354 with `ECO_ROUTE=held`, whose route does not finish clean (6 markers in its third pass) |
 | setup, hold | not negative | +17.8 ps at SS, +1.4 ps at FF |
 | power | | 378.30 mW (release 1.0 377.94 mW) |
 
@@ -203,9 +203,9 @@ Open:
   ECO, after a trial split of the net's loads, began with 1,482 markers for
   three new nets and was stopped. Held as wire type `FIXED`, with the released
   nets in lasting markers freed pass by pass, a route would stay within the
-  goal, but after two passes 7 markers stay at five places in the collector,
-  most between new or freed nets at pins, which only the router's
-  stubborn-tiles iterations moved (they need up to 37 GB at 12 threads on this
+  goal, but after three passes 6 markers stay at four places in the
+  collector, none of them with a held net, which only the router's
+  stubborn-tiles iterations could move (they need up to 37 GB at 12 threads on this
   top, and 47 GB or more with 75 markers); access at the freed nets' released
   landings, without offering it at other cells of the same class, was not
   tried. Whole, kept and held routes are three different attempts at the
