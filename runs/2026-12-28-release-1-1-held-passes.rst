@@ -95,8 +95,7 @@ Whether a held route that ends with no marker also reads back clean is
 therefore still to be shown, by the router and by the command's drc check.
 
 The third pass went 40, 40, 40, 12, 8, 8, 6 and stayed at 6 through
-iterations 6 to 9 (stubborn tiles at 6 and 8, peak memory as in the second
-pass), at four places in the collector, none of them with a held net::
+iterations 6 to 11 (stubborn tiles at 6, 8 and 11; 59 min, peak 18.3 GB), at four places in the collector, none of them with a held net::
 
     Short  u_collector/_14821_ (free)  clknet_2_3__leaf_...g_slot[0].slot_clk (new)    M2
     Short  u_collector/_15090_ (free)  u_collector/_15093_ (freed by a pass)          M2
@@ -104,8 +103,7 @@ pass), at four places in the collector, none of them with a held net::
     Lef58EolKeepOut  register ...g_hold[1].value[47]_reg  u_collector/eco_net_18964  M2 (x3)
 
 Freeing held nets cannot clear these, and with them the stage stops after its
-third pass, as written. The pass was still in its last iterations when this
-record was written.
+third pass, as written (``ECO route violations 6``).
 
 Result
 ------

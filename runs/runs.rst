@@ -340,5 +340,5 @@ run that decided something is in this folder under the date and subject.
      - n/a
      - n/a
      - 0
-     - 6 markers after iterations 6 to 10
+     - 6 markers after iterations 6 to 11
      - 533.09 x 308.88 um
