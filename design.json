@@ -28,6 +28,7 @@
     "rtl/srm_xbar_queue.sv",
     "rtl/srm_xbar_arbiter.sv",
     "rtl/srm_xbar.sv",
+    "rtl/srm_collector_order.sv",
     "rtl/srm_collector_lane.sv",
     "rtl/srm_collector.sv",
     "rtl/srm_top.sv"
@@ -79,7 +80,8 @@
       "+test=refill_race +verilator+rand+reset+2 +verilator+seed+13",
       "+test=reset +verilator+rand+reset+2 +verilator+seed+14",
       "+test=ring +verilator+rand+reset+2 +verilator+seed+15",
-      "+test=reset_crossing"
+      "+test=reset_crossing",
+      "+test=unsorted +verilator+rand+reset+2 +verilator+seed+16"
     ]
   },
   "spec": "doc/interface.rst",

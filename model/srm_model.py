@@ -384,12 +384,19 @@ class Beat:
         return data
 
 
+def ascending(entries):
+    """True when every column of the row is above the one before it."""
+    return all(later[0] > earlier[0] for earlier, later in zip(entries, entries[1:]))
+
+
+# The tile flags only a cut row. The collector adds an unsorted row, which
+# only a weight row against the ascending-column rule can cause.
 def output_beats(result):
     rounded = [(column, fp32_to_bf16(value)) for column, value in result.entries]
     pieces = [rounded[index:index + BEAT_ENTRIES] for index in range(0, len(rounded), BEAT_ENTRIES)] or [[]]
     beats = [Beat(result.tag, piece, False, False) for piece in pieces]
     beats[-1].last = True
-    beats[-1].error = result.error
+    beats[-1].error = result.error or not ascending(result.entries)
     return beats
 
 

@@ -69,8 +69,19 @@ module srm_collector_lane
     .rounded (rounded)
   );
 
+  // COLUMN ORDER
+  logic unsorted;
+
+  srm_collector_order u_order (
+    .clk         (clk),
+    .reset       (reset),
+    .entry_valid (arrive_valid),
+    .entry       (arrive_data),
+    .unsorted    (unsorted)
+  );
+
   // Entry: error, last, valid, tag, BF16 value, column.
-  assign arrive_entry = {arrive_data[RES_ERROR], arrive_data[RES_LAST], arrive_data[RES_VALID],
+  assign arrive_entry = {arrive_data[RES_ERROR] | unsorted, arrive_data[RES_LAST], arrive_data[RES_VALID],
                          arrive_data[RES_TAG_LSB +: 16], rounded, arrive_data[15:0]};
 
   // PLACEMENT

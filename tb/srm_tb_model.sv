@@ -197,8 +197,9 @@ package srm_tb_model;
   endfunction
 
   // ONE PASS
-  // Inputs hold ascending columns, so equal columns leave the tree in input
-  // order and the merge reduces to a scan over the heads.
+  // Pairs of inputs merge level by level, and a node lets its left input go
+  // first on equal columns. Runs of equal columns leaving the tree are then
+  // summed. Inputs need not be sorted, so the tree is followed exactly.
   class row_model;
     weight_store store;
     entry_t result[$];
@@ -211,14 +212,30 @@ package srm_tb_model;
       this.store = store;
     endfunction
 
+    function void merge_two(entry_t left[$], entry_t right[$], output entry_t merged[$]);
+      int i, j;
+      merged.delete();
+      i = 0;
+      j = 0;
+      while (i < left.size() || j < right.size())
+        if (i == left.size() || (j < right.size() && right[j].column < left[i].column)) begin
+          merged.push_back(right[j]);
+          j++;
+        end
+        else begin
+          merged.push_back(left[i]);
+          i++;
+        end
+    endfunction
+
     function void merge_pass(nonzero_t rows[$], bit with_partial);
       entry_t inputs [RADIX][$];
-      int heads [RADIX];
+      entry_t paired [RADIX][$];
       int width;
       int first;
+      int index;
       entry_t merged[$];
       first = with_partial ? 1 : 0;
-      width = first + rows.size();
       if (with_partial)
         inputs[0] = result;
       foreach (rows[r]) begin
@@ -234,30 +251,50 @@ package srm_tb_model;
         end
         products += rows[r].length;
       end
-      for (int i = 0; i < RADIX; i++)
-        heads[i] = 0;
-      forever begin
-        int lowest;
+
+      // merge tree
+      width = RADIX;
+      while (width > 1) begin
+        for (int k = 0; k < width / 2; k++)
+          merge_two(inputs[2 * k], inputs[2 * k + 1], paired[k]);
+        if (width % 2)
+          paired[width / 2] = inputs[width - 1];
+        width = (width + 1) / 2;
+        for (int k = 0; k < width; k++)
+          inputs[k] = paired[k];
+      end
+
+      // accumulation of equal columns
+      merged.delete();
+      index = 0;
+      while (index < inputs[0].size()) begin
         bit [31:0] group[$];
         entry_t entry;
         group.delete();
-        lowest = 1 << 16;
-        for (int i = 0; i < width; i++)
-          if (heads[i] < inputs[i].size() && int'(inputs[i][heads[i]].column) < lowest)
-            lowest = int'(inputs[i][heads[i]].column);
-        if (lowest == (1 << 16))
-          break;
-        for (int i = 0; i < width; i++)
-          if (heads[i] < inputs[i].size() && int'(inputs[i][heads[i]].column) == lowest) begin
-            group.push_back(inputs[i][heads[i]].sum);
-            heads[i]++;
-          end
-        entry.column = 16'(lowest);
+        entry.column = inputs[0][index].column;
+        while (index < inputs[0].size() && inputs[0][index].column == entry.column) begin
+          group.push_back(inputs[0][index].sum);
+          index++;
+        end
         entry.sum = reduce_group(group);
         merged.push_back(entry);
       end
       result = merged;
       passes++;
+    endfunction
+
+    // OUTPUT ORDER
+    // Index of the first entry at or below the entry before it, or -1 when
+    // the columns ascend strictly.
+    function int first_descent();
+      for (int i = 1; i < result.size(); i++)
+        if (result[i].column <= result[i - 1].column)
+          return i;
+      return -1;
+    endfunction
+
+    function bit output_error();
+      return error || first_descent() >= 0;
     endfunction
 
     // PASS PLANNING

@@ -236,8 +236,48 @@ def test_unsorted_weight_rows_follow_the_tree():
     engine.refill(model.refill_beat(0, 0, [(4, 0x3F80), (2, 0x3F80)]))
     engine.refill(model.refill_beat(1, 0, [(2, 0x3F80), (4, 0x3F80)]))
     row = model.ActivationRow(3, [model.Nonzero(0x3F80, 0, 0, 2), model.Nonzero(0x4000, 1, 0, 2)])
-    entries = model.output_beats(run_row(engine, row))[0].entries
-    assert entries == [(2, 0x4000), (4, 0x3F80), (2, 0x3F80), (4, 0x4000)]
+    beats = model.output_beats(run_row(engine, row))
+    assert beats[0].entries == [(2, 0x4000), (4, 0x3F80), (2, 0x3F80), (4, 0x4000)]
+    assert beats[0].error
+
+
+def test_repeated_column_in_a_weight_row_is_summed_and_not_flagged():
+    engine = model.Engine()
+    engine.refill(model.refill_beat(0, 0, [(3, 0x3F80), (3, 0x3F80)]))
+    engine.refill(model.refill_beat(0, 1, [(5, 0x3F80), (0, 0)]))
+    row = model.ActivationRow(4, [model.Nonzero(0x3F80, 0, 0, 3)])
+    beats = model.output_beats(run_row(engine, row))
+    assert beats[0].entries == [(3, 0x4000), (5, 0x3F80)]
+    assert not beats[0].error
+    assert not run_row(engine, row).error
+
+
+def test_descent_in_a_partial_row_survives_the_last_pass():
+    engine = model.Engine()
+    engine.refill(model.refill_beat(0, 0, [(9, 0x3F80), (1, 0x3F80)]))
+    for bank in range(1, 8):
+        engine.refill(model.refill_beat(bank, 0, [(20 + bank, 0x3F80), (0, 0)]))
+    nonzeros = [model.Nonzero(0x3F80, 0, 0, 2)] + [model.Nonzero(0x3F80, bank, 0, 1) for bank in range(1, 8)]
+    row = model.ActivationRow(5, nonzeros)
+    result = run_row(engine, row)
+    assert len(result.passes) > 1
+    assert not result.error
+    columns = [column for column, _ in result.entries]
+    assert columns.index(9) < columns.index(1)
+    assert model.output_beats(result)[-1].error
+
+
+def test_unsorted_flag_spans_beats_and_sits_on_the_last():
+    engine = model.Engine()
+    engine.refill(model.refill_beat(0, 0, [(1, 0x3F80), (2, 0x3F80)]))
+    engine.refill(model.refill_beat(0, 1, [(3, 0x3F80), (4, 0x3F80)]))
+    engine.refill(model.refill_beat(0, 2, [(5, 0x3F80), (6, 0x3F80)]))
+    engine.refill(model.refill_beat(0, 3, [(7, 0x3F80), (8, 0x3F80)]))
+    engine.refill(model.refill_beat(0, 4, [(0, 0x3F80), (10, 0x3F80)]))
+    row = model.ActivationRow(6, [model.Nonzero(0x3F80, 0, 0, 10)])
+    beats = model.output_beats(run_row(engine, row))
+    assert [beat.count for beat in beats] == [8, 2]
+    assert [beat.error for beat in beats] == [False, True]
 
 
 def test_equal_columns_leave_the_tree_in_input_order():
