@@ -27,7 +27,7 @@ DESIGN_srm_tile = designs/srm_tile.json
 DESIGN_srm_top = design.json
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_$(LEVEL)))
 
-export LEVEL BUILD BUILD_ROOT THREADS DONT_USE ECO_ROUTE
+export LEVEL BUILD BUILD_ROOT THREADS DONT_USE
 
 .PHONY: all synth floorplan pdn scan gpl place cts grt route eco final gds pictures engine-picture abstract ci latency xcheck FORCE
 all: place
@@ -200,99 +200,9 @@ xcheck:
 # SIGN-OFF
 # Both levels rebuilt from nothing to GDS, the sign-off command on each, and the
 # project's own checks. It takes hours, so it runs outside CI.
-.PHONY: signoff signoff-eco
+.PHONY: signoff
 signoff:
 	scripts/signoff.sh
-
-# The release 1.1 ECO's part of it alone, on levels that an earlier make signoff built and
-# signed off in the same build folder. Not a whole run.
-signoff-eco:
-	ECO_ONLY=1 scripts/signoff.sh
-
-# RELEASE 1.1 ECO
-# The unsorted-row flag goes into the released top as an ECO. The frozen sources stay as they
-# are: the patch in eco/ is applied to a copy of them, whose design file names the copy.
-ECO_PATCH = eco/out_error_unsorted.patch
-ECO_SOURCES = $(BUILD_ROOT)/eco
-ECO_COPIED = $(sort $(shell find rtl model models tb tests -type f -not -path '*__pycache__*')) design.json
-ECO_BUILD = $(BUILD_ROOT)/srm_top_eco
-
-$(ECO_SOURCES)/stamps/sources: FORCE
-	@$(call stamp,$(ECO_COPIED) $(ECO_PATCH) scripts/eco_design.py,)
-
-$(ECO_SOURCES)/design.json: $(ECO_SOURCES)/stamps/sources
-	rm -rf $(ECO_SOURCES)/src
-	mkdir -p $(ECO_SOURCES)/src
-	cp -r rtl model models tb tests design.json $(ECO_SOURCES)/src/
-	patch -s -p1 -d $(ECO_SOURCES)/src < $(ECO_PATCH)
-	python3 scripts/eco_design.py $(ECO_SOURCES)/src/design.json $(ECO_SOURCES)/src > $@
-
-.PHONY: eco-sources eco-synth eco-layout eco eco-picture
-eco-sources: $(ECO_SOURCES)/design.json
-
-ifeq ($(LEVEL),srm_top)
-# The patched RTL is synthesized as the release was, into the ECO's own folder.
-$(ECO_BUILD)/stamps/synth: $(ECO_SOURCES)/design.json FORCE
-	@$(call stamp,$(ECO_SOURCES)/stamps/sources flow/synth.tcl,$(SYNTH_SETTINGS))
-
-$(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/stamps/synth | $(LIBERTY)
-	mkdir -p $(ECO_BUILD)
-	RTL_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SOURCES)/design.json)" \
-	BUILD=$(ECO_BUILD) SYNTH_PERIOD='$(SYNTH_PERIOD)' SYNTH_VT='$(SYNTH_VT)' \
-	SYNTH_MACROS='$(SYNTH_MACROS)' SYNTH_BLACKBOXES='$(SYNTH_BLACKBOXES)' \
-	SYNTH_KEEP_MODULES='$(SYNTH_KEEP_MODULES)' SYNTH_ADDERS='$(SYNTH_ADDERS)' \
-	yosys -q -l $(ECO_BUILD)/1_synth.log -c flow/synth.tcl
-	cat $(ECO_BUILD)/reports/synth_stat.txt
-
-eco-synth: $(ECO_BUILD)/1_synth.v
-
-# The ECO's route: whole (every net routed again), kept (released wires stay) or held
-# (released wires stay and cannot be ripped up).
-ECO_ROUTE ?= whole
-
-# The ECO's edits, placement, routing and swaps on the released routed top, then its fill and
-# results, then its GDS and views by the release's own scripts.
-ECO_SCRIPTS = flow/eco_layout.sh flow/eco_function.tcl flow/eco_cones.py flow/eco_netlist.tcl flow/eco_free.py \
-	flow/eco_pins.tcl flow/eco_access.py flow/eco_wiretype.py flow/eco_unhold.py eco/route_unheld.txt flow/eco_route.tcl flow/eco.tcl flow/report.tcl
-
-$(ECO_BUILD)/stamps/layout: $(ECO_BUILD)/1_synth.v $(BUILD)/10_final.odb $(STAGE_INPUTS) FORCE
-	@$(call stamp,$(ECO_BUILD)/1_synth.v $(BUILD)/1_synth.v $(BUILD)/10_final.odb $(ECO_SCRIPTS) $(STAGE_INPUTS),$(DONT_USE) $(ECO_ROUTE))
-
-$(ECO_BUILD)/9_eco.odb: $(ECO_BUILD)/stamps/layout | $(LIBERTY)
-	mkdir -p $(ECO_BUILD)/reports
-	BUILD=$(ECO_BUILD) RELEASE_BUILD=$(BUILD) flow/eco_layout.sh
-
-# The new registers stay off the chains, so the release's chain report holds for the ECO.
-$(ECO_BUILD)/stamps/final: $(ECO_BUILD)/9_eco.odb $(STAGE_INPUTS) FORCE
-	@$(call stamp,$(ECO_BUILD)/9_eco.odb $(ECO_BUILD)/11_fill.txt flow/eco_final.tcl flow/report.tcl $(BUILD)/reports/scan_chains.txt $(STAGE_INPUTS),$(DONT_USE))
-
-$(ECO_BUILD)/10_final.odb: $(ECO_BUILD)/stamps/final | $(LIBERTY)
-	BUILD=$(ECO_BUILD) openroad -threads $(THREADS) -exit -no_init flow/eco_final.tcl 2>&1 | tee $(ECO_BUILD)/10_final.log
-	cp $(BUILD)/reports/scan_chains.txt $(ECO_BUILD)/reports/scan_chains.txt
-
-$(ECO_BUILD)/stamps/gds: $(ECO_BUILD)/10_final.odb flow/gds.py $(GDS_BLOCKS) FORCE
-	@$(call stamp,$(ECO_BUILD)/10_final.def flow/gds.py $(GDS_BLOCKS),)
-
-$(ECO_BUILD)/srm_top.gds: $(ECO_BUILD)/stamps/gds
-	$(PYTHON_EXE) flow/gds.py $(ECO_BUILD)/10_final.def $@ $(LEVEL) $(GDS_BLOCKS) 2>&1 | tee $(ECO_BUILD)/gds.log
-
-$(ECO_BUILD)/stamps/abstract: $(ECO_BUILD)/10_final.odb $(STAGE_INPUTS) FORCE
-	@$(call stamp,$(ECO_BUILD)/10_final.odb flow/abstract.tcl flow/report.tcl $(STAGE_INPUTS),$(DONT_USE))
-
-ECO_VIEWS = $(patsubst $(BUILD)/%,$(ECO_BUILD)/%,$(TOP_VIEWS))
-$(ECO_VIEWS) &: $(ECO_BUILD)/stamps/abstract | $(LIBERTY)
-	mkdir -p $(ECO_BUILD)/views $(ECO_BUILD)/reports
-	BUILD=$(ECO_BUILD) openroad -threads $(THREADS) -exit -no_init flow/abstract.tcl 2>&1 | tee $(ECO_BUILD)/abstract.log
-
-# The collector's part of the spine, where the ECO's cells went.
-$(ECO_BUILD)/reports/eco_collector.png: $(ECO_BUILD)/10_final.odb flow/eco_picture.py
-	$(PYTHON_EXE) flow/eco_picture.py $(ECO_BUILD)/10_final.def $@ 1400 300 120 500 190 $(TILE_VIEWS)/srm_tile.lef
-
-eco-picture: $(ECO_BUILD)/reports/eco_collector.png
-
-eco-layout: $(ECO_BUILD)/10_final.odb
-eco: $(ECO_BUILD)/srm_top.gds $(ECO_VIEWS)
-endif
 
 FORCE:
 
@@ -313,10 +223,6 @@ HANDOFF_srm_tile = $(BUILD_ROOT)/srm_tile/srm_tile.gds $(BUILD_ROOT)/srm_tile/10
 	srm_tile_SS.spef srm_tile_TT.spef srm_tile_FF.spef srm_tile.func.sdc srm_tile.shift.sdc)
 HANDOFF_srm_top = $(BUILD_ROOT)/srm_top/srm_top.gds $(BUILD_ROOT)/srm_top/10_final_power.v \
 	$(addprefix $(BUILD_ROOT)/srm_top/views/,srm_top.lef srm_top_ss.lib srm_top_tt.lib srm_top_ff.lib srm_top.v \
-	srm_top_SS.spef srm_top_TT.spef srm_top_FF.spef srm_top.func.sdc srm_top.shift.sdc)
-
-HANDOFF_srm_top_eco = $(BUILD_ROOT)/srm_top_eco/srm_top.gds $(BUILD_ROOT)/srm_top_eco/10_final_power.v \
-	$(addprefix $(BUILD_ROOT)/srm_top_eco/views/,srm_top.lef srm_top_ss.lib srm_top_tt.lib srm_top_ff.lib srm_top.v \
 	srm_top_SS.spef srm_top_TT.spef srm_top_FF.spef srm_top.func.sdc srm_top.shift.sdc)
 
 # The netlist with supplies and physical cells, for LVS, is handed over as LEVEL_power.v.
@@ -342,11 +248,9 @@ endef
 .PHONY: handoff handoff-files
 handoff:
 	$(MAKE) LEVEL=srm_tile gds abstract
-	$(MAKE) LEVEL=srm_top gds abstract eco
+	$(MAKE) LEVEL=srm_top gds abstract
 	$(MAKE) handoff-files
 
-# Release 1.1's top (the ECO) goes into a folder of its own, with the top's file names.
 handoff-files:
 	$(call handoff_level,srm_tile,srm_tile)
 	$(call handoff_level,srm_top,srm_top)
-	$(call handoff_level,srm_top_eco,srm_top)

@@ -183,12 +183,18 @@ chain 33 through its ``ring_clk`` registers. Before scan insertion,
 ``scan_out[31:0]`` is wired from the ``scan_out`` ports of the tiles, which are
 0 in the RTL, and ``scan_out[33:32]`` is 0.
 
+A beat is taken only at an edge at which its valid and ready are both 1. A
+sender may drop ``act_valid`` or ``refill_valid`` before its beat is taken.
+``act_ready`` does not wait for ``act_valid``, and an idle engine with a tile
+enabled holds it at 1.
+
 Activation beat
 ~~~~~~~~~~~~~~~
 
 A row is one or more beats, and the beat with ``last`` set ends it. A beat
-carries 0, 1 or 2 nonzeros. ``tag`` and ``row_nnz`` are read from the first
-beat of a row only.
+carries 0, 1 or 2 nonzeros. A beat of count 1 carries its nonzero in
+``[40:0]``, and a nonzero field that the count leaves out is ignored. ``tag``
+and ``row_nnz`` are read from the first beat of a row only.
 
 .. list-table::
    :header-rows: 1
@@ -229,9 +235,10 @@ its bank, and the word address wraps at 1,024. Nonzero ``2k`` of the row is the
 low half of word ``start + k`` and nonzero ``2k + 1`` its high half. With an
 odd length the high half of the last word is ignored. The columns of a weight
 row must be in strictly ascending order. A row that breaks this rule still
-merges deterministically, as defined by the model, but its output may no longer
-be sorted. Such an output row is flagged on ``out_error`` (see Passes and
-errors).
+merges deterministically: each merge node passes the lower of its two head
+columns, the lower input on a tie, and equal columns that leave the tree one
+after another are summed. Its output may then not be sorted, and such an
+output row is flagged on ``out_error`` (see Passes and errors).
 
 ``row_nnz`` lets the dispatcher start a row only in a tile that can hold all of
 it. If it understates the row, the row is still processed correctly, but the
@@ -268,8 +275,9 @@ Output beat
 Entry ``i`` (0 to 7) of ``out_data`` holds the column in ``[32i+15:32i]`` and
 the BF16 value in ``[32i+31:32i+16]``. Entries ``0`` to ``out_count - 1`` are
 valid, and the rest are 0. All beats of a row except the last hold 8 entries.
-The last beat holds 0 to 8. A row with no result column (no nonzeros, or only
-empty weight rows) is one beat with ``out_count`` 0 and ``out_last`` 1.
+The last beat holds 1 to 8 entries, or 0 for a row with no result column (no
+nonzeros, or only empty weight rows), which is one beat with ``out_count`` 0
+and ``out_last`` 1.
 
 Beats of one row leave in column order, and the columns of a row ascend
 strictly from entry to entry and from beat to beat, unless the row is flagged
@@ -282,9 +290,11 @@ rows with the same tag in flight.
 Configuration ring
 ~~~~~~~~~~~~~~~~~~
 
-The ring carries packets of three bytes (``hop``, ``command`` and ``data``),
-each byte with ``ring_in_frame`` at 1. Each byte appears on ``ring_out_*`` two
-``ring_clk`` cycles after it enters. A node that receives a packet with ``hop``
+The ring carries frames, runs of bytes with ``ring_in_frame`` at 1. The first
+three bytes of a frame (``hop``, ``command`` and ``data``) are its packet. A
+byte sampled on ``ring_in_*`` at one ``ring_clk`` edge is driven on
+``ring_out_*`` at the next edge, and ``ring_out_data`` is meaningful only while
+``ring_out_frame`` is 1. A node that receives a packet with ``hop``
 0 is the target. It performs the command and sends the packet on with ``hop``
 ``0xFF``. Any other node sends the packet on with ``hop - 1``. Bytes of a frame
 after the third pass unchanged. A frame shorter than three bytes changes no
@@ -311,8 +321,10 @@ register address. A write stores ``data`` in the register. A read replaces
      - ``STATUS``
      - read
      - 0
-     - bit 0 is 1 while the last ``TILE_ENABLE`` value has not yet reached
-       the core domain
+     - Bit 0 is 1 from a write of ``TILE_ENABLE`` until the written value has
+       reached the core domain, and falls at most 10 ``ring_clk`` cycles after
+       the data byte of the last write enters the node. It does not show the
+       crossing that follows a reset (see Resets). Bits 7:1 read 0.
    * - ``0x02``
      - ``RADIX``
      - read
@@ -321,8 +333,8 @@ register address. A write stores ``data`` in the register. A read replaces
 
 Reads of other addresses return 0, and writes to them are ignored. A tile whose
 bit is cleared finishes the rows that it holds. A new ``TILE_ENABLE`` value
-takes effect in the core domain at most 40 ns after the data byte of the write
-enters the ring node. While ``TILE_ENABLE`` is 0, ``act_ready`` is 0, also in
+takes effect at ``act_ready`` and in the dispatcher's choice of tiles at most
+40 ns after the data byte of the write enters the ring node. While ``TILE_ENABLE`` is 0, ``act_ready`` is 0, also in
 the middle of a row. The rest of that row is accepted once a tile is enabled
 again.
 
@@ -536,8 +548,9 @@ Passes and errors
 -----------------
 
 A row of at most ``RADIX`` nonzeros is merged in one pass, and a longer row in
-several passes. Pass 1 takes up to ``RADIX`` weight rows. Each later pass takes
-up to ``RADIX - 1`` new ones, with the partial row on input 0. The last pass
+several passes. Pass 1 takes up to ``RADIX`` weight rows, in row order on
+inputs 0 upwards. Each later pass takes up to ``RADIX - 1`` new ones, in row
+order on inputs 1 upwards, with the partial row on input 0. The last pass
 sends its result to the output and needs no buffer. Each earlier pass writes
 the partial row to the buffer, and the next pass reads it back. The buffer
 holds 512 entries for pass 1 of a two-pass row and 256 entries otherwise. Pass
@@ -573,9 +586,6 @@ weight row whose columns repeat but never fall (3, 5, 5, 7) is not flagged,
 because the merger sums equal columns that meet and the output stays sorted. The flag therefore tells the host that the output is not sorted, and
 not that every weight row kept the rule.
 
-Release 1.0 flags only cut rows. The unsorted flag is added in release 1.1 by
-an ECO on the collector.
-
 Resets
 ------
 
@@ -593,9 +603,12 @@ is reset from a register in the spine, one cycle after the top.
      - 8 rising edges of ``core_clk``
      - Clears every row, refill, request, result and credit in flight and the
        core copy of ``TILE_ENABLE``. ``act_ready`` and ``refill_ready`` fall
-       within 2 edges of the assertion and return only when the tiles are out
-       of reset and, for ``act_ready``, ``TILE_ENABLE`` has crossed again from
-       the ring domain. ``out_valid`` is 0. The bank contents are kept, but a
+       within 2 edges of the assertion. ``out_valid`` falls within three edges
+       of the assertion, and beats taken in those edges belong to rows that
+       are lost. After the release ``refill_ready`` rises at the fifth edge
+       (the first refill is taken at the sixth), and ``act_ready`` at most
+       40 ns after the release, once ``TILE_ENABLE`` has crossed again. The
+       bank contents are kept, but a
        refill caught in the pipeline may be lost. The ring domain is not
        touched.
    * - ``ring_rst_n``
@@ -606,7 +619,10 @@ is reset from a register in the spine, one cycle after the top.
        transfer that completes in the first two ``core_clk`` edges after the
        assertion, while the reset passes the synchronizer, still takes effect.
        After that the core domain takes no new value until the release.
-       ``ring_out_frame`` is 0. Rows in flight are not touched.
+       ``ring_out_frame`` is 0 from the third ``ring_clk`` edge after the
+       assertion. After the release the node takes frames that start at the
+       third ``ring_clk`` edge or later, and a frame under way at that edge is
+       dropped whole and not sent on. Rows in flight are not touched.
    * - both
      - both lengths
      - As each alone.

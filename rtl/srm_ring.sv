@@ -24,6 +24,7 @@ module srm_ring
   logic [7:0] in_data;
   logic       in_frame;
   logic [1:0] in_position;    // byte of the frame in in_data, 3 for every byte after the data byte
+  logic       in_gap;         // ring_in_frame seen at 0 since the reset, so the next frame starts whole
 
   srm_clock_gate u_in_gate (
     .clk       (ring_clk),
@@ -33,11 +34,21 @@ module srm_ring
     .gated_clk (in_clk)
   );
 
+  // A frame under way when the reset ends has lost its head, so it is dropped whole
+  // and the node takes the first frame that starts after a gap.
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset) begin
+      in_gap <= !ring_in_frame;
+    end else if (!ring_in_frame) begin
+      in_gap <= 1'b1;
+    end
+  end
+
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       in_frame <= 1'b0;
     end else begin
-      in_frame <= ring_in_frame;
+      in_frame <= ring_in_frame && in_gap;
     end
   end
 

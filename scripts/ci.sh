@@ -19,15 +19,8 @@ start() {
   ( "$@" > "$LOGS/$name.log" 2>&1; echo $? > "$LOGS/$name.rc" ) &
 }
 
-# ECO SOURCES
-# The release 1.1 ECO's patch is applied to a copy of the sources before the runs that read it.
-names+=(eco_sources)
-make eco-sources > "$LOGS/eco_sources.log" 2>&1
-echo $? > "$LOGS/eco_sources.rc"
-
 # MODEL, OWN SIMULATIONS
 start model /usr/bin/python3 -m pytest -q tests/test_model.py
-start eco_model /usr/bin/python3 -m pytest -q build/eco/src/tests/test_model.py
 start latency tests/latency/run
 start xcheck tests/xcheck/run
 
@@ -46,9 +39,6 @@ start tile_mutants signoff run signoff/srm_tile.toml --only mutants --out build/
 start top_mutants signoff run signoff/srm_top.toml --only mutants --out build/signoff/ci_top_mutants
 start tile_coverage signoff run signoff/srm_tile.toml --only coverage --out build/signoff/ci_tile_coverage
 start top_coverage signoff run signoff/srm_top.toml --only coverage --out build/signoff/ci_top_coverage
-start eco_bench signoff run signoff/srm_top_eco.toml --only lock,design,bench --out build/signoff/ci_eco_bench
-start eco_mutants signoff run signoff/srm_top_eco.toml --only mutants --out build/signoff/ci_eco_mutants
-start eco_coverage signoff run signoff/srm_top_eco.toml --only coverage --out build/signoff/ci_eco_coverage
 
 # TILE THROUGH GLOBAL PLACEMENT, TOP SYNTHESIS
 flow() {

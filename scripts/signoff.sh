@@ -1,18 +1,13 @@
 #!/bin/bash
 # Usage: make signoff (or scripts/signoff.sh), from a clean checkout. Logs go to build/make_signoff/.
 # A changed or untracked file stops it before any build, with "FAIL checkout" and exit 1.
-# With ECO_ONLY=1 (make signoff-eco) both levels stay as built and signed off by an earlier
-# make signoff in the same build folder, and only the release 1.1 ECO is built and judged, with
-# the same steps; its logs go to build/make_signoff_eco/. That is not a whole run.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 THREADS=${THREADS:-4}
-ECO_ONLY=${ECO_ONLY:-0}
 # The sign-off configurations read both levels under build/.
 BUILD_ROOT=build
 export THREADS BUILD_ROOT
 logs=build/make_signoff
-[ "$ECO_ONLY" = 1 ] && logs=build/make_signoff_eco
 tile_out=build/signoff/signoff_srm_tile
 tile_mx_out=build/signoff/signoff_srm_tile_mx
 top_out=build/signoff/signoff_srm_top
@@ -28,9 +23,7 @@ record() {
 finish() {
   echo
   printf '%s\n' "${results[@]}"
-  local what="make signoff"
-  [ "$ECO_ONLY" = 1 ] && what="make signoff-eco"
-  echo "$what at $(git rev-parse --short HEAD): $((${#results[@]} - failed)) passed, $failed failed, logs in $logs"
+  echo "make signoff at $(git rev-parse --short HEAD): $((${#results[@]} - failed)) passed, $failed failed, logs in $logs"
   [ "$failed" = 0 ]
   exit
 }
@@ -69,26 +62,9 @@ for setting in FLOW_HOME PYTHON_EXE; do
 done
 [ "$failed" = 0 ] || finish
 
-# ECO ONLY
-# The levels' databases and sign-off reports must be there from an earlier run. make brings
-# the ECO up to date in the foreground (a stage is redone when its inputs' content changed),
-# and the script goes on at the ECO's sign-off.
-if [ "$ECO_ONLY" = 1 ]; then
-  for file in build/srm_tile/10_final.odb build/srm_top/10_final.odb build/srm_tile/abstract/srm_tile.lef \
-      "$tile_out/report.json" "$tile_mx_out/report.json" "$top_out/report.json"; do
-    [ -f "$file" ] || record FAIL eco_only "$file is missing, so the levels were not built and signed off here"
-  done
-  [ "$failed" = 0 ] || finish
-  built_tile=1
-  built_top=1
-  step build_eco 6h make LEVEL=srm_top THREADS="$THREADS" eco
-  echo $? > "$logs/build_eco.rc"
-fi
-
 # BUILD
 # Both levels are built from nothing, the tile first, because the top reads its views.
-if [ "$ECO_ONLY" != 1 ]; then
-rm -rf build/srm_tile build/srm_top build/srm_top_eco build/eco
+rm -rf build/srm_tile build/srm_top
 built_tile=0
 built_top=0
 if step build_srm_tile 6h make LEVEL=srm_tile THREADS="$THREADS" gds abstract; then
@@ -104,18 +80,6 @@ elif [ $built_tile = 1 ]; then
   record FAIL build_srm_top "$(first_error "$logs/build_srm_top.log")"
 else
   record FAIL build_srm_top "not built, since the tile was not"
-fi
-fi
-
-# RELEASE 1.1 ECO, BUILT ALONGSIDE
-# The ECO reads only the top's final database, so it is built while the checks of both
-# levels run.
-eco_job=
-if [ $built_top = 1 ] && [ "$ECO_ONLY" != 1 ]; then
-  echo "$(date +%H:%M) build_eco (in the background)"
-  ( timeout 6h make LEVEL=srm_top THREADS="$THREADS" eco > "$logs/build_eco.log" 2>&1
-    echo $? > "$logs/build_eco.rc" ) &
-  eco_job=$!
 fi
 
 # SIGN-OFF
@@ -142,10 +106,8 @@ print(" ".join(name for name, check in report["checks"].items() if check["status
       record FAIL "signoff_$level" "${verdict:-no verdict} ${failing:+(not passed: $failing)}" ;;
   esac
 }
-if [ "$ECO_ONLY" != 1 ]; then
 signoff_level srm_tile "$tile_out" $built_tile
 signoff_level srm_top "$top_out" $built_top
-fi
 
 # Feed points of the tile copies and the drop of the whole top, on one top database.
 ir_checks() {
@@ -173,9 +135,7 @@ ir_checks() {
 # The tile's whole run is fed at the south row's landings, and the north row's run judges the
 # drop alone. The top's stacks must land on those points, and each tile copy's drop at the top
 # and in the tile must add up to the specification's 3%.
-if [ "$ECO_ONLY" = 1 ]; then
-  :
-elif [ $built_tile = 1 ] && [ $built_top = 1 ]; then
+if [ $built_tile = 1 ] && [ $built_top = 1 ]; then
   step signoff_srm_tile_mx 2h signoff run signoff/srm_tile.toml -D orientation=mx --only ir --out "$tile_mx_out"
   status=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["checks"]["ir"]["status"])' \
     "$tile_mx_out/report.json" 2>/dev/null)
@@ -207,10 +167,8 @@ scan_level() {
     record FAIL "$name" "$chains chains failed, $(last_line '^scan: ' "$logs/$name.log")"
   fi
 }
-if [ "$ECO_ONLY" != 1 ]; then
 scan_level scan_srm_tile srm_tile build/srm_tile/10_final.odb
 scan_level scan_srm_top srm_top build/srm_top/10_final.odb build/srm_tile/10_final.odb
-fi
 
 # FLAT TIMING
 # File overrides that a shell may hold are cleared here and below, so that every check reads
@@ -271,42 +229,10 @@ layout_checks() {
   record "${line%% *}" "check_level_$level$suffix" "${line#*: }"
 }
 
-if [ "$ECO_ONLY" != 1 ]; then
 flat_timing "" "$top_out"
 port_budgets "" "$top_out"
 layout_checks srm_tile "" "$tile_out" build/srm_tile/10_final.odb
 layout_checks srm_top "" "$top_out" build/srm_top/10_final.odb
-fi
-
-# RELEASE 1.1 ECO
-# The unsorted-row flag is built on the released top and signed off in its own
-# configuration, and the top's scripts run again on the ECO'd database. The new registers
-# stay off the scan chains, so the ECO keeps the release's chain report.
-eco_out=build/signoff/signoff_srm_top_eco
-built_eco=0
-if [ -n "$eco_job" ] || [ "$ECO_ONLY" = 1 ]; then
-  [ -n "$eco_job" ] && wait "$eco_job"
-  code=$(cat "$logs/build_eco.rc" 2>/dev/null || echo 1)
-  [ "$code" = 124 ] && echo "timed out after 6h" >> "$logs/build_eco.log"
-  if [ "$code" = 0 ]; then
-    built_eco=1
-    record PASS build_eco "$(last_line '^ECO plan: ' "$logs/build_eco.log" | sed 's/^ECO plan: //')"
-  else
-    record FAIL build_eco "$(first_error "$logs/build_eco.log")"
-  fi
-else
-  record FAIL build_eco "not built, since the top was not"
-fi
-signoff_level srm_top_eco "$eco_out" $built_eco
-if [ $built_eco = 1 ]; then
-  ir_checks _eco build/srm_top_eco/10_final.odb
-  scan_level scan_srm_top_eco srm_top build/srm_top_eco/10_final.odb build/srm_tile/10_final.odb
-  flat_timing _eco "$eco_out"
-  port_budgets _eco "$eco_out"
-  layout_checks srm_top _eco "$eco_out" build/srm_top_eco/10_final.odb
-else
-  record FAIL eco_checks "not run, since the ECO was not built"
-fi
 
 # OWN SIMULATIONS
 own_simulations() {
@@ -325,13 +251,6 @@ own_simulations() {
     record FAIL "xcheck$suffix" "resets released together and apart: $resets"
   fi
 }
-[ "$ECO_ONLY" = 1 ] || own_simulations "" .
-
-# The same simulations on the ECO's patched RTL, in its copy of the sources.
-if make eco-sources > "$logs/eco_sources.log" 2>&1; then
-  own_simulations _eco build/eco/src
-else
-  record FAIL eco_simulations "the ECO's sources were not made, $(tail -n 1 "$logs/eco_sources.log")"
-fi
+own_simulations "" .
 
 finish
