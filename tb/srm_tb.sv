@@ -510,7 +510,11 @@ module srm_tb;
   end
 
   // RING MONITOR
-  // A byte sampled at ring edge k must be on ring_out at edge k + 2.
+  // A byte sampled at ring edge k must be on ring_out at edge k + 2. The
+  // node's synchronized reset is in force from the third edge after either
+  // edge of ring_rst_n. A frame still under way at the third edge after the
+  // release has lost its head, so it is dropped whole and none of it may
+  // reach ring_out.
   localparam int RING_LATENCY = 2;
 
   bit [7:0] ring_enable = 8'hFF;          // TILE_ENABLE in the ring domain
@@ -519,6 +523,9 @@ module srm_tb;
   int ring_reset_edges = 0;
   int ring_skip = 0;
   bit ring_started = 1'b0;
+  bit ring_first_reset_frame = 1'b0;      // ring_in_frame at the first edge of a ring reset
+  bit ring_dropping = 1'b0;               // frame under way at the end of a ring reset
+  int ring_bytes_dropped = 0;
   int ring_index = 0;
   bit [7:0] ring_hop;
   bit [7:0] ring_command;
@@ -547,7 +554,10 @@ module srm_tb;
 
     if (!ring_rst_n) begin
       ring_reset_edges++;
-      if (ring_reset_edges >= 3 && ring_out_frame)
+      if (ring_reset_edges == 1)
+        ring_first_reset_frame = ring_in_frame;
+      // A byte sampled at the first edge meets a node not yet in reset and may still come out at the third.
+      if (ring_reset_edges >= 3 && ring_out_frame && !(ring_reset_edges == 3 && ring_first_reset_frame))
         fail($sformatf("ring_out_frame 1 at edge %0d of ring reset", ring_reset_edges));
       ring_enable = 8'hFF;
       // a zero already in force stays until the release, one still crossing may be lost
@@ -563,6 +573,7 @@ module srm_tb;
         enable_zero_from = -1.0;
         ring_skip = 2;
         ring_started = 1;
+        ring_dropping = 0;
       end
 
       // input byte
@@ -572,12 +583,15 @@ module srm_tb;
       expect_read[slot] = 0;
       if (ring_skip > 0) begin
         ring_skip--;
-        if (ring_in_frame)
-          fail("the bench sent a ring byte while the ring was in reset");
+        ring_dropping = ring_in_frame;
         ring_index = 0;
       end
-      else if (!ring_in_frame)
+      else if (!ring_in_frame) begin
         ring_index = 0;
+        ring_dropping = 0;
+      end
+      else if (ring_dropping)
+        ring_bytes_dropped++;
       else begin
         expect_frame[slot] = 1;
         case (ring_index)
@@ -1724,7 +1738,7 @@ module srm_tb;
   // RESETS
   bit feeder_running = 1'b0;
 
-  task automatic start_traffic();
+  task automatic start_traffic(int most_nonzeros = 12, int longest = 40);
     feeding = 1;
     fork
       begin
@@ -1733,10 +1747,10 @@ module srm_tb;
         while (feeding) begin
           nonzero_t row[$];
           int count;
-          count = pick(0, 12);
+          count = pick(0, most_nonzeros);
           /* verilator unroll_disable */
           for (int i = 0; i < count; i++)
-            row.push_back(window(activation_value(), pick(0, BANKS - 1), pick(0, 40), 0, 256));
+            row.push_back(window(activation_value(), pick(0, BANKS - 1), pick(0, longest), 0, 256));
           if (chance(30))
             rewrite_free_words(1);
           /* verilator unroll_disable */
@@ -2096,6 +2110,137 @@ module srm_tb;
     ring_reset_pulse();
     wait_act_ready(200, "after a ring reset over TILE_ENABLE 0");
     wait_idle("after a ring reset over TILE_ENABLE 0");
+  endtask
+
+  // FRAMES CUT BY A RING RESET
+  // Each case sends its bytes against the release of a ring reset with rows
+  // in flight. The monitor expects nothing on ring_out from a cut frame, and
+  // the cases check that it wrote no register and never held back the rows.
+  localparam int CUT_REFUSAL_LIMIT = 100; // core cycles of act_ready 0 with a beat offered
+
+  int cut_watch = 0;                      // number of the running watch, 0 when none runs
+  int cut_watch_count = 0;
+  int cut_refusal_longest = 0;
+  int cut_dropped_mark = 0;
+  int cut_accepted_mark = 0;
+
+  task automatic ring_stream(bit [8:0] items[$]);
+    /* verilator unroll_disable */
+    foreach (items[i])
+      ring_transmit.push_back(items[i]);
+    ring_bytes_queued += items.size();
+    /* verilator unroll_disable */
+    while (ring_bytes_sent < ring_bytes_queued)
+      @(posedge ring_clk);
+  endtask
+
+  task automatic cut_start(string what);
+    if (live.size() == 0)
+      fail($sformatf("%s: the ring reset met no row in flight", what));
+    cut_dropped_mark = ring_bytes_dropped;
+    cut_accepted_mark = nonzeros_accepted;
+    cut_refusal_longest = 0;
+    cut_watch_count++;
+    cut_watch = cut_watch_count;
+    fork
+      begin
+        int refused, own;
+        refused = 0;
+        own = cut_watch;
+        /* verilator unroll_disable */
+        while (cut_watch == own) begin
+          @(posedge core_clk);
+          refused = (act_valid && !act_ready) ? refused + 1 : 0;
+          if (refused > cut_refusal_longest)
+            cut_refusal_longest = refused;
+        end
+      end
+    join_none
+  endtask
+
+  task automatic cut_finish(string what);
+    wait_cycles(300);
+    cut_watch = 0;
+    if (cut_refusal_longest > CUT_REFUSAL_LIMIT)
+      fail($sformatf("%s: act_ready 0 for %0d cycles with a row offered", what, cut_refusal_longest));
+    if (nonzeros_accepted == cut_accepted_mark)
+      fail($sformatf("%s: no row accepted from the reset on", what));
+    note($sformatf("%s: %0d nonzeros accepted, act_ready 0 for at most %0d cycles with a row offered",
+                   what, nonzeros_accepted - cut_accepted_mark, cut_refusal_longest));
+  endtask
+
+  task automatic cut_read_enable(string what);
+    bit [7:0] value;
+    if (ring_bytes_dropped == cut_dropped_mark)
+      fail($sformatf("%s: no byte of the frame was under way at the third edge after the release", what));
+    repeat (20) @(posedge ring_clk);
+    ring_read(7'h00, value);
+    if (value != 8'hFF)
+      fail($sformatf("TILE_ENABLE reads %h after %s", value, what));
+  endtask
+
+  task automatic test_ring_cut();
+    bit [7:0] value;
+    bit [7:0] status;
+    bit [8:0] items[$];
+    string what;
+    make_layout(500, 900, 3);
+    /* verilator unroll_disable */
+    for (int b = 0; b < BANKS; b++)
+      ensure_loaded(make_nonzero(16'd0, b, seam[b], 512));
+    wait_refills();
+    act_gap_percent = 10;
+    act_gap_longest = 3;
+    start_traffic(RADIX, 16);
+    wait_cycles(400);
+
+    // frame starting in the synchronizer
+    // Its bytes from the third edge on would make a write of 0 to TILE_ENABLE.
+    what = "a frame that started at the second edge after a ring reset";
+    cut_start(what);
+    ring_reset_pulse();
+    items = '{{1'b0, 8'(random32())}, {1'b1, 8'h00}, {1'b1, 8'h00}, {1'b1, 8'h00}, {1'b1, 8'h00},
+              {1'b1, 8'(pick(0, 254))}, {1'b0, 8'(random32())}};
+    ring_stream(items);
+    cut_read_enable(what);
+    cut_finish(what);
+
+    // frame running through the reset
+    // The bytes start at the first edge of the reset, and the last one would be written to TILE_ENABLE.
+    what = "a frame that ran through a ring reset";
+    items.delete();
+    /* verilator unroll_disable */
+    repeat (12)
+      items.push_back({1'b1, 8'h00});
+    items.push_back({1'b1, 8'(pick(0, 254))});
+    items.push_back({1'b0, 8'(random32())});
+    cut_start(what);
+    @(posedge ring_clk);
+    fork
+      ring_stream(items);
+      ring_reset_pulse(ring_period * 0.3);
+    join
+    cut_read_enable(what);
+    cut_finish(what);
+
+    // write whose hop byte meets the third edge
+    what = "a write that started at the third edge after a ring reset";
+    cut_start(what);
+    ring_reset_pulse();
+    items = '{{1'b0, 8'(random32())}, {1'b0, 8'(random32())}, {1'b1, 8'h00}, {1'b1, 8'h00}, {1'b1, 8'h5A},
+              {1'b0, 8'(random32())}};
+    ring_stream(items);
+    repeat (20) @(posedge ring_clk);
+    ring_read(7'h01, status);
+    if (status[0])
+      fail($sformatf("STATUS %h more than 40 ns after %s", status, what));
+    ring_read(7'h00, value);
+    if (value != 8'h5A)
+      fail($sformatf("TILE_ENABLE reads %h after %s of 5a", value, what));
+    cut_finish(what);
+    set_tile_enable(8'hFF);
+    wait_cycles(200);
+    stop_traffic();
   endtask
 
   // RESETS ACROSS A TILE_ENABLE CROSSING
@@ -2819,7 +2964,12 @@ module srm_tb;
       "fp": test_fp();
       "refill_race": test_refill_race();
       "reset": test_reset();
-      "ring": test_ring();
+      // the sign-off list is full, so the ring run goes on with the cut frames
+      "ring": begin
+        test_ring();
+        test_ring_cut();
+      end
+      "ring_cut": test_ring_cut();
       "reset_crossing": test_reset_crossing();
       "unsorted": test_unsorted();
       default: fail($sformatf("unknown test %s", test_name));
