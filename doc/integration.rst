@@ -107,7 +107,7 @@ The chip must provide the following:
 - ``core_clk`` at 937.5 MHz and ``ring_clk`` at 250 MHz, asynchronous to each
   other, and both at 100 MHz in scan shift.
 - ``core_rst_n`` and ``ring_rst_n``, active low and asynchronous, each held for
-  at least 8 rising edges of its own clock (see Resets).
+  at least its minimum length (Sugarbird-SRM interface, Resets).
 - ``scan_en`` held at 0 in functional operation, since it opens every clock
   gate and puts every flip-flop on its scan input.
 - The configuration ring, daisy-chained from engine to engine as given in
@@ -337,50 +337,16 @@ Resets
 ``core_rst_n`` and ``ring_rst_n`` are active low and asynchronous at the top's
 pins. Each is synchronized by two flip-flops in its own domain, and
 ``ring_rst_n`` by two more on ``core_clk`` for the crossing. Every register
-behind them has a synchronous reset, because ASAP7's scan flip-flops
-have no asynchronous one. The behaviour in full is given in Sugarbird-SRM
-interface, Resets.
+behind them has a synchronous reset, because ASAP7's scan flip-flops have no
+asynchronous one, and the synchronized reset of a domain forces every clock
+gate open. Each tile leaves reset one ``core_clk`` cycle after the top, from
+its own reset register in the spine, so the tile's ``core_rst_n`` pin is a
+synchronous input with the budget of every other tile input.
 
-==============  ==============================  ====================================================
-Reset           Minimum length                  What it does alone
-==============  ==============================  ====================================================
-``core_rst_n``  8 rising edges of ``core_clk``  Clears all traffic in flight and the core copy of
-                                                ``TILE_ENABLE``. The banks keep their contents, but
-                                                a refill caught in the pipeline may be lost. The
-                                                ring is not touched.
-``ring_rst_n``  8 rising edges of ``ring_clk``  Returns the ring registers to their reset values
-                                                and restarts the ``TILE_ENABLE`` crossing. Rows in
-                                                flight are not touched.
-both            both lengths                    As each alone.
-==============  ==============================  ====================================================
-
-The minimum lengths cover the synchronizer, the tile's reset register, the clock
-gate latch and one more edge. The synchronized reset of a domain forces every
-clock gate open, so the registers behind a gate take the reset too.
-
-After ``core_rst_n`` is released:
-
-1. The top's registers leave reset once the release has passed the two-flop
-   synchronizer.
-2. Each tile leaves reset one ``core_clk`` cycle later, from its own reset
-   register in the spine. The tile's ``core_rst_n`` pin is a synchronous input
-   with the budget of every other tile input.
-3. ``refill_ready`` returns once the tiles are out of reset.
-4. ``act_ready`` returns once ``TILE_ENABLE`` has also crossed again from the
-   ring domain. The handshake carries the ring register's value on every turn
-   of its loop of six ``ring_clk`` cycles (24 ns).
-
-After ``ring_rst_n`` is released, the reset value of ``TILE_ENABLE`` (0xFF)
-reaches the core domain within 12 rising edges of ``ring_clk``. While the ring
-reset is asserted, ``ring_out_frame`` is 0 and the core takes no new value. The
-one exception is a transfer that completes in the first two ``core_clk`` edges
-after the assertion, which still takes effect.
-
-No port accepts a transfer while the logic behind it is in reset.
-``act_ready`` and ``refill_ready`` fall within two ``core_clk`` edges of the
-assertion of ``core_rst_n``, and ``out_valid`` is 0. Beats accepted in those two
-edges are lost with the rest of the traffic, so the chip must count everything
-in flight at a core reset as lost.
+The minimum lengths, what each reset does alone and with the other, and when
+each port takes transfers again after the release are given in Sugarbird-SRM
+interface, Resets. The chip must count every row and refill in flight at a core
+reset as lost.
 
 Power
 -----
@@ -568,47 +534,42 @@ trees, routing, GDS and sign-off") and the top's from the placed top (run record
 ASAP7's scan flip-flops have only a QN output. The scan stage writes each
 chain's length and inversion to ``build/<level>/reports/scan_chains.txt``.
 
-Release 1.1
------------
+Releases
+--------
 
-Release 1.1 is the routed top of release 1.0 with one ECO, made on its database
-and signed off in a configuration of its own (``signoff/srm_top_eco.toml``).
-The tile and its eight copies are those of release 1.0. It is not yet signed
-off, and its views are not for use until it is (see Status and open items).
-For chip integration:
+=======  ===================================================  ======================================
+Release  Contents                                             Sign-off
+=======  ===================================================  ======================================
+1.0      tile and top of the third whole run (5d9846a)        tile SIGNOFF PASS, top SIGNOFF OPEN (IR)
+1.1      release 1.0's routed top with the unsorted-row       not signed off (IR, rerouted nets)
+         check added by an ECO, from the fourth whole run
+         (aa09e87); the tile is release 1.0's
+2.0      tile and top built from RTL with the unsorted-row    see Status and open items
+         check and the ring node's mend below
+=======  ===================================================  ======================================
 
-- Nothing changes at the pins. Ports, pin shapes, pin order, the outline and
-  the placement of every released cell are those of release 1.0, and the
-  ECO's sign-off checks it (``[frozen]``).
-- ``out_error`` on a row's last beat now also means that the row's columns are
-  not in strictly ascending order, which only a weight row against the
-  ascending-column rule can cause (Sugarbird-SRM interface, Passes and errors).
-  A host that sends only sorted weight rows sees no change.
-- The timing views, netlist, SPEF and GDS of the top are new and replace those
-  of release 1.0. The SDC files are the same.
-- The top's signal nets are routed again from the released guides, so its
-  wires on M1 to M7 differ from release 1.0's in 28,327 of 47,223 nets. The
-  power grid and the tiles are those of release 1.0.
-- The scan chains, their lengths and inversions are those of release 1.0. The
-  ECO's 144 new registers are not on a chain.
+Release 1.1 changed no pin, pin shape, pin order or outline of release 1.0, and
+release 2.0 keeps the same ports, pin order and tile. The meaning of
+``out_error`` on a row's last beat in releases 1.1 and 2.0 includes a row whose
+columns are not in strictly ascending order, which only a weight row against
+the ascending-column rule can cause (Sugarbird-SRM interface, Passes and
+errors). A host that sends only sorted weight rows sees no change.
 
-=======  ==========================  ==============================================
-View     Target                      File
-=======  ==========================  ==============================================
-sources  ``make eco-sources``        ``build/eco/src`` (the patched copy) and
-                                     ``build/eco/design.json``
-GDS      ``make top-eco``            ``build/srm_top_eco/srm_top.gds``
-LEF,     ``make top-eco``            ``build/srm_top_eco/views/srm_top.lef``,
-Liberty                              ``srm_top_ss.lib``, ``_tt``, ``_ff``
-netlist  ``make top-eco-layout``     ``build/srm_top_eco/10_final.v``,
-                                     ``10_final_power.v``
-SPEF     as the netlist              ``build/srm_top_eco/10_final_ss.spef``, ``tt``,
-                                     ``ff``
-=======  ==========================  ==============================================
+Ring fault in releases 1.0 and 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff`` copies them, with the SDC files, into
-``build/handoff/srm_top_eco/`` with their checksums, beside the release 1.0
-folders.
+Releases 1.0 and 1.1 take the tail of a frame that is under way when the
+node's ring reset ends as a new packet. The byte sampled at the first edge
+after the synchronized reset is over becomes a hop byte, so a write of 0x00 to
+``TILE_ENABLE`` (and with it ``act_ready`` held at 0) or any other register
+write can follow, or the tail is sent on as a packet for an engine further
+east. It happens when a frame starts in the first two ``ring_clk`` edges after
+the release of ``ring_rst_n``, or runs through the reset, as when one engine's
+ring is reset while the host sends to the others. A chip with either release
+must hold ``ring_in_frame`` at 0 at an engine from the assertion of its
+``ring_rst_n`` through the second ``ring_clk`` edge after the release, so the
+host sends no frame that would reach that engine in that time. Release 2.0 drops such a frame whole, as Sugarbird-SRM
+interface, Resets, states.
 
 Status and open items
 ---------------------

@@ -605,6 +605,15 @@ lengths cover the synchronizer, the tile register, the gate latch and one more
 edge. The lengths, and what each reset does alone, are given in Sugarbird-SRM
 interface, Resets.
 
+A ring reset can end in the middle of a frame, as when one engine's ring is
+reset while the host sends to the others. The node's first taken byte must
+then be the hop byte of a whole frame, or the rest of the cut frame would be
+taken as a packet and could write any register. The node therefore keeps a
+flag that its reset loads with the inverse of ``ring_in_frame`` and that any
+``ring_clk`` edge with ``ring_in_frame`` at 0 sets, and it takes a frame only
+while the flag is set. A frame still under way at the first edge after the reset is
+dropped whole and not sent on.
+
 Scan chains stay within a level. Each tile has four chains and the top has two
 (one for each clock domain), which gives the 34 chains at the scan ports of the
 top.
@@ -893,9 +902,13 @@ the RTL, and checks each output beat against the model. Runs are selected with
    ``reset``            each reset alone and together at its minimum length, in
                         mid-traffic, with every tile's descriptor credits used up, then
                         traffic to every tile
-   ``ring``             ring reads and writes, ``TILE_ENABLE`` changes during traffic
+   ``ring``             ring reads and writes, ``TILE_ENABLE`` changes during traffic, then
+                        (as ``ring_cut``) frames cut by a ring reset's release and a write
+                        whose hop byte is taken at the third edge after it, with rows in flight
    ``reset_crossing``   a core reset, a ring reset and both, each at its minimum length,
                         started in every cycle of two ``TILE_ENABLE`` transfers (below)
+   ``unsorted``         weight rows against the ascending-column rule, in single-pass and
+                        multi-pass rows, one tile enabled at a time, flagged on ``out_error``
    ===================  ====================================================================  ==================================
 
 The runs ``random``, ``boundary``, ``refill_race``, ``reset`` and ``ring``
@@ -1028,18 +1041,18 @@ at global route (the collector's output multiplexer, c72fe73). A later change
 to ``rtl/`` needs a reason from a report, a review finding or a failing test,
 named in its commit.
 
-Release 1.1: unsorted rows
---------------------------
+Unsorted rows
+-------------
 
-Release 1.0 (49bc3d0) merges a weight row that breaks the ascending-column rule
-into an output row that may not be sorted, and nothing at the ports says so.
-Release 1.1 adds that indication. ``out_error`` on the last beat of a row is 1
-when the row was cut, as before, or when two successive result columns of the
-row, in output order and across beats, are not strictly ascending. Nothing else
-at the ports changes. The rule is written in Sugarbird-SRM interface, Output
-beat and Passes and errors, and in the reference model (``ascending`` and
-``output_beats``). The design is frozen, so the change is made as an ECO on the
-released top, and the tile and its eight copies are not touched.
+A weight row that breaks the ascending-column rule merges into an output row
+that may not be sorted. ``out_error`` on the last beat of a row is 1 when the
+row was cut, or when two successive result columns of the row, in output order
+and across beats, are not strictly ascending. The rule is written in
+Sugarbird-SRM interface, Output beat and Passes and errors, and in the
+reference model (``ascending`` and ``output_beats``). The check lies in the
+collector, and the tile does not take part in it. Release 1.1 added it to the
+routed top of release 1.0 as an ECO, and release 2.0 builds it from RTL (see
+Releases).
 
 What the flag finds
 ~~~~~~~~~~~~~~~~~~~
@@ -1084,22 +1097,44 @@ flag. An arriving entry with a column is compared with the last column, and a
 column equal to or below it is a descent. The flag and the descent of the
 arriving entry are ORed into the entry's error bit, which then follows the
 entry through the hold queue into the beat and reaches ``out_error`` on the
-row's last beat by the release's own path. The last entry of a row clears the
+row's last beat by the existing error path. The last entry of a row clears the
 registers, and so does the collector's reset. An empty row's marker entry has no
-column and is never a descent. The new registers load through enables rather
-than clock gates, so that they can hang on the collector's existing clock tree.
+column and is never a descent. The check's registers load through enables
+rather than clock gates, which let the release 1.1 ECO hang them on the
+collector's existing clock tree, and the RTL keeps that form.
 
 The check adds 18 registers to each lane, 144 in all. They are the one
 exception to the rule that a register group with an enable is clock-gated (see
-Clocking and resets), because a new gate would need a tree of its own. The compare is 16 bits on
+Clocking and resets), because the ECO could not add a gate with a tree of its
+own. The compare is 16 bits on
 the path from the lane's arrival (a tile pin for an east tile, the spine register
 for a west tile) to the hold and beat registers.
 
-How the ECO is made
+Releases
+--------
+
+- Release 1.0 (49bc3d0) hands over the routed tile and top of the third whole
+  run (5d9846a). Its ``out_error`` flags only cut rows.
+- Release 1.1 is release 1.0's routed top with the unsorted-row check added as
+  an ECO (below), from the fourth whole run (aa09e87). The tile and its eight
+  copies are release 1.0's.
+- Release 2.0 is built from RTL by ``make signoff``: the RTL of release 1.0
+  with the unsorted-row check and the ring node's handling of a frame cut by
+  its reset (see Clocking and resets). The tile's RTL and scripts are those of
+  release 1.0.
+
+Release 1.0 and release 1.1 carry the ring fault that release 2.0 mends. The
+integration notes say what a chip with either of them must avoid.
+
+The release 1.1 ECO
 ~~~~~~~~~~~~~~~~~~~
 
-The frozen RTL and scripts stay as they are, and ``make`` still rebuilds the
-release 1.0 databases. The RTL, model and testbench changes are one patch,
+The ECO's scripts, patch and sign-off configuration stay in the tree
+(``flow/eco_*``, ``eco/`` and ``signoff/srm_top_eco.toml``), outside the build
+and CI, because release 2.0 has no use for them. They run at commit 7a5c93c,
+where the RTL and scripts are release 1.0's and ``make`` rebuilds the release
+1.0 databases, with the targets ``eco-sources`` and ``top-eco`` of that
+commit's Makefile. The RTL, model and testbench changes are one patch,
 ``eco/out_error_unsorted.patch``, which ``make eco-sources`` applies to a copy
 of the sources in ``build/eco/src``. The copy has its own design file,
 ``build/eco/design.json``. The ECO stage (``make top-eco``, with
@@ -1213,8 +1248,8 @@ of the sources in ``build/eco/src``. The copy has its own design file,
   filler, and writes the database, DEF, netlists and SPEF. The release's own
   rules write the GDS and views from them.
 
-Sign-off of the ECO
-~~~~~~~~~~~~~~~~~~~
+Sign-off of the release 1.1 ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff/srm_top_eco.toml`` is a variant of ``srm_top`` with the same locked
 limits and the release's settings (``signoff/srm_top.common.toml``). Its
