@@ -334,9 +334,9 @@ register address. A write stores ``data`` in the register. A read replaces
 Reads of other addresses return 0, and writes to them are ignored. A tile whose
 bit is cleared finishes the rows that it holds. A new ``TILE_ENABLE`` value
 takes effect at ``act_ready`` and in the dispatcher's choice of tiles at most
-40 ns after the data byte of the write enters the ring node. While ``TILE_ENABLE`` is 0, ``act_ready`` is 0, also in
-the middle of a row. The rest of that row is accepted once a tile is enabled
-again.
+40 ns after the data byte of the write enters the ring node. While
+``TILE_ENABLE`` is 0, ``act_ready`` is 0, also in the middle of a row. The rest
+of that row is accepted once a tile is enabled again.
 
 Ports of srm_tile
 -----------------
@@ -608,9 +608,8 @@ is reset from a register in the spine, one cycle after the top.
        are lost. After the release ``refill_ready`` rises at the fifth edge
        (the first refill is taken at the sixth), and ``act_ready`` at most
        40 ns after the release, once ``TILE_ENABLE`` has crossed again. The
-       bank contents are kept, but a
-       refill caught in the pipeline may be lost. The ring domain is not
-       touched.
+       bank contents are kept, but a refill caught in the pipeline may be
+       lost. The ring domain is not touched.
    * - ``ring_rst_n``
      - 8 rising edges of ``ring_clk``
      - Returns the ring registers to their reset values and restarts the
