@@ -10,9 +10,9 @@ read_db $build/9_route.odb
 # SWAPS ON THE ROUTED DATABASE
 # Extraction drops the router's patches (its minimum-area and corner fixes) from the wires,
 # so the swaps chosen below are applied in a session of their own to the database as routed.
-if {[info exists ::env(ECO_SWAPS)]} {
+proc apply_swaps {swap_file} {
   set block [ord::get_db_block]
-  set file [open $::env(ECO_SWAPS)]
+  set file [open $swap_file]
   foreach {name master} [read $file] {
     set inst [$block findInst $name]
     set new_master [[ord::get_db] findMaster $master]
@@ -20,6 +20,9 @@ if {[info exists ::env(ECO_SWAPS)]} {
     $inst swapMaster $new_master
   }
   close $file
+}
+if {[info exists ::env(ECO_SWAPS)]} {
+  apply_swaps $::env(ECO_SWAPS)
   check_placement -verbose
   write_db $build/9_eco.odb
   exit
@@ -40,6 +43,17 @@ foreach net [$block getNets] {
   set name [$net getName]
   if {[$block findInst $name] eq "NULL"} { continue }
   $net rename ${name}_net
+}
+
+proc write_swaps {swap_file} {
+  set file [open $swap_file w]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ne [dict get $::routed_masters [$inst getName]]} {
+      puts $file "[list [$inst getName]] $master"
+    }
+  }
+  close $file
 }
 
 # ROUTED PARASITICS
@@ -96,6 +110,98 @@ proc hold_wns {} {
   }
   tcl::mathfunc::min {*}$worst
 }
+
+# REGISTER WINDOW
+# Sign-off holds the registers on port paths, and the project's clock report every register,
+# to 5% of the clock's period around the clock's mean arrival at every corner. A register's
+# arrival there is the midpoint of its early and late rising edge at the corner, and the mean
+# is the one that the SDC's at_mean_arrival takes. A register outside the window less
+# window_margin_ps moves by its nearest clock buffer that has a slower twin (an early
+# register) or a faster one (a late register). Above a clock gate a buffer is taken only on a
+# net of one sink, so that no other branch moves with it. This runs before the data swaps, so
+# that they time the clock that stays. On the rebuilt top of aef7c3b, the registers behind the
+# collector's output gate and some crossbar response gates were up to 17 ps under the window
+# at SS, three output registers 0.9 ps under sign-off's.
+set window_pct 5.0
+set window_margin_ps 2.0
+proc rise_arrival {pin scene clock} {
+  sta::redirect_string_begin
+  report_arrival -scene $scene -digits 3 $pin
+  set text [sta::redirect_string_end]
+  set pattern "^\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+) "
+  if {![regexp -line $pattern $text -> early late]} {
+    error "ECO unparsed arrival of [get_full_name $pin] at $scene: $text"
+  }
+  expr {($early + $late) / 2.0}
+}
+proc window_buffer {pin later} {
+  set above_gate 0
+  for {set depth 0} {$depth < 30} {incr depth} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} { return "" }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1 || [get_property $driver is_port]} { return "" }
+    if {$above_gate && [llength [get_pins -of_objects $net -filter "direction == input"]] > 1} { return "" }
+    set inst [get_cells -of_objects $driver]
+    set cell [get_property $inst ref_name]
+    if {[string match ICG* $cell]} {
+      set above_gate 1
+      set pin [get_pins [get_full_name $inst]/CLK]
+      continue
+    }
+    if {![regexp {_(SL|L|R)$} $cell -> vt]} { return "" }
+    set next [dict get [expr {$later ? {SL L L R R {}} : {R L L SL SL {}}}] $vt]
+    if {$next ne ""} {
+      set lib_cell [twin $cell $next]
+      if {$lib_cell ne ""} { return [list [get_full_name $inst] $lib_cell] }
+    }
+    set pin [lindex [get_pins -of_objects $inst -filter "direction == input"] 0]
+  }
+  return ""
+}
+set window_pins {}
+foreach pin [all_registers -clock_pins] {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match ICG* $cell] || ![string match *_ASAP7_75t_* $cell]} { continue }
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1} { continue }
+  lappend window_pins [list $pin [get_name $clocks]]
+}
+if {![llength $window_pins]} { error "ECO no register clock pin" }
+set window_swaps {}
+for {set round 1} {$round <= 6} {incr round} {
+  set swaps {}
+  set outside 0
+  set worst 0.0
+  foreach scene $corners {
+    set means {}
+    set halves {}
+    foreach clock [all_clocks] {
+      set name [get_name $clock]
+      dict set means $name [mean_clock_arrival $name $scene]
+      dict set halves $name [expr {[get_property $clock period] * $window_pct / 100.0 - $window_margin_ps}]
+    }
+    foreach entry $window_pins {
+      lassign $entry pin clock
+      set offset [expr {[rise_arrival $pin $scene $clock] - [dict get $means $clock]}]
+      set over [expr {abs($offset) - [dict get $halves $clock]}]
+      if {$over <= 0} { continue }
+      incr outside
+      if {$over > $worst} { set worst $over }
+      set choice [window_buffer $pin [expr {$offset < 0}]]
+      if {$choice ne ""} { dict set swaps {*}$choice }
+    }
+  }
+  puts [format "ECO window round %d: %d register pins outside, worst by %.1f ps, %d clock buffers to swap" \
+    $round $outside $worst [dict size $swaps]]
+  if {![dict size $swaps]} { break }
+  dict for {name lib_cell} $swaps {
+    replace_cell [get_cells $name] $lib_cell
+    dict set window_swaps $name $lib_cell
+  }
+}
+puts [format "ECO window: %d register clock pins, %d clock buffers swapped" \
+  [llength $window_pins] [dict size $window_swaps]]
 
 # SETUP
 # Cells on failing paths at SS take their SLVT twin.
@@ -216,23 +322,32 @@ for entry in port_entries(sys.argv[1]):
 # at SS keeps the margin below. The capturing register is left as it is, because its hold
 # requirement grows with its threshold voltage.
 set hold_margin_ps 30.0
+# Paths under hold_target_ps at SS or FF are taken. The session does not load TT, where
+# sign-off holds hold too, and on the rebuilt top of aef7c3b one scan path read +0.6 ps at SS,
+# +0.08 ps at FF and -0.25 ps at TT, so the top keeps 2 ps at SS and FF. The tile's sign-off
+# reads its worst hold at TT between those at SS and FF, and the tile keeps 0.
+set hold_target_ps [expr {$level eq "srm_top" ? 2.0 : 0.0}]
 set hold_swaps 0
 for {set round 1} {$round <= 10} {incr round} {
-  set paths {}
-  foreach scene $corners {
-    lappend paths {*}[find_timing_paths -path_delay min -scenes $scene -slack_max 0 \
-      -group_path_count 200 -endpoint_path_count 1]
-  }
-  if {![llength $paths]} { break }
+  # A search ends the paths of the search before it, so each scene's paths are read at once.
+  set count 0
   set endpoints {}
-  foreach path $paths {
-    set endpoint [get_property $path endpoint]
-    if {![get_property $endpoint is_port]} {
-      lappend endpoints [get_full_name [get_cells -of_objects $endpoint]]
+  set cells {}
+  foreach scene $corners {
+    set paths [find_timing_paths -path_delay min -scenes $scene -slack_max $hold_target_ps \
+      -group_path_count 200 -endpoint_path_count 1]
+    incr count [llength $paths]
+    foreach path $paths {
+      set endpoint [get_property $path endpoint]
+      if {![get_property $endpoint is_port]} {
+        lappend endpoints [get_full_name [get_cells -of_objects $endpoint]]
+      }
     }
+    set cells [dict merge $cells [path_cells $paths]]
   }
+  if {!$count} { break }
   set swaps {}
-  dict for {name cell} [path_cells $paths] {
+  dict for {name cell} $cells {
     if {[lsearch -exact $endpoints $name] >= 0} { continue }
     set slower [twin $cell R]
     if {$slower eq ""} { continue }
@@ -245,8 +360,8 @@ for {set round 1} {$round <= 10} {incr round} {
     replace_cell [get_cells $name] $lib_cell
   }
   incr hold_swaps [dict size $swaps]
-  puts [format "ECO hold round %d: %d failing paths, %d cells to RVT, hold WNS %s ps, setup WNS %s ps" \
-    $round [llength $paths] [dict size $swaps] [hold_wns] [setup_wns]]
+  puts [format "ECO hold round %d: %d paths under %.1f ps, %d cells to RVT, hold WNS %s ps, setup WNS %s ps" \
+    $round $count $hold_target_ps [dict size $swaps] [hold_wns] [setup_wns]]
 }
 
 # SLEW
@@ -294,7 +409,8 @@ foreach pin $clock_pins {
   foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
     set inst [get_cells -of_objects $driver]
     set faster [twin [get_property $inst ref_name] SL]
-    if {$faster ne "" && ![string match ICG* [get_property $inst ref_name]]} {
+    if {$faster ne "" && ![string match ICG* [get_property $inst ref_name]] &&
+        ![dict exists $window_swaps [get_full_name $inst]]} {
       dict set swaps [get_full_name $inst] $faster
     }
   }
@@ -303,18 +419,11 @@ dict for {name lib_cell} $swaps {
   replace_cell [get_cells $name] $lib_cell
 }
 set clock_swaps [dict size $swaps]
-puts "ECO $setup_swaps cells to SLVT for setup, $budget_swaps for the port budgets, $hold_swaps to RVT for hold, $slew_swaps to SLVT for slew, $clock_swaps clock buffers to SLVT for clock pin slew"
+puts "ECO $setup_swaps cells to SLVT for setup, $budget_swaps for the port budgets, [dict size $window_swaps] clock buffers for the register window, $hold_swaps to RVT for hold, $slew_swaps to SLVT for slew, $clock_swaps clock buffers to SLVT for clock pin slew"
 
 # A swap must not move a cell. It is checked here, since the router does not run again.
 check_placement -verbose
 set swap_file $build/9_eco_swaps.txt
-set file [open $swap_file w]
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master ne [dict get $routed_masters [$inst getName]]} {
-    puts $file "[list [$inst getName]] $master"
-  }
-}
-close $file
+write_swaps $swap_file
 puts [exec env ECO_SWAPS=$swap_file openroad -threads $::env(THREADS) -exit -no_init flow/eco.tcl 2>@1]
 report_stage 9_eco
