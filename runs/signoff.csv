@@ -19,19 +19,19 @@ srm_top,bench_disjoint_products_per_kcycle,7708
 srm_top,bench_multipass_products_per_kcycle,1962
 srm_top,bench_products_per_kcycle,7774
 srm_top,bench_refill_products_per_kcycle,8000
-srm_top,cell_area_um2,6715.1
+srm_top,cell_area_um2,7086.89
 srm_top,core_area_um2,161042
 srm_top,die_area_um2,164660
 srm_top,excepted_endpoints,52
 srm_top,exceptions,14
-srm_top,hold_slack_ns,0.000208
+srm_top,hold_slack_ns,0.001319
 srm_top,max_delays_ns,1.0667
 srm_top,period_ns,1.0667
-srm_top,power_mw,377.941
-srm_top,setup_slack_ns,0.013653
-srm_top,synth_cells,32622
-srm_top,timed_endpoints,38534
-srm_top,wire_length_um,681504
+srm_top,power_mw,378.741
+srm_top,setup_slack_ns,0.019945
+srm_top,synth_cells,33906
+srm_top,timed_endpoints,39116
+srm_top,wire_length_um,684321
 srm_top-eco,bench_disjoint_products_per_kcycle,7708
 srm_top-eco,bench_multipass_products_per_kcycle,1962
 srm_top-eco,bench_products_per_kcycle,7774
