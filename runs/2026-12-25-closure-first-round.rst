@@ -50,7 +50,7 @@ Three tree versions were routed or taken to global route:
 ==========================  =============  =============  =============
 Item                        a919ec2        1919b46        2007fae
 ==========================  =============  =============  =============
-tree copies                 4, from leaves 4, buffered    8, buffered
+tree copies                 4, on leaves   4, buffered    8, buffered
 8_grt setup, hold FF        +10.3, 8.3     +10.2, 8.7     +10.1, 8.7
 route markers, iterations   10,098, 8      10,156, 8      10,495, 7
 final setup, hold FF        +2.7, 0.6      +7.9, 0.6      +7.7, 4.5

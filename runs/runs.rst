@@ -360,3 +360,39 @@ run that decided something is in this folder under the date and subject.
      - 0
      - 0 markers after iteration 7; SIGNOFF FAIL (slack, electrical, record; IR open)
      - 533.09 x 308.88 um, 81.7%
+   * - release 2.0 top, first try from the tree (``make LEVEL=srm_top``, THREADS=12, the fifth run's tile views)
+     - 7c632ea
+     - global route, stopped
+     - -12.6 (global route)
+     - -25.8
+     - +10.0 (global route)
+     - 0
+     - n/a; hold buffers of 40 ps on the handshake inputs reached clock gate enables
+     - 533.09 x 308.88 um, 81.9%
+   * - release 2.0 top, second try from the tree (as above)
+     - d5ce1eb
+     - global route, stopped
+     - -1.4 (global route)
+     - -1.4
+     - +10.0 (global route)
+     - 0
+     - n/a; the cloned gate's clock net 354 ps of slew, fed from another column
+     - 533.09 x 308.88 um, 81.9%
+   * - release 2.0 top, rebuilt from the tree (as above)
+     - aef7c3b
+     - GDS, sign-off
+     - +19.9 (sign-off)
+     - 0
+     - -0.25 at TT (sign-off, 1 endpoint)
+     - 0
+     - 0 markers after iteration 7; SIGNOFF FAIL (slack, clocks, record; IR open)
+     - 533.09 x 308.88 um, 81.8%
+   * - release 2.0 top, swaps of the window stage (by hand, the driver's commands)
+     - faec754
+     - swaps, final, GDS, sign-off
+     - +19.9 (sign-off)
+     - 0
+     - +1.3 at TT, +2.2 at FF (sign-off)
+     - 0
+     - 0 markers (route of aef7c3b); SIGNOFF OPEN (IR open, 29 passed)
+     - 533.09 x 308.88 um, 81.8%
