@@ -544,7 +544,8 @@ Release  Contents                                             Sign-off
 1.1      release 1.0's routed top with the unsorted-row       not signed off (IR, rerouted nets)
          check added by an ECO, from the fourth whole run
          (aa09e87); the tile is release 1.0's
-2.0      tile and top built from RTL with the unsorted-row    see Status and open items
+2.0      tile of the fifth whole run (db2c3bb), top rebuilt   tile SIGNOFF PASS, top SIGNOFF OPEN (IR)
+         at faec754, built from RTL with the unsorted-row
          check and the ring node's mend below
 =======  ===================================================  ======================================
 
@@ -568,18 +569,19 @@ the release of ``ring_rst_n``, or runs through the reset, as when one engine's
 ring is reset while the host sends to the others. A chip with either release
 must hold ``ring_in_frame`` at 0 at an engine from the assertion of its
 ``ring_rst_n`` through the second ``ring_clk`` edge after the release, so the
-host sends no frame that would reach that engine in that time. Release 2.0 drops such a frame whole, as Sugarbird-SRM
-interface, Resets, states.
+host sends no frame that would reach that engine in that time. Release 2.0
+drops such a frame whole, as Sugarbird-SRM interface, Resets, states.
 
 Status and open items
 ---------------------
 
-The design is not signed off. The third whole run of ``make signoff``
-(5d9846a) rebuilt both levels from a clean checkout. The tile gives SIGNOFF
-PASS, the top gives SIGNOFF OPEN (28 checks passed) with IR as the one open
-check, and every project script passed. The run repeats the second whole run
-(2669e42) byte for byte apart from the GDS writer's fix, so the pin table above
-holds for it too. The figures are from the run record "Third whole run".
+The design is not signed off. Release 2.0's tile is the tile of the fifth whole
+run of ``make signoff`` (db2c3bb), which gives SIGNOFF PASS and is release
+1.0's tile byte for byte, so the pin table above holds for it. Release 2.0's
+top was rebuilt at faec754 against that tile's views, with the commands that
+``make signoff`` runs, and gives SIGNOFF OPEN with IR as the one open check;
+every project script passed on it. The figures are from the run record
+"Release 2.0: the top rebuilt".
 
 ==========================================  ==========================================
 Figure                                      Value
@@ -587,12 +589,13 @@ Figure                                      Value
 tile, setup and hold WNS, sign-off          +14.0 ps at SS, +0.6 ps at FF
 tile, worst register clock pin at TT        46.0 ps (bar 60 ps)
 tile, registers around the mean at SS       225.5 to 302.0 ps around 261.1 ps
-top, setup and hold WNS, sign-off           +13.7 ps at SS, +0.2 ps at FF
-top, worst register clock pin at TT         38.4 ps (bar 60 ps)
-flat timing, both levels                    setup +13.7 ps at SS, hold +0.2 ps at FF
-flat timing, across the tiles               setup +56.0 ps, hold +22.0 ps
+top, setup WNS, sign-off                    +19.9 ps at SS
+top, hold WNS, sign-off                     +2.3 ps at SS, +1.3 ps at TT, +2.2 ps at FF
+top, port registers around the mean         50.8 ps at SS (bar 53.3 ps)
+top, worst register clock pin at TT         29.0 ps (bar 60 ps)
+flat timing, both levels                    setup +19.9 ps at SS, hold +2.2 ps at FF
 IR split, worst tile copy                   1.28% VDD, 1.73% VSS in all (estimate)
-port budgets, worst pin                     +8.7 ps at SS, +5.8 ps at FF
+port budgets, worst pin                     +5.5 ps at SS, +5.1 ps at FF
 ==========================================  ==========================================
 
 Every SS and FF figure on a path into or out of a memory rests on the
@@ -605,10 +608,13 @@ Open items:
   centre, so the whole current enters on one row across the tile. This is a
   tool row in ``signoff/pending``, and the split check
   (``scripts/ir_drop.tcl``) stands in and passes.
-- The top's detailed route takes about 100 minutes, most of its markers in
+- ``make signoff`` has not been run as a whole on the release 2.0 commits
+  since the fifth whole run, whose top failed; release 2.0's top was rebuilt
+  from that run's saved stages.
+- The top's detailed route takes about 95 minutes, most of its markers in
   the collector's crowded part of the spine. This was diagnosed and not worked
   on.
-- The hold margin of the top (0.2 ps at FF) is thin. The memories have no
+- The hold margin of the top (1.3 ps at TT) is thin. The memories have no
   layout and only a typical timing model.
 - Release 1.1: the ECO's sign-off run passes 28 checks, among them frozen,
   equivalence against the patched RTL, routing, drc, LVS and slack (setup
@@ -616,8 +622,7 @@ Open items:
   It misses its own goal on rerouted nets (28,327 against 4,400), because the
   top is routed again whole. A route that keeps the released wires changed
   7,217 nets and was not carried to a release (run record "Release 1.1: a
-  route that keeps released wires, fifth form"). The project's scan, IR split, flat timing, clock,
-  outline and port budget scripts pass on the ECO'd top (run record "Release
-  1.1: the ECO routed whole"). The fourth whole run of ``make signoff`` built
-  the same ECO'd top from a clean checkout, and release 1.1's views come from
-  it (run record "Fourth whole run, with the release 1.1 ECO").
+  route that keeps released wires, fifth form"). The fourth whole run of
+  ``make signoff`` built the ECO'd top from a clean checkout, and release
+  1.1's views come from it (run record "Fourth whole run, with the release 1.1
+  ECO"). Release 2.0 carries the same function built from RTL.

@@ -658,8 +658,14 @@ The ECO stage (``flow/eco.tcl``, between detailed route and the final stage)
 mends the last misses without changing any wire. It extracts the routed layout
 and swaps cells for their twins in another threshold voltage, which have the
 same outline and pins and differ only in the implant layers, so the routing and
-the parasitics stay valid. It works in four steps:
+the parasitics stay valid. It works in five steps:
 
+- register window at SS and FF: a register whose clock arrives more than 5% of
+  the period less 2 ps from its clock's mean arrival (the mean that the
+  constraints take for the port budgets) moves by its nearest clock buffer's
+  slower twin (an early register) or faster twin (a late one), below its clock
+  gate, or above it only on a net with one sink. It runs first, so that the
+  data swaps time the clock that stays;
 - setup at SS: each cell on a failing path takes its SLVT twin;
 - port budgets, at the top only: the top times the tile copies by their Liberty
   views, whose arcs are the tile's real ones, so wherever the tile is faster than
@@ -669,8 +675,10 @@ the parasitics stay valid. It works in four steps:
   its budget; an input must arrive by its budget after that register's clock),
   failing paths take SLVT twins with a margin of 5 ps, and the real arcs come
   back. The reference register's arrival is written with each tile view;
-- hold at SS and FF: cells on failing paths take their RVT twin where their own
-  setup slack stays above 30 ps;
+- hold at SS and FF: cells on paths under the hold target take their RVT twin
+  where their own setup slack stays above 30 ps. The target is 0 at the tile
+  and 2 ps at the top, where TT, which the stage does not load, read 0.33 ps
+  under the lesser of SS and FF on one scan path;
 - slew and clock pin slew: drivers of failing nets, and clock buffers that drive
   a clock pin over 55 ps at FF, take their SLVT twin.
 
@@ -904,11 +912,13 @@ the RTL, and checks each output beat against the model. Runs are selected with
                         traffic to every tile
    ``ring``             ring reads and writes, ``TILE_ENABLE`` changes during traffic, then
                         (as ``ring_cut``) frames cut by a ring reset's release and a write
-                        whose hop byte is taken at the third edge after it, with rows in flight
+                        whose hop byte is taken at the third edge after it, with rows in
+                        flight
    ``reset_crossing``   a core reset, a ring reset and both, each at its minimum length,
                         started in every cycle of two ``TILE_ENABLE`` transfers (below)
    ``unsorted``         weight rows against the ascending-column rule, in single-pass and
-                        multi-pass rows, one tile enabled at a time, flagged on ``out_error``
+                        multi-pass rows, one tile enabled at a time, flagged on
+                        ``out_error``
    ===================  ====================================================================  ==================================
 
 The runs ``random``, ``boundary``, ``refill_race``, ``reset`` and ``ring``
@@ -1118,10 +1128,12 @@ Releases
 - Release 1.1 is release 1.0's routed top with the unsorted-row check added as
   an ECO (below), from the fourth whole run (aa09e87). The tile and its eight
   copies are release 1.0's.
-- Release 2.0 is built from RTL by ``make signoff``: the RTL of release 1.0
-  with the unsorted-row check and the ring node's handling of a frame cut by
-  its reset (see Clocking and resets). The tile's RTL and scripts are those of
-  release 1.0.
+- Release 2.0 is built from RTL: the RTL of release 1.0 with the unsorted-row
+  check and the ring node's handling of a frame cut by its reset (see Clocking
+  and resets). Its tile is the tile of the fifth whole run (db2c3bb), whose RTL
+  and scripts are those of release 1.0, and its top was rebuilt at faec754
+  against that tile's views (run record "Release 2.0: the top rebuilt"). The
+  tile gives SIGNOFF PASS and the top SIGNOFF OPEN, with IR as its tool row.
 
 Release 1.0 and release 1.1 carry the ring fault that release 2.0 mends. The
 integration notes say what a chip with either of them must avoid.
